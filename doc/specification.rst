@@ -12,16 +12,18 @@ mask, the pass/fail syndrome of the fault ("Exclusive Test and its Application
 to Fault Diagnosis", section "Introduction: Definitions for Diagnosis").
 
 The cluster holds eight tiles (``tile``, hardened once and placed as
-``u_tile_0`` to ``u_tile_7``) of four lanes each, 32 lanes in all, one
+``u_tile_0`` to ``u_tile_7``) of five lanes each, 40 lanes in all, one
 256 x 64 instruction SRAM per lane, the exchange crossbar, two neighbor links,
 the load and result ports, the observe unit, memory BIST and a register port
-on its own clock.
+on its own clock. This document describes how the cluster works inside. What
+a host, a neighbor or a testbench sees at the ports and registers, with the
+register map and the commands, is given in the cluster interface document.
 
 Sizes
 -----
 
-The sizing parameter ``LANES`` (lanes per tile) is 4, set in ``husavik_pkg``.
-Everything below is written for ``LANES = 4``.
+The sizing parameter ``LANES`` (lanes per tile) is 5, set in ``husavik_pkg``.
+Everything below is written for ``LANES = 5``.
 
 .. list-table::
    :header-rows: 1
@@ -31,15 +33,15 @@ Everything below is written for ``LANES = 4``.
    * - Tiles
      - 8
    * - Lanes per tile, global lanes
-     - 4, 32
+     - 5, 40
    * - Register banks per tile (16 entries x 32 bits)
-     - 8 (``2*LANES``)
+     - 10 (``2*LANES``)
    * - Operand slots and bank read ports per tile
-     - 16 (``4*LANES``)
+     - 20 (``4*LANES``)
    * - Instruction SRAMs (``fakeram_256x64``)
-     - 32 (``8*LANES``)
+     - 40 (``8*LANES``)
 
-Global lane ``g`` is lane ``g mod 4`` of tile ``g div 4``. Its SRAM is
+Global lane ``g`` is lane ``g mod 5`` of tile ``g div 5``. Its SRAM is
 ``imem`` number ``g``.
 
 Pipeline
@@ -62,7 +64,7 @@ which are the clock cycles in which ``hold`` is low.
        word (IR), the read schedule and the number of R cycles needed.
    * - R
      - tile
-     - Bank read ports, the bypass and the import words fill the 16 operand
+     - Bank read ports, the bypass and the import words fill the 20 operand
        registers through the operand crossbar.
    * - X
      - tile
@@ -120,12 +122,12 @@ Instruction word
      - pop vector
      - pop the vector queue, if this lane owns it
 
-Source specifier codes: ``0x00`` to ``0x7F`` name bank ``spec[6:4]``, entry
-``spec[3:0]`` of the lane's own tile; ``0xF0`` and ``0xF1`` name import word 0
-and 1 of the tile; ``0xFF`` is unused. An unused specifier, and every other
-code, reads zero and needs no bank port.
+A source specifier from ``0x00`` to ``0x9F`` names entry ``spec[3:0]`` of
+bank ``spec[7:4]`` in the lane's own tile. ``0xF0`` and ``0xF1`` name import
+words 0 and 1 of the tile, and ``0xFF`` marks a source as unused. An unused
+specifier, like every other code, reads zero and needs no bank port.
 
-Evaluation: for each bit ``i``,
+A lane evaluates each bit ``i`` as
 ``result[i] = tt[{op3[i], op2[i], op1[i], op0[i]}]``. With op 2 the lane then
 computes ``result = (result & ~force_mask) | (force_value & force_mask)`` with
 its own force registers. EVAL and EVAL with force load the lane's result
@@ -139,29 +141,33 @@ data through the exchange.
 Exchange
 --------
 
-Sources, by 6-bit select code:
+The exchange picks each source by a 6-bit select code.
 
 .. list-table::
    :header-rows: 1
 
    * - Code
      - Source
-   * - 0 to 31
+   * - 0 to 39
      - result register of global lane ``code``
-   * - 32, 33
+   * - 40, 41
      - east receive queue head, word 0 and word 1
-   * - 34, 35
+   * - 42, 43
      - west receive queue head, word 0 and word 1
-   * - 36 to 39
+   * - 44 to 47
      - vector queue head, words 0 to 3
    * - 63
      - none
-   * - others
+   * - 48 to 62
      - reserved, act as none
 
-Destinations and their owners at ``LANES = 4``. Each global lane owns at most
-one destination or one pop bit. Lanes 27 to 31 own nothing, and their xsel and
-pop fields are ignored, as are pop bits in every lane not listed.
+A code that acts as none loads no destination, pushes no transmit beat and
+raises no hold.
+
+The table below gives the destinations and their owners. Each global lane owns
+at most one destination or one pop bit. The xsel fields of lanes 24 to 26 and
+every field of lanes 27 to 39 are ignored, as are pop bits in every lane not
+listed.
 
 .. list-table::
    :header-rows: 1
@@ -185,23 +191,24 @@ pop fields are ignored, as are pop bits in every lane not listed.
    * - west receive pop (bit 1)
      - 26
 
-Ownership at other lane counts: at five lanes (40 global lanes) the same table
-holds and lanes 27 to 39 own nothing. At three lanes (24 global lanes) the
+The receive and vector codes follow the lane results, so they move with the
+lane count. At four lanes (32 global lanes) the ownership table holds as it
+is, and lanes 27 to 31 own nothing. At three lanes (24 global lanes) the
 specifiers shrink to 7 bits (96 entries), the four freed bits and the two
 freed pop positions form a second 6-bit select, and the pops move to the
 second select field of lanes 0 to 2. At two lanes (16 global lanes) lane ``g``
 owns destination ``g`` with its first select and destination ``16 + g`` (for
 ``g < 8``) with its second, and the pops go to the second field of lanes 8 to
-10. Only ``LANES = 4`` is built.
+10. Only ``LANES = 5`` is built.
 
-Destination behavior:
+The destinations behave as follows.
 
 * An import word loads when its owner selects a source, and keeps its value
   otherwise.
 * A link transmit beat is pushed in E when the owner of word 0 or word 1 of
   that direction selects a source. A word whose owner selects none is sent as
   zero.
-* An observe pair is loaded when its faulty-word owner selects a source; the
+* An observe pair is loaded when its faulty-word owner selects a source. The
   fault-free word is then the fault-free owner's source, or zero if that owner
   selects none. The pair is accumulated in O.
 * A pop removes the queue head at the end of E, after that cycle's selects have
@@ -210,11 +217,11 @@ Destination behavior:
 Register banks, arbiter and hold
 --------------------------------
 
-Eight banks of 16 entries x 32 bits per tile, each with two read ports and one
-write port. Lane ``k`` writes only banks ``2k`` and ``2k+1``. Every lane may
-read every bank of its tile. Entries have no reset.
+Each tile has ten banks of 16 entries x 32 bits, each with two read ports and
+one write port. Lane ``k`` writes only banks ``2k`` and ``2k+1``. Every lane
+may read every bank of its tile. Entries have no reset.
 
-The arbiter works on the 16 source specifiers of the word in F. Specifiers
+The arbiter works on the 20 source specifiers of the word in F. Specifiers
 that name the same entry are served by one read. The distinct entries of one
 bank are ranked in slot order (slot ``4k + j`` is lane ``k``'s ``src j``), and
 the entry of rank ``r`` is read in R pass ``r div 2`` on port ``r mod 2``. An
@@ -232,16 +239,19 @@ tile and the sequencer apply in the same cycle.
 While ``hold`` is high, every pipeline register of the cluster keeps its value:
 F, R and X keep their words, and no bank write, result load, exchange load,
 link push or pop, vector pop, observe accumulation or result dump happens.
-Outside arrivals continue: link receive beats, vector beats and the transmit
-queue's departures. The only registers that load during a hold are the
-conflicting tile's staging registers: the operands read in a pass before the
-last are kept in a staging register per slot, and all 16 operand registers
-load together in the issue cycle that ends the hold, from staging or from the
-crossbar. The operand registers that feed X therefore never change while X's
-word waits, and X's outputs and the bypass stay valid through the hold.
+Traffic at the ports goes on. Link receive beats and vector beats are
+accepted, the transmit queues and the result queue send their heads, and
+register accesses are carried out. The only pipeline registers that load
+during a hold are the conflicting tile's pass state and staging registers: the
+operands read in a pass before the last are kept in a staging register per
+slot, and all 20 operand registers load together in the issue cycle that ends
+the hold, from staging or from the crossbar. The operand registers that feed X therefore
+never change while X's word waits, and X's outputs and the bypass stay valid
+through the hold.
 
 A tile whose own passes end before the hold falls repeats its last pass until
-it does; bank contents, X outputs and import words cannot change meanwhile.
+it does. This is harmless, because bank contents, X outputs and import words
+cannot change meanwhile.
 
 Bypass
 ------
@@ -254,21 +264,49 @@ operand register.
 Sequencer
 ---------
 
-A run starts at address 0 and executes words in address order. A pass ends at
-the first address whose word in global lane 0 is END; the other lanes' words
-at that address execute normally. After END, no further word is fetched until
-END's observe pairs have been accumulated and dumped (the drain), and the next
-pass then starts at address 0. A run performs ``PASSES`` passes (0 means
-65,536). A STOP request ends the run after the dump of the current pass.
+A run starts when a RUN command is accepted. If that happens in core cycle
+``c``, RUNNING is set from cycle ``c+1`` and word 0 is in F in cycle ``c+2``.
+Words are executed in address order. A pass ends at the first address whose
+word in global lane 0 is END, and the other lanes' words at that address
+execute normally. If no word of lane 0 is END, the address wraps from 255 to 0
+and the pass goes on.
 
-During a hold the SRAM address is held and the word in F is read again. The
-fetch-valid flag qualifies every word.
+After END, no valid word is fetched until END's observe pairs have been
+accumulated and dumped (the drain). With END in F at issue cycle ``n``, the
+dump is the issue cycle ``n+5``, and word 0 of the next pass is in F at
+``n+6``. Each pass therefore costs five issue cycles on top of its words. As
+an example, a run of ``P`` passes whose END sits at address ``a`` has
+``1 + P(a+6)`` issue cycles with RUNNING set, and RUN_CYCLES ends at that
+number plus HOLD_CYCLES.
+
+During a run the SRAMs are enabled in every cycle, held cycles and the drain
+included. In an issue cycle the address pins carry the next address. During a
+hold they carry the address of the word in F, so that word is read again. In
+the drain the SRAMs read the word after END and then address 0, with
+fetch-valid low. While the sequencer is stopped, the same address and write
+registers carry the instruction writes of the load port and the operations of
+the memory test.
+
+The pass number counts from 0 in every run and is 16 bits wide. At every dump
+the sequencer compares it with the current value of PASSES, and the pass whose
+number equals PASSES - 1 modulo 65,536 is the last, so PASSES = 0 gives 65,536
+passes.
+
+A STOP carried out while RUNNING is set sets STOP_PENDING from the next cycle,
+and the first dump with STOP_PENDING set is the last one of the run.
+
+RUNNING stays set through the drain and the dump of the last pass, and falls
+at the edge that ends that dump cycle. STOP_PENDING is low from the same edge
+on. A run ends only at a dump, so a run that is held for good, or whose
+program has no END in lane 0, can be ended only by a core reset.
 
 Cluster hold conditions
 -----------------------
 
-Each condition is computed from registered state and raises ``hold`` in the
-cycle in which the stated stage would otherwise act.
+Each condition raises ``hold`` in the cycle in which the stated stage would
+otherwise act. It is an exact function of the state at the start of that cycle
+(queue occupancies, the word in E, the dump flag and the pair enables), so a
+beat that arrives or leaves during the cycle counts from the next cycle.
 
 * E of a word that selects a vector word, or pops the vector queue, while the
   vector queue is empty.
@@ -278,191 +316,220 @@ cycle in which the stated stage would otherwise act.
 * The dump of a pass while the result queue has fewer free entries than the
   enabled observe pairs.
 
-Observe unit and result port
-----------------------------
+We compute the conditions one cycle ahead into a single cluster flop, so
+``hold`` is an OR of nine flops. The late ``hold`` only chooses between the
+values prepared for a held cycle and for an issue cycle.
 
-Each enabled pair ``p`` has a 32-bit accumulator. In O, a loaded pair ORs
-``faulty ^ fault_free`` into it. In the issue cycle after END's O stage (the
-dump), each enabled accumulator is copied into the result queue as one beat and
-cleared. Pair 0's beat enters first.
+Observe unit and result queue
+-----------------------------
 
-.. list-table::
-   :header-rows: 1
+Each pair ``p`` has a 32-bit accumulator. In O, a loaded pair ORs
+``faulty ^ fault_free`` into it if the pair is enabled in OBS_CTRL in that
+cycle. The dump is the issue cycle after END's O stage. In it, each pair that
+is enabled in that cycle is copied into the result queue as one beat, pair 0
+first, and both accumulators are cleared, enabled or not. A beat carries the
+detect mask, the pass number and the pair (format in the cluster interface,
+section Result port).
 
-   * - ``result_data`` bits
-     - Field
-   * - 31:0
-     - detect mask
-   * - 47:32
-     - pass number within the run, from 0
-   * - 48
-     - pair
-   * - 63:49
-     - zero
+A pair thus collects only the cycles of the current pass in which it was
+enabled. A pair that is disabled and enabled again within a pass keeps what it
+collected before, but it never carries bits into the next pass. OBS_CTRL acts
+from the cycle after its write, for the accumulation, the dump and the dump
+hold alike.
+
+The result queue has four entries. It keeps sending during a hold, which is
+what ends a dump hold.
 
 Neighbor links
 --------------
 
-Each direction is a 64-bit valid/ready channel on ``clk`` carrying two words
-(word 0 in bits 31:0). A beat moves at a rising edge where valid and ready are
-both high. The receive queue has four entries and a registered ``rx_ready``
-that is high while at least two entries are free. The transmit queue has two
-entries; ``tx_valid`` and ``tx_data`` come from its head.
+Each direction is a 64-bit valid/ready channel on ``clk`` carrying two words.
+The receive queue has four entries. Its ``rx_ready`` is a flop, set from the
+queue's next state, and is high in a cycle exactly when at least two entries
+are free in that cycle. A beat can only arrive while ``rx_ready`` is high, so
+the queue never holds more than three beats, and the fourth entry stays
+unused. The transmit queue has two entries.
 
-Program rule. Clusters are not in lock step, so a receive that waits for a
-beat holds the whole cluster. A program pair is deadlock-free when, in each
-direction:
+Clusters are not in lock step, so a receive that waits for a beat holds the
+whole cluster. Neighbor programs must therefore keep the program rule given in
+the cluster interface, section Neighbor links.
 
-1. every send that a receive of the neighbor depends on is issued at a lower
-   address than any receive of the sender that depends on the neighbor's reply
-   (the send reaches the transmit queue in its own E, before a later hold can
-   freeze it), and
-2. the sender is never more than six beats (transmit plus receive depth) ahead
-   of the receiver's pops.
-
-The status bits LINK_STALL and LINK_WAIT flag a hold that has lasted
-256 cycles with a transmit queue full or a needed receive queue empty.
-
-Load port
----------
-
-``load_data`` is 128 bits with ``load_valid`` and ``load_ready``. LOAD_PTR
-bit 31 selects the beat type.
-
-* Instruction beat (bit 31 = 0): ``load_data[63:0]`` is written to global lane
-  ``2p`` and ``load_data[127:64]`` to lane ``2p+1`` at address ``A``, where
-  ``p`` is LOAD_PTR[11:8] and ``A`` is LOAD_PTR[7:0]. The pointer then
-  advances: ``A`` increments, and after 255 it wraps to 0 and ``p``
-  increments (wrapping after 15). A beat is accepted only while the sequencer
-  is stopped and MBIST is idle; otherwise it is consumed, dropped and sets
-  ERROR.
-* Vector beat (bit 31 = 1): the four words enter the vector queue (four
-  beats), word ``i`` in bits ``32i+31:32i``. ``load_ready`` is low while the
-  queue is full.
-
-The load path is empty when no accepted instruction beat waits to be written.
+LINK_STALL is set at the edge that ends the 256th consecutive cycle in which
+the transmit-full hold condition holds, in either direction. LINK_WAIT is set
+in the same way by the receive-empty condition. A cycle without the condition
+restarts the count, and the count runs whether or not another cause also holds
+the cluster. Both bits stay set until CLEAR or a core reset.
 
 Register port
 -------------
 
-A four-phase request/acknowledge port on ``reg_clk``. The host drives
-``reg_addr``, ``reg_write`` and ``reg_wdata``, raises ``reg_req`` and holds all
-of them until ``reg_ack`` rises; ``reg_rdata`` is valid while ``reg_ack`` is
-high. The host then drops ``reg_req``, and ``reg_ack`` falls. A new access
-starts only after ``reg_ack`` has fallen.
+The register port is a four-phase request/acknowledge port on ``reg_clk``. Its
+register side passes each access to the core over a level handshake. It
+captures address, write flag and write data into registers without reset and
+raises its internal request. The core takes the request through a two-flop
+synchronizer, carries out the access in one ``clk`` cycle and raises its
+acknowledge at the edge that ends that cycle. A read returns the register
+values of that cycle, and a write takes effect at that edge, so a command acts
+from the next cycle. The core holds its acknowledge until it sees the request
+fall.
 
-Every access is carried out in the core domain. The register side captures
-address and data, raises its internal request, and the core acknowledges after
-the access. The register side drops its internal request as soon as it sees
-the acknowledge. The captured address, write data and read data registers have
-no reset.
-
-Register map (word addresses). Unmapped addresses read zero and ignore writes;
-every access is acknowledged.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Contents
-   * - 0x000
-     - CTRL
-     - W
-     - bit 0 RUN, bit 1 STOP, bit 2 MBIST, bit 3 CLEAR; writing 1 acts
-   * - 0x001
-     - STATUS
-     - R
-     - bit 0 RUNNING, 1 MBIST_BUSY, 2 MBIST_DONE, 3 MBIST_PASS, 4 ERROR,
-       5 LINK_STALL, 6 LINK_WAIT, 7 LOAD_EMPTY, 8 STOP_PENDING
-   * - 0x002
-     - PASSES
-     - RW
-     - bits 15:0, passes per run
-   * - 0x003
-     - LOAD_PTR
-     - RW
-     - bit 31 beat type, bits 11:8 lane pair, bits 7:0 address
-   * - 0x004
-     - OBS_CTRL
-     - RW
-     - bits 1:0 pair enables, reset value 3
-   * - 0x005
-     - MBIST_FAIL
-     - R
-     - bit ``g`` set when SRAM ``g`` failed the last MBIST
-   * - 0x006
-     - RUN_CYCLES
-     - R
-     - clock cycles with RUNNING set since the last accepted RUN
-   * - 0x007
-     - HOLD_CYCLES
-     - R
-     - of those, cycles with ``hold`` high
-   * - 0x008
-     - CONFLICT_CYCLES
-     - R
-     - of those, cycles with some tile's ``hold_req`` high
-   * - 0x009
-     - PASS_DONE
-     - R
-     - passes dumped since the last accepted RUN
-   * - 0x100 to 0x1FF
-     - FORCE
-     - W
-     - address ``0x100 + 32t + 2k + s``: lane ``k`` of tile ``t``,
-       ``s = 0`` force mask, ``s = 1`` force value
-
-Commands. RUN and MBIST are accepted only while the sequencer is stopped,
-MBIST is idle and the load path is empty. A refused command, a FORCE write
-while running and an instruction beat while running or during MBIST set ERROR
-and change nothing else. CLEAR clears ERROR, LINK_STALL and LINK_WAIT and acts
-before the other bits of the same write. RUN and MBIST written together are
-both refused. STOP is ignored while stopped.
+The register side takes the acknowledge through its own two-flop
+synchronizer. At the edge after it sees it, the register side captures the
+read data, drops its internal request and raises ``reg_ack``. It drops the
+request whatever ``reg_req`` does, so a core reset after that point cannot
+carry the access out a second time. A new access is captured only once the
+register side sees the core's acknowledge low again. The cluster interface
+gives the phases of an access at the port and their length.
 
 Memory BIST
 -----------
 
-MBIST runs March C- on all 32 SRAMs in parallel: up(w0); up(r0, w1);
+MBIST runs March C- on all SRAMs in parallel: up(w0); up(r0, w1);
 up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with all-zero and all-one
-words, and compares each SRAM's read data separately. MBIST_DONE and
-MBIST_PASS are set at the end, and MBIST_FAIL holds one bit per SRAM. MBIST
-leaves every SRAM at zero, so the program must be loaded again afterwards.
+words, and compares each SRAM's read data separately. The controller issues
+one operation per cycle, 2,560 in all (256 addresses, six elements, four of
+them with two operations per address). An operation reaches the SRAM pins one
+cycle after it is issued, and its read data is compared one cycle after that.
+
+MBIST_BUSY is therefore high for 2,563 cycles, from the cycle after the
+accepted MBIST command. MBIST_DONE is set at the edge at which MBIST_BUSY
+falls, and MBIST_PASS with it if no SRAM failed. An accepted MBIST clears
+MBIST_DONE, MBIST_PASS and every fail bit at its start. A fail bit is set as
+soon as its SRAM miscompares, so while MBIST runs the fail bits show the
+failures found so far. They keep their value until the next accepted MBIST or
+a core reset.
+
+MBIST leaves every SRAM at zero, so the program must be loaded again
+afterwards. A core reset abandons MBIST and leaves the SRAMs partly
+overwritten, so the program must be loaded again then too.
 
 Resets
 ------
 
 ``rst_n`` (core) and ``reg_rst_n`` (register) are active low, asynchronous at
-the pins and synchronized on both edges. A synchronized reset clears every
-register of its domain synchronously, except register-file entries, the
-register port's captured payload and the SRAM contents, which keep the
-program. The handshake outputs of a domain (``load_ready``, ``result_valid``,
-the link valids and readies, ``reg_ack``) fall one cycle before its state is
-cleared and rise only after it is released. No port accepts a transfer while
-the logic behind it is in reset.
+the pins and synchronized on assertion and on release, each by a three-flop
+synchronizer in its own domain. A synchronized reset clears the registers of
+its domain synchronously, so the domain's clock must run while its reset is
+low. Queue storage is cleared along with the queue pointers. The reset leaves
+alone the register-file entries, the tile's data registers that act only
+behind a valid flag (instruction fields, read order, staging and operand
+registers), the register port's captured address, write data and read data on
+both sides, and the SRAM contents, which keep the program.
 
-* Core reset alone: the sequencer stops, MBIST is abandoned, queues,
-  accumulators, counters, force registers and status bits clear. A register
-  access whose acknowledge the register side has not seen waits and is carried
-  out once after the reset ends. An access whose acknowledge it has seen is
-  complete, with the read data from before the reset.
-* Register reset alone: ``reg_ack`` falls and the access in flight is
-  abandoned. If the core had already seen it, it has been carried out once;
-  otherwise it is not carried out. The core domain runs on.
-* Both together: all of the above.
+The handshake outputs of a domain (``load_ready``, ``result_valid``, the link
+valids and readies, ``reg_ack``) fall at the second edge that samples the
+reset pin low, one cycle before the internal reset is asserted. No port
+therefore accepts a transfer while the logic behind it is in reset. The
+internal reset is released at the third edge that samples the pin high.
+``load_ready`` and the two ``rx_ready`` outputs rise one cycle after that, the
+valids rise once their queues hold a beat again, and the register side can
+capture a ``reg_req`` at its first edge after the release.
 
-Minimum lengths. ``rst_n`` must be low for at least 25 ns: the register side
-needs up to three ``reg_clk`` cycles (15 ns) to see an acknowledge already in
-its synchronizer, capture the read data and drop its request, and the core's
-own synchronizer needs three ``clk`` edges. ``reg_rst_n`` must be low for at
-least 25 ns, so that the core sees the internal request fall and drops its
-acknowledge before the register side accepts a new access.
+* A core reset alone stops the sequencer and abandons MBIST. The queues,
+  accumulators, import words, counters, force registers and status bits clear,
+  so queued vectors, results and link beats are lost. The register side runs
+  on, and a register access that meets the reset is completed, waits or is
+  repeated as the cluster interface lists per phase.
+* A register reset alone drops ``reg_ack`` and abandons the access in flight,
+  with the outcomes per phase that the cluster interface lists. The core
+  domain runs on.
+* Both resets together have all of the above effects.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``reg_rst_n`` must each be low for at least 25 ns, and in any
+case for at least five ``reg_clk`` cycles and four ``clk`` cycles of the clocks
+as they run. With both clocks at 100 MHz (shift mode, or a testbench) this is
+50 ns.
+
+``rst_n`` must last until the register side has finished with an acknowledge
+that the core raised just before its own reset took effect. Otherwise the core
+would leave reset, still see the internal request high, and carry out the
+access a second time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Time
+   * - The core's reset synchronizer clears the core state, during which the
+       core can still raise an acknowledge
+     - 3 ``clk`` edges
+     - 2.9 ns
+   * - The register side sees that acknowledge, captures the read data and
+       drops its internal request
+     - 3 ``reg_clk`` cycles
+     - 15.0 ns
+   * - Sum
+     - 
+     - 17.9 ns
+
+``reg_rst_n`` must last until the core has seen the internal request fall and
+has dropped its acknowledge. Otherwise the register side, once released, could
+take the stale acknowledge for the next access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Time
+   * - The register side's reset synchronizer clears the internal request
+     - 3 ``reg_clk`` edges
+     - 15.0 ns
+   * - The core's request synchronizer sees the request fall
+     - 2 ``clk`` edges
+     - 1.9 ns
+   * - The core drops its acknowledge
+     - 1 ``clk`` edge
+     - 1.0 ns
+   * - Sum
+     - 
+     - 17.9 ns
+
+At the functional clocks the 25 ns minimum leaves 7.1 ns in both cases, more
+than one ``reg_clk`` period, which covers the unknown phase between the pin
+and the first synchronizer edge. We count no credit for the release here and
+keep it as margin.
+
+At slower clocks one clock's cycles can dominate, so we count in periods
+(``Tc`` of ``clk``, ``Tr`` of ``reg_clk``) and take the release into account.
+After its pin rises, each domain stays in reset for three more edges of its
+own clock and only then samples the other side's handshake level again. That
+credit is three ``clk`` cycles for ``rst_n`` and three ``reg_clk`` cycles for
+``reg_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Steps, with the phase
+     - Credit at release
+     - Low time must exceed
+   * - ``rst_n``
+     - ``3 Tc + 3 Tr``
+     - ``3 Tc``
+     - ``3 Tr``
+   * - ``reg_rst_n``
+     - ``4 Tr + 3 Tc``
+     - ``3 Tr``
+     - ``Tr + 3 Tc``
+
+The three ``reg_clk`` cycles of the ``rst_n`` steps already include the
+phase, since they count from the acknowledge. The ``reg_rst_n`` steps add one
+``reg_clk`` cycle for the phase of the pin against the first synchronizer
+edge. Five ``reg_clk`` cycles cover both bounds whenever ``clk`` is at least
+as fast as ``reg_clk`` (``5 Tr >= Tr + 4 Tc``). Four ``clk`` cycles cover the
+``reg_rst_n`` bound whenever ``clk`` is the slower clock
+(``4 Tc >= Tr + 3 Tc``), and they also let the core's synchronizer sample the
+pin low at three edges at least.
 
 Test
 ----
 
-Full scan in both domains. Each tile has four chains, brought to cluster ports
+Both domains have full scan. Each tile has four chains, brought to cluster ports
 ``scan_in[4t+c]`` and ``scan_out[4t+c]``. The cluster's own flops form chains
 32 to 38 (``clk``) and chain 39 (``reg_clk``). In the ``shift`` mode
 ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz.

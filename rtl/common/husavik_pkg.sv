@@ -2,7 +2,7 @@
 package husavik_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 5;
   localparam int TILES = 8;
   localparam int BANKS = 2 * LANES;
   localparam int SLOTS = 4 * LANES;
@@ -38,8 +38,8 @@ package husavik_pkg;
   localparam logic [7:0] SRC_UNUSED = 8'hFF;
 
   // exchange select codes
-  localparam logic [5:0] XSEL_LINK_BASE = 6'd32;
-  localparam logic [5:0] XSEL_VECTOR_BASE = 6'd36;
+  localparam logic [5:0] XSEL_LINK_BASE = 6'(GLOBAL_LANES);
+  localparam logic [5:0] XSEL_VECTOR_BASE = 6'(GLOBAL_LANES + 4);
   localparam logic [5:0] XSEL_NONE = 6'd63;
 
   // exchange destinations and the global lane that owns each
@@ -71,6 +71,7 @@ package husavik_pkg;
   localparam logic [11:0] REG_HOLD_CYCLES = 12'h007;
   localparam logic [11:0] REG_CONFLICT_CYCLES = 12'h008;
   localparam logic [11:0] REG_PASS_DONE = 12'h009;
+  localparam logic [11:0] REG_MBIST_FAIL_HIGH = 12'h00A;
   localparam logic [11:0] REG_FORCE_BASE = 12'h100;
 
 endpackage

@@ -1,0 +1,204 @@
+Design review
+=============
+
+The plan was checked before any design work by working concrete cases through
+it step by step: area and pin counts against the floorplan, timing budgets
+across the tile boundary, the clock and power plans, and the design's own
+hazards. Every finding below comes with the case that fails, and the fix is
+now part of the specification and the plan. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A word in tile 0 needs two R cycles while X works on the word before it.
+       If X and the exchange go on, the result register moves ahead while the
+       import words stand still, so a later import takes the wrong result and a
+       link transmit register sends one word twice.
+     - serious
+     - A hold freezes every pipeline register of the cluster, X, the exchange,
+       link pushes and pops, vector pops and the observe unit included. Only the
+       conflicting tile's operand staging loads.
+     - ``+test=conflict``, with up to eight passes, cross-tile imports, bypass
+       and link sends in flight, checked against the model.
+   * - R2
+     - ``tx_ready`` falls and reaches the pins at 55% of the cycle. A hold cannot
+       reach the far tiles in the same cycle (about 1,019 ps flat against
+       952 ps), so the next word overwrites the one that was not taken.
+     - serious
+     - A two-entry transmit queue per direction, with the hold taken from its
+       registered occupancy.
+     - ``+test=link`` with random neighbor ``ready`` on both links, every word
+       received once and in order.
+   * - R3
+     - The host starts a run before the first vector beat, or pauses
+       ``load_valid``. An instruction imports a stale vector word and the detect
+       mask is wrong without any error. Nothing said when a queue head is
+       consumed.
+     - serious
+     - The cluster holds when a needed vector or link word is missing, decided
+       a cycle ahead from registered state. Pop bits in the owning lane's word
+       consume the heads.
+     - ``+test=load`` with gaps in ``load_valid`` and a run started before any
+       vector beat.
+   * - R4
+     - The kit's SRAM model ORs writes together and drives X while ``ce_in`` is
+       low, so March C- fails on every SRAM and program reloads merge. MBIST
+       could also start during a run, and its backgrounds leave END or NOP in
+       every word.
+     - serious
+     - Our own behavioral model of ``fakeram_256x64`` in which a write replaces
+       the word. Fetch-valid qualifies IR and ``hold_req``. RUN, MBIST and
+       instruction beats are interlocked, refused commands set ERROR, STOP ends
+       a run, and the program is reloaded after MBIST.
+     - ``+test=mbist`` on RTL and on the final netlist, with one injected SRAM
+       bit fault that MBIST must flag. ``+test=register`` checks that MBIST is
+       refused during a run.
+   * - R5
+     - A core reset during the acknowledge phase of a register write. After the
+       release the core sees the request high and its acknowledge low, and
+       starts the run a second time.
+     - serious
+     - The register side drops its internal request as soon as it sees the
+       acknowledge. An access caught before its acknowledge is carried out once
+       after the reset.
+     - ``+test=reset_core``, with a core reset in each phase of a register
+       write.
+   * - R6
+     - ``load_ready`` is a flop with a synchronous clear and stays high through
+       the cycle in which ``rst_n`` falls. The beat taken at the next edge is
+       lost.
+     - serious
+     - Reset assertion is synchronized as well as release, and the handshake
+       outputs fall one cycle before the state behind them is cleared.
+     - ``+test=reset_core``, ``+test=reset_register`` and ``+test=reset_both``,
+       each reset asserted in each cycle of a transfer on every port.
+   * - R7
+     - Two clusters each send six beats to the other before reading any. Each
+       direction holds only its queue depth, so both clusters hold for good.
+     - serious
+     - A program rule bounds the unread beats per direction, the workload
+       generator keeps it, and LINK_STALL flags a long hold with a full
+       transmit queue.
+     - ``+test=link`` at the rule's bound, and LINK_STALL seen set by a program
+       that breaks the rule.
+   * - R8
+     - With ``instr`` arriving at 45%, the conflict count and the full read
+       schedule in F miss the cycle by 50 to 150 ps at SS.
+     - serious
+     - ``instr`` input budget of 35%. F registers only the per-bank read flags
+       and the pass count, and the port addresses and crossbar selects are
+       derived at the start of R.
+     - Placed timing of the tile at SS, in the tile's run record.
+   * - R9
+     - With ``hold_req`` out at 85% and ``hold`` in at 55%, the cluster has
+       381 ps for about 595 um of wire, the OR and clock OCV, and misses by
+       about 110 ps.
+     - serious
+     - ``hold`` input budget of 65%, the OR at the spine center routed on M6
+       and M7, and the ``clk`` trunk run to the spine center before it
+       branches.
+     - Flat timing of the hold path after the first cluster placement.
+   * - R10
+     - The last observe pairs reach the accumulators two issue cycles after
+       END's X, so a dump at END moves them into the next pass.
+     - minor
+     - The accumulators are copied and cleared in the issue cycle after END's
+       O stage.
+     - ``+test=observe``, whose last word's pair differs.
+   * - R11
+     - At two lanes per tile there are 24 exchange destinations but only 16
+       lanes to own them.
+     - minor
+     - At two or three lanes the freed specifier bits give each lane a second
+       select. The specification has the ownership table for each lane count.
+     - The specification's table. No build at two lanes is planned.
+   * - R12
+     - The instruction depth had no budget. 6,000 gates over 32 lanes take 73%
+       of the words before any copy or import.
+     - minor
+     - The workload is sized at about 5,000 gates, 217 of 256 words with
+       copies, as derived in the plan.
+     - ``+test=throughput``, whose program must fit.
+   * - R13
+     - The tile's drop along its M6 straps between the cluster's M7 crossings
+       differs with the placement, and neither level's analysis sees it (1 mV
+       at 20 um spacing, 6 mV at 50 um).
+     - minor
+     - The tile column pitch is a multiple of the M7 strap pitch, and the
+       tile's own analysis feeds its grid at those crossings.
+     - The grid note, per placement.
+   * - R14
+     - The exchange estimate is low. 768 bits of 40:1 multiplexing with select
+       and broadcast buffering come to about 22,000 cells rather than 12,000,
+       and about 14 mW at peak.
+     - minor
+     - None to the design. The first synthesis measures it, and the plan is
+       corrected from the measurement without padding or cutting function.
+     - The cell count per unit of the first synthesis.
+
+Checked and found sound in the same pass: the one-cycle bypass, distinct-read
+counting per bank, bank reads after an X write, field widths at four and five
+lanes, unit counts and port widths, the tile area at 2.5:1 and 64%, the
+cluster's width and spine height, tile pins against free M5 tracks, scan chain
+lengths, the exchange and SRAM-to-tile timing, and a register reset alone.
+
+Second review
+-------------
+
+A second pass over the plan, with the specification written, worked the
+pipeline and the protocols through their corner cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - A word needs several R passes while the word ahead of it waits in X.
+       If each pass loads the operand registers, the operands of the word
+       frozen in X change under it, and so do its outputs and the bypass.
+     - serious
+     - A staging register per operand slot keeps the reads of the earlier
+       passes. All 16 operand registers load together in the issue cycle that
+       ends the hold.
+     - ``+test=conflict``.
+   * - R16
+     - Two clusters exchange words, and in each the send and the receive that
+       waits for the neighbor's reply sit at the same address. Both receives
+       find empty queues and hold, which also freezes both sends, so the link
+       queues stay empty for good.
+     - serious
+     - The program rule puts every such send at a lower address than the
+       receive. LINK_WAIT flags a long hold with a needed receive queue empty.
+     - ``+test=link`` with two clusters in a loop.
+   * - R17
+     - The next pass starts before the last pass's observe pairs have been
+       dumped and then waits for vectors. A host that sends the next vectors
+       only after it has the result waits for ever, with the result held in
+       the accumulators.
+     - serious
+     - After END nothing is fetched until END's pairs have been accumulated
+       and dumped (the drain).
+     - ``+test=load`` with a host that waits for each result before it sends
+       more vectors.
+   * - R18
+     - A core reset arrives while the register side is finishing an access
+       that it has seen acknowledged. The reset clears the read data before
+       the capture, and the access completes with wrong data.
+     - serious
+     - The captured payload and the read data have no reset, and the minimum
+       core reset outlasts the register side's capture and the release of its
+       request.
+     - ``+test=reset_core``.
