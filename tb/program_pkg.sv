@@ -1,0 +1,229 @@
+// Program images for the directed and random testbench cases
+package program_pkg;
+
+  import husavik_pkg::*;
+
+  typedef logic [63:0] word_t;
+
+  class program_builder;
+
+    word_t words [GLOBAL_LANES][IMEM_DEPTH];
+    int end_address;
+    int written_at [TILES][BANKS][ENTRIES];
+    int vector_pops;
+    int receive_pops [2];
+    int transmit_pushes [2];
+    int vector_tail;
+    int receive_tail [2];
+
+    // random body settings
+    int eval_percent = 90;
+    int force_percent = 0;
+    int write_percent = 90;
+    int import_read_percent = 15;
+    int import_select_percent = 40;
+    int observe_percent = 30;
+    int max_bank_reads = 2;
+
+    function new();
+      clear();
+    endfunction
+
+    static function word_t nop_word();
+      word_t w = '0;
+      w[SRC_LO +: 32] = '1;
+      w[XSEL_HI:XSEL_LO] = XSEL_NONE;
+      return w;
+    endfunction
+
+    static function word_t eval_word(logic [1:0] op, logic [15:0] table_bits, logic [7:0] source [4],
+                                     logic [4:0] dst, logic write_enable);
+      word_t w = nop_word();
+      w[OP_HI:OP_LO] = op;
+      w[TT_HI:TT_LO] = table_bits;
+      for (int j = 0; j < 4; j++) w[SRC_LO + 8*j +: 8] = source[j];
+      w[DST_HI:DST_LO] = dst;
+      w[WE_BIT] = write_enable;
+      return w;
+    endfunction
+
+    function void clear();
+      for (int g = 0; g < GLOBAL_LANES; g++)
+        for (int a = 0; a < IMEM_DEPTH; a++)
+          words[g][a] = nop_word();
+      for (int t = 0; t < TILES; t++)
+        for (int b = 0; b < BANKS; b++)
+          for (int e = 0; e < ENTRIES; e++)
+            written_at[t][b][e] = -1;
+      end_address = 0;
+      vector_pops = 0;
+      receive_pops[0] = 0;
+      receive_pops[1] = 0;
+      transmit_pushes[0] = 0;
+      transmit_pushes[1] = 0;
+    endfunction
+
+    function void set_select(int lane, int address, int code);
+      words[lane][address][XSEL_HI:XSEL_LO] = 6'(code);
+    endfunction
+
+    function void pop_vector(int address);
+      words[OWNER_VECTOR_POP][address][POP_VECTOR_BIT] = 1'b1;
+      vector_pops++;
+    endfunction
+
+    function void pop_receive(int direction, int address);
+      words[OWNER_EAST_POP + direction][address][POP_LINK_BIT] = 1'b1;
+      receive_pops[direction]++;
+    endfunction
+
+    function void send(int direction, int address, int code0, int code1);
+      set_select(DEST_LINK_BASE + 2*direction, address, code0);
+      set_select(DEST_LINK_BASE + 2*direction + 1, address, code1);
+      if (code0 < 40 || code1 < 40) transmit_pushes[direction]++;
+    endfunction
+
+    function void observe(int pair, int address, int faulty, int fault_free);
+      set_select(DEST_OBSERVE_BASE + 2*pair, address, faulty);
+      set_select(DEST_OBSERVE_BASE + 2*pair + 1, address, fault_free);
+    endfunction
+
+    // Pops of each queue in one pass, and whether a select reads a queue after
+    // its last pop, which needs one beat more than the pops.
+    function void count_queue_use();
+      int last_pop [3];
+      int last_select [3];
+      foreach (last_pop[q]) begin
+        last_pop[q] = -1;
+        last_select[q] = -1;
+      end
+      vector_pops = 0;
+      receive_pops[0] = 0;
+      receive_pops[1] = 0;
+      for (int a = 0; a <= end_address; a++) begin
+        if (words[OWNER_VECTOR_POP][a][POP_VECTOR_BIT]) begin
+          vector_pops++;
+          last_pop[0] = a;
+        end
+        for (int d = 0; d < 2; d++)
+          if (words[OWNER_EAST_POP + d][a][POP_LINK_BIT]) begin
+            receive_pops[d]++;
+            last_pop[1 + d] = a;
+          end
+        for (int g = 0; g < DESTS; g++) begin
+          int code = words[g][a][XSEL_HI:XSEL_LO];
+          if (code >= XSEL_VECTOR_BASE && code < XSEL_VECTOR_BASE + 4) last_select[0] = a;
+          if (code >= XSEL_LINK_BASE && code < XSEL_LINK_BASE + 2) last_select[1] = a;
+          if (code >= XSEL_LINK_BASE + 2 && code < XSEL_LINK_BASE + 4) last_select[2] = a;
+        end
+      end
+      vector_tail = (last_select[0] > last_pop[0]) ? 1 : 0;
+      receive_tail[0] = (last_select[1] > last_pop[1]) ? 1 : 0;
+      receive_tail[1] = (last_select[2] > last_pop[2]) ? 1 : 0;
+    endfunction
+
+    function void finish(int address);
+      words[0][address][OP_HI:OP_LO] = OP_END;
+      end_address = address;
+      count_queue_use();
+    endfunction
+
+    function void place(int lane, int address, word_t w);
+      logic [5:0] keep_select = words[lane][address][XSEL_HI:XSEL_LO];
+      logic [1:0] keep_pops = words[lane][address][1:0];
+      words[lane][address] = w;
+      words[lane][address][XSEL_HI:XSEL_LO] = keep_select;
+      words[lane][address][1:0] = keep_pops;
+      if ((w[OP_HI:OP_LO] == OP_EVAL || w[OP_HI:OP_LO] == OP_EVAL_FORCE) && w[WE_BIT])
+        written_at[lane / LANES][2*(lane % LANES) + w[DST_HI]][w[DST_HI-1:DST_LO]] = address;
+    endfunction
+
+    // an entry written before this address, preferring the most recent writes
+    function logic [7:0] pick_source(int tile, int address, ref int bank_reads [BANKS][ENTRIES], ref int bank_count [BANKS]);
+      int candidates [$];
+      int recent [$];
+      for (int b = 0; b < BANKS; b++)
+        for (int e = 0; e < ENTRIES; e++)
+          if (written_at[tile][b][e] >= 0 && written_at[tile][b][e] < address) begin
+            if (bank_reads[b][e] == 0 && bank_count[b] >= max_bank_reads) continue;
+            candidates.push_back(16*b + e);
+            if (written_at[tile][b][e] >= address - 2) recent.push_back(16*b + e);
+          end
+      if (candidates.size() == 0 || $urandom_range(99) < import_read_percent)
+        return (candidates.size() == 0 && $urandom_range(3) == 0) ? SRC_UNUSED : (SRC_IMPORT0 + 8'($urandom_range(1)));
+      begin
+        int spec;
+        spec = (recent.size() > 0 && $urandom_range(1) == 0) ? recent[$urandom_range(recent.size() - 1)]
+                                                             : candidates[$urandom_range(candidates.size() - 1)];
+        if (bank_reads[spec / 16][spec % 16] == 0) bank_count[spec / 16]++;
+        bank_reads[spec / 16][spec % 16]++;
+        return 8'(spec);
+      end
+    endfunction
+
+    // random evaluations over a range of addresses, with imports and observe loads
+    function void random_body(int first, int last);
+      for (int a = first; a <= last; a++) begin
+        for (int t = 0; t < TILES; t++) begin
+          int bank_reads [BANKS][ENTRIES];
+          int bank_count [BANKS];
+          foreach (bank_reads[b, e]) bank_reads[b][e] = 0;
+          foreach (bank_count[b]) bank_count[b] = 0;
+          for (int k = 0; k < LANES; k++) begin
+            int lane = t*LANES + k;
+            if (lane == 0 && a == end_address && end_address != 0) continue;
+            if ($urandom_range(99) < eval_percent) begin
+              logic [7:0] source [4];
+              logic [1:0] op = ($urandom_range(99) < force_percent) ? OP_EVAL_FORCE : OP_EVAL;
+              for (int j = 0; j < 4; j++) source[j] = pick_source(t, a, bank_reads, bank_count);
+              place(lane, a, eval_word(op, 16'($urandom), source, 5'(a % 32),
+                                       ($urandom_range(99) < write_percent)));
+            end
+          end
+        end
+        for (int g = 0; g < 2*TILES; g++)
+          if ($urandom_range(99) < import_select_percent) set_select(g, a, $urandom_range(GLOBAL_LANES - 1));
+        if ($urandom_range(99) < observe_percent)
+          for (int p = 0; p < 2; p++)
+            observe(p, a, $urandom_range(GLOBAL_LANES - 1), ($urandom_range(3) == 0) ? XSEL_NONE : $urandom_range(GLOBAL_LANES - 1));
+      end
+    endfunction
+
+    // every lane writes every one of its entries once, from the import words
+    function void fill_entries(int first);
+      for (int step = 0; step < 2*ENTRIES; step++)
+        for (int g = 0; g < GLOBAL_LANES; g++) begin
+          logic [7:0] source [4];
+          source[0] = SRC_IMPORT0;
+          source[1] = SRC_IMPORT1;
+          source[2] = SRC_UNUSED;
+          source[3] = SRC_UNUSED;
+          place(g, first + step, eval_word(OP_EVAL, 16'($urandom), source, 5'(step), 1'b1));
+        end
+    endfunction
+
+    // One tile reads 2*passes distinct entries of one bank, so the word needs that
+    // many R cycles. The word before writes one of them, so the conflicting word
+    // takes it from the bypass while the writer waits in X, and that writer's
+    // result leaves on the east link and through an import word.
+    function void conflict(int address, int tile, int bank, int passes);
+      int distinct = (2*passes > ENTRIES) ? ENTRIES : 2*passes;
+      int writer = tile*LANES + bank / 2;
+      logic [7:0] source [4];
+      source[0] = SRC_IMPORT0;
+      source[1] = 8'(16*bank + ((address - 1) % 16));
+      source[2] = SRC_UNUSED;
+      source[3] = SRC_IMPORT1;
+      place(writer, address - 1, eval_word(OP_EVAL, 16'($urandom), source, 5'(16*(bank % 2) + ((address - 1) % 16)), 1'b1));
+      send(0, address - 1, writer, XSEL_NONE);
+      set_select(2*((tile + 1) % TILES), address - 1, writer);
+      for (int k = 0; k < LANES; k++) begin
+        for (int j = 0; j < 4; j++) source[j] = 8'(16*bank + (((address - 1) + ((4*k + j) % distinct)) % ENTRIES));
+        place(tile*LANES + k, address, eval_word(OP_EVAL, 16'($urandom), source, 5'(address % 32), 1'b1));
+      end
+      send(1, address, tile*LANES + $urandom_range(LANES - 1), tile*LANES + $urandom_range(LANES - 1));
+    endfunction
+
+  endclass
+
+endpackage
