@@ -1,0 +1,220 @@
+// Core side of the register port and the register map. The request level
+// from the register clock domain passes a two-flop synchronizer, the access is
+// carried out in one cycle against the held address and data, and the
+// acknowledge stays high until the request falls. Commands, the FORCE writes
+// onto the tiles' configuration bus and the run counters are kept here.
+module control_registers
+  import husavik_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // register port bridge
+  input  logic request,
+  input  logic request_write,
+  input  logic [11:0] request_address,
+  input  logic [31:0] request_data,
+  output logic acknowledge,
+  output logic [31:0] read_data,
+
+  // commands
+  output logic run_start,
+  output logic stop_request,
+  output logic mbist_start,
+  output logic command_start,
+  output logic clear,
+
+  // settings
+  output logic [15:0] passes,
+  output logic [1:0] pair_enable,
+  output logic [1:0] pair_enable_next,
+  output logic pointer_write,
+  input  logic [31:0] load_pointer,
+
+  // status
+  input  logic running,
+  input  logic stop_pending,
+  input  logic mbist_busy,
+  input  logic mbist_done,
+  input  logic mbist_pass,
+  input  logic [GLOBAL_LANES-1:0] mbist_fail,
+  input  logic load_pending,
+  input  logic beat_error,
+  input  logic link_stall,
+  input  logic link_wait,
+  input  logic hold,
+  input  logic conflict,
+  input  logic pass_done,
+
+  // tile configuration bus
+  output logic [TILES-1:0] cfg_valid,
+  output logic [4:0] cfg_addr,
+  output logic [31:0] cfg_data
+);
+
+  logic request_seen;
+  logic acknowledge_q;
+  logic access;
+  logic write_access;
+  logic ctrl_write;
+  logic force_write;
+  logic command_allowed;
+  logic command_refused;
+  logic error_q;
+  logic [15:0] passes_q;
+  logic [1:0] pair_enable_q;
+  logic [31:0] run_cycles_q;
+  logic [31:0] hold_cycles_q;
+  logic [31:0] conflict_cycles_q;
+  logic [16:0] pass_done_q;
+  logic [TILES-1:0] cfg_valid_q;
+  logic [4:0] cfg_addr_q;
+  logic [31:0] cfg_data_q;
+  logic [31:0] read_data_q;
+  logic [31:0] read_value;
+  logic [31:0] status;
+  logic [63:0] fail_bits;
+
+  sync_2ff #(
+    .WIDTH(1)
+  ) u_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .async_in(request),
+    .sync_out(request_seen)
+  );
+
+  // access
+  assign access = request_seen && !acknowledge_q;
+  assign write_access = access && request_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge_q <= 1'b0;
+    end else if (access) begin
+      acknowledge_q <= 1'b1;
+    end else if (!request_seen) begin
+      acknowledge_q <= 1'b0;
+    end
+  end
+
+  // commands
+  assign ctrl_write = write_access && (request_address == REG_CTRL);
+  assign command_allowed = !running && !mbist_busy && !load_pending && !(request_data[0] && request_data[2]);
+  assign run_start = ctrl_write && request_data[0] && command_allowed;
+  assign mbist_start = ctrl_write && request_data[2] && command_allowed;
+  assign command_start = run_start || mbist_start;
+  assign command_refused = ctrl_write && (request_data[0] || request_data[2]) && !command_allowed;
+  assign stop_request = ctrl_write && request_data[1] && running;
+  assign clear = ctrl_write && request_data[3];
+  assign force_write = write_access && (request_address[11:8] == REG_FORCE_BASE[11:8]);
+  assign pointer_write = write_access && (request_address == REG_LOAD_PTR);
+
+  // CLEAR acts first, so an error raised in the same cycle stays set
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_q <= 1'b0;
+    end else begin
+      error_q <= (error_q && !clear) || command_refused || (force_write && running) || beat_error;
+    end
+  end
+
+  // settings
+  assign pair_enable_next = (write_access && (request_address == REG_OBS_CTRL)) ? request_data[1:0] : pair_enable_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passes_q <= '0;
+      pair_enable_q <= 2'b11;
+    end else begin
+      if (write_access && (request_address == REG_PASSES)) begin
+        passes_q <= request_data[15:0];
+      end
+      pair_enable_q <= pair_enable_next;
+    end
+  end
+
+  // run counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_cycles_q <= '0;
+      hold_cycles_q <= '0;
+      conflict_cycles_q <= '0;
+      pass_done_q <= '0;
+    end else if (run_start) begin
+      run_cycles_q <= '0;
+      hold_cycles_q <= '0;
+      conflict_cycles_q <= '0;
+      pass_done_q <= '0;
+    end else begin
+      if (running) begin
+        run_cycles_q <= run_cycles_q + 32'd1;
+        if (hold) begin
+          hold_cycles_q <= hold_cycles_q + 32'd1;
+        end
+        if (conflict) begin
+          conflict_cycles_q <= conflict_cycles_q + 32'd1;
+        end
+      end
+      if (pass_done) begin
+        pass_done_q <= pass_done_q + 17'd1;
+      end
+    end
+  end
+
+  // FORCE writes to the tiles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_valid_q <= '0;
+      cfg_addr_q <= '0;
+      cfg_data_q <= '0;
+    end else begin
+      for (int t = 0; t < TILES; t++) begin
+        cfg_valid_q[t] <= force_write && !running && (request_address[7:5] == 3'(t));
+      end
+      if (force_write && !running) begin
+        cfg_addr_q <= request_address[4:0];
+        cfg_data_q <= request_data;
+      end
+    end
+  end
+
+  // read data
+  assign fail_bits = 64'(mbist_fail);
+  assign status = {23'd0, stop_pending, !load_pending, link_wait, link_stall, error_q,
+                   mbist_pass, mbist_done, mbist_busy, running};
+
+  always_comb begin
+    read_value = '0;
+    case (request_address)
+      REG_STATUS: read_value = status;
+      REG_PASSES: read_value = {16'd0, passes_q};
+      REG_LOAD_PTR: read_value = load_pointer;
+      REG_OBS_CTRL: read_value = {30'd0, pair_enable_q};
+      REG_MBIST_FAIL: read_value = fail_bits[31:0];
+      REG_MBIST_FAIL_HIGH: read_value = fail_bits[63:32];
+      REG_RUN_CYCLES: read_value = run_cycles_q;
+      REG_HOLD_CYCLES: read_value = hold_cycles_q;
+      REG_CONFLICT_CYCLES: read_value = conflict_cycles_q;
+      REG_PASS_DONE: read_value = {15'd0, pass_done_q};
+      default: read_value = '0;
+    endcase
+  end
+
+  // The read data register has no reset. Its value must survive a core reset
+  // that falls between the acknowledge and its capture on the register side.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_data_q <= request_write ? 32'd0 : read_value;
+    end
+  end
+
+  assign acknowledge = acknowledge_q;
+  assign read_data = read_data_q;
+  assign passes = passes_q;
+  assign pair_enable = pair_enable_q;
+  assign cfg_valid = cfg_valid_q;
+  assign cfg_addr = cfg_addr_q;
+  assign cfg_data = cfg_data_q;
+
+endmodule

@@ -1,0 +1,89 @@
+// Receive side of one neighbor link: four-entry queue with a registered ready
+module link_receive
+  import husavik_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic hold,
+  input  logic port_enable,
+
+  // port
+  input  logic rx_valid,
+  output logic rx_ready,
+  input  logic [63:0] rx_data,
+
+  // exchange side
+  input  logic pop,
+  output logic [1:0][31:0] head,
+
+  // empty in the next cycle, with and without the E-stage pop
+  output logic empty_held,
+  output logic empty_advanced
+);
+
+  logic [RX_DEPTH-1:0][63:0] entries_q;
+  logic [RX_DEPTH-1:0] read_select_q;
+  logic [1:0] write_pointer_q;
+  logic [2:0] count_q;
+  logic [2:0] count_held;
+  logic [2:0] count_advanced;
+  logic [2:0] count_next;
+  logic ready_q;
+  logic push;
+  logic pop_now;
+  logic [2:0] count_popped;
+  logic room_pushed;
+  logic room_kept;
+
+  // occupancy
+  assign rx_ready = ready_q;
+  assign push = rx_valid && rx_ready;
+  assign pop_now = pop && !hold;
+  assign count_held = count_q + {2'd0, push};
+  assign count_advanced = count_held - {2'd0, pop};
+  assign count_next = hold ? count_held : count_advanced;
+  assign empty_held = (count_held == 3'd0);
+  assign empty_advanced = (count_advanced == 3'd0);
+
+  // ready with and without this cycle's push, since rx_valid arrives late
+  assign count_popped = count_q - {2'd0, pop_now};
+  assign room_pushed = (count_popped + 3'd1 <= 3'(RX_DEPTH - 2));
+  assign room_kept = (count_popped <= 3'(RX_DEPTH - 2));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select_q <= RX_DEPTH'(1);
+      write_pointer_q <= '0;
+      count_q <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      if (pop_now) begin
+        read_select_q <= {read_select_q[RX_DEPTH-2:0], read_select_q[RX_DEPTH-1]};
+      end
+      write_pointer_q <= write_pointer_q + {1'b0, push};
+      count_q <= count_next;
+
+      // rx_ready is this flop, and port_enable in its next value drops it one
+      // cycle before the synchronized reset clears the queue.
+      ready_q <= port_enable && (push ? room_pushed : room_kept);
+    end
+  end
+
+  // storage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entries_q <= '0;
+    end else if (push) begin
+      entries_q[write_pointer_q] <= rx_data;
+    end
+  end
+
+  // head, one-hot read select straight from its flops
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < RX_DEPTH; i++) begin
+      head = head | (entries_q[i] & {64{read_select_q[i]}});
+    end
+  end
+
+endmodule

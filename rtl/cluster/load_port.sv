@@ -1,0 +1,109 @@
+// Load port. LOAD_PTR bit 31 decides whether a beat carries two instruction
+// words for one lane pair or four words for the vector queue. An instruction
+// beat is staged for one cycle while the sequencer's pin registers write it,
+// and is dropped with an error unless the sequencer is stopped, the memory
+// test is idle and no RUN or MBIST is being accepted in the same cycle.
+module load_port
+  import husavik_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic port_enable,
+
+  // port
+  input  logic load_valid,
+  output logic load_ready,
+  input  logic [127:0] load_data,
+
+  // LOAD_PTR
+  input  logic pointer_write,
+  input  logic pointer_vector,
+  input  logic [7 + $clog2(GLOBAL_LANES / 2):0] pointer_position,
+  output logic [31:0] pointer,
+
+  // interlocks
+  input  logic running,
+  input  logic mbist_busy,
+  input  logic command_start,
+  input  logic vector_room,
+
+  // vector queue
+  output logic vector_push,
+
+  // instruction write
+  output logic write_request,
+  output logic [7:0] write_address,
+  output logic [$clog2(GLOBAL_LANES / 2)-1:0] write_pair,
+  output logic [1:0][63:0] write_words,
+  output logic load_pending,
+  output logic beat_error
+);
+
+  localparam int PAIRS = GLOBAL_LANES / 2;
+  localparam int PAIR_BITS = $clog2(PAIRS);
+
+  logic vector_type_q;
+  logic [PAIR_BITS-1:0] pair_q;
+  logic [7:0] address_q;
+  logic ready_q;
+  logic pending_q;
+  logic [1:0][63:0] words_q;
+  logic transfer;
+  logic instruction_beat;
+  logic vector_type_next;
+
+  // beat decode
+  assign load_ready = ready_q;
+  assign transfer = load_valid && load_ready;
+  assign instruction_beat = transfer && !vector_type_q;
+  assign write_request = instruction_beat && !running && !mbist_busy && !command_start;
+  assign beat_error = instruction_beat && !write_request;
+  assign vector_push = transfer && vector_type_q;
+  assign vector_type_next = pointer_write ? pointer_vector : vector_type_q;
+
+  // pointer and ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vector_type_q <= 1'b0;
+      pair_q <= '0;
+      address_q <= '0;
+      ready_q <= 1'b0;
+      pending_q <= 1'b0;
+    end else begin
+      if (pointer_write) begin
+        vector_type_q <= pointer_vector;
+        {pair_q, address_q} <= pointer_position;
+      end else if (write_request) begin
+        address_q <= address_q + 8'd1;
+
+        // A pair past the last, as LOAD_PTR may be written, matches no SRAM
+        // and wraps to pair 0 like the last one.
+        if (address_q == 8'hFF) begin
+          pair_q <= (pair_q >= PAIR_BITS'(PAIRS - 1)) ? '0 : pair_q + PAIR_BITS'(1);
+        end
+      end
+
+      // load_ready is this flop. Taking port_enable into its next value drops
+      // it one cycle before the synchronized reset clears the port.
+      ready_q <= port_enable && (!vector_type_next || vector_room);
+      pending_q <= write_request;
+    end
+  end
+
+  // Staged words load on every transfer, so the interlocks stay off the
+  // enable path of the 128 flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      words_q <= '0;
+    end else if (transfer) begin
+      words_q <= load_data;
+    end
+  end
+
+  assign pointer = {vector_type_q, (23 - PAIR_BITS)'(0), pair_q, address_q};
+  assign write_address = address_q;
+  assign write_pair = pair_q;
+  assign write_words = words_q;
+  assign load_pending = pending_q;
+
+endmodule

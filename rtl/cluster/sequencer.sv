@@ -1,0 +1,207 @@
+// Instruction sequencer. One program counter addresses all instruction SRAMs,
+// through a copy of the address registers beside each tile's group of SRAMs.
+// While hold is high the address pins carry the address of the word in F, so
+// that word is read again. After END leaves F nothing valid is fetched until
+// the pass has been dumped, and the next pass starts at address 0 unless the
+// run ends.
+module sequencer
+  import husavik_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic hold,
+
+  // commands
+  input  logic run_start,
+  input  logic stop_request,
+  input  logic [15:0] passes,
+
+  // op field of global lane 0 in F
+  input  logic [1:0] lane0_op,
+
+  // memory test and program load
+  input  logic test_request,
+  input  logic test_write,
+  input  logic [7:0] test_address,
+  input  logic test_pattern,
+  input  logic load_write,
+  input  logic [7:0] load_address,
+  input  logic [$clog2(GLOBAL_LANES / 2)-1:0] load_pair,
+
+  // instruction memory pins
+  output logic [TILES-1:0][7:0] sram_address,
+  output logic [TILES-1:0] sram_enable,
+  output logic [GLOBAL_LANES-1:0] sram_write,
+  output logic pattern_select,
+  output logic pattern,
+  output logic [TILES-1:0] instr_valid,
+
+  // drain and run status
+  output logic end_observe,
+  output logic dump_pending,
+  output logic pass_done,
+  output logic running,
+  output logic stop_pending,
+  output logic [15:0] pass_number
+);
+
+  localparam int PAIR_BITS = $clog2(GLOBAL_LANES / 2);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    FETCH,
+    DRAIN
+  } run_state_e;
+
+  run_state_e state_q;
+  run_state_e state_d;
+  logic end_in_fetch;
+  logic last_pass;
+  logic fetch_next;
+  logic end_in_read_q;
+  logic end_in_execute_q;
+  logic end_in_exchange_q;
+  logic end_in_observe_q;
+  logic dump_q;
+  logic stop_pending_q;
+  logic [15:0] pass_q;
+  logic [TILES-1:0][7:0] next_address_q;
+  logic [TILES-1:0][7:0] read_address_q;
+  logic [TILES-1:0] fetch_valid_q;
+  logic [TILES-1:0] enable_q;
+  logic [GLOBAL_LANES-1:0] write_q;
+  logic pattern_select_q;
+  logic pattern_q;
+
+  // run state
+  assign end_in_fetch = (state_q == FETCH) && fetch_valid_q[0] && (lane0_op == OP_END);
+  assign last_pass = stop_pending_q || (pass_q == passes - 16'd1);
+  assign pass_done = dump_q && !hold;
+  assign fetch_next = ((state_q == FETCH) && !end_in_fetch) || (pass_done && !last_pass);
+
+  always_comb begin
+    state_d = state_q;
+    case (state_q)
+      IDLE: begin
+        if (run_start) begin
+          state_d = FETCH;
+        end
+      end
+      FETCH: begin
+        if (end_in_fetch && !hold) begin
+          state_d = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (pass_done) begin
+          state_d = last_pass ? IDLE : FETCH;
+        end
+      end
+      default: state_d = IDLE;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      stop_pending_q <= 1'b0;
+      pass_q <= '0;
+    end else begin
+      state_q <= state_d;
+
+      if (state_d == IDLE) begin
+        stop_pending_q <= 1'b0;
+      end else if (stop_request) begin
+        stop_pending_q <= 1'b1;
+      end
+
+      if (run_start) begin
+        pass_q <= '0;
+      end else if (pass_done) begin
+        pass_q <= pass_q + 16'd1;
+      end
+    end
+  end
+
+  // END through R, X, E and O, then the dump
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_in_read_q <= 1'b0;
+      end_in_execute_q <= 1'b0;
+      end_in_exchange_q <= 1'b0;
+      end_in_observe_q <= 1'b0;
+      dump_q <= 1'b0;
+    end else if (!hold) begin
+      end_in_read_q <= end_in_fetch;
+      end_in_execute_q <= end_in_read_q;
+      end_in_exchange_q <= end_in_execute_q;
+      end_in_observe_q <= end_in_exchange_q;
+      dump_q <= end_in_observe_q;
+    end
+  end
+
+  // Address registers per tile group. While stopped, the memory test and the
+  // load port use them as well.
+  for (genvar t = 0; t < TILES; t++) begin : g_group
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_address_q[t] <= '0;
+        read_address_q[t] <= '0;
+        fetch_valid_q[t] <= 1'b0;
+        enable_q[t] <= 1'b0;
+      end else begin
+        enable_q[t] <= (state_d != IDLE) || test_request || load_write;
+
+        if (!hold) begin
+          read_address_q[t] <= next_address_q[t];
+          fetch_valid_q[t] <= fetch_next;
+        end
+
+        if (test_request) begin
+          next_address_q[t] <= test_address;
+        end else if (load_write) begin
+          next_address_q[t] <= load_address;
+        end else if (run_start) begin
+          next_address_q[t] <= '0;
+        end else if (!hold) begin
+          if (end_in_fetch) begin
+            next_address_q[t] <= '0;
+          end else if ((state_q == FETCH) || pass_done) begin
+            next_address_q[t] <= next_address_q[t] + 8'd1;
+          end
+        end
+      end
+    end
+
+    // The SRAM registers its address, so the hold has to reach the pins in the
+    // cycle it is raised.
+    assign sram_address[t] = hold ? read_address_q[t] : next_address_q[t];
+  end
+
+  // write strobes and pattern
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= '0;
+      pattern_select_q <= 1'b0;
+      pattern_q <= 1'b0;
+    end else begin
+      for (int g = 0; g < GLOBAL_LANES; g++) begin
+        write_q[g] <= (test_request && test_write) || (load_write && (load_pair == PAIR_BITS'(g / 2)));
+      end
+      pattern_select_q <= test_request;
+      pattern_q <= test_pattern;
+    end
+  end
+
+  assign sram_enable = enable_q;
+  assign sram_write = write_q;
+  assign pattern_select = pattern_select_q;
+  assign pattern = pattern_q;
+  assign instr_valid = fetch_valid_q;
+  assign end_observe = end_in_observe_q;
+  assign dump_pending = dump_q;
+  assign running = (state_q != IDLE);
+  assign stop_pending = stop_pending_q;
+  assign pass_number = pass_q;
+
+endmodule

@@ -1,0 +1,72 @@
+// Vector queue of four 128-bit beats, read by the exchange at its head
+module vector_queue
+  import husavik_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic hold,
+
+  // load side
+  input  logic push,
+  input  logic [127:0] push_data,
+  output logic room_next,
+
+  // exchange side
+  input  logic pop,
+  output logic [3:0][31:0] head,
+
+  // empty in the next cycle, with and without the E-stage pop
+  output logic empty_held,
+  output logic empty_advanced
+);
+
+  logic [VECTOR_DEPTH-1:0][127:0] entries_q;
+  logic [VECTOR_DEPTH-1:0] read_select_q;
+  logic [1:0] write_pointer_q;
+  logic [2:0] count_q;
+  logic [2:0] count_held;
+  logic [2:0] count_advanced;
+  logic [2:0] count_next;
+  logic pop_now;
+
+  // occupancy
+  assign pop_now = pop && !hold;
+  assign count_held = count_q + {2'd0, push};
+  assign count_advanced = count_held - {2'd0, pop};
+  assign count_next = hold ? count_held : count_advanced;
+  assign empty_held = (count_held == 3'd0);
+  assign empty_advanced = (count_advanced == 3'd0);
+  assign room_next = (count_next < 3'(VECTOR_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select_q <= VECTOR_DEPTH'(1);
+      write_pointer_q <= '0;
+      count_q <= '0;
+    end else begin
+      if (pop_now) begin
+        read_select_q <= {read_select_q[VECTOR_DEPTH-2:0], read_select_q[VECTOR_DEPTH-1]};
+      end
+      write_pointer_q <= write_pointer_q + {1'b0, push};
+      count_q <= count_next;
+    end
+  end
+
+  // storage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entries_q <= '0;
+    end else if (push) begin
+      entries_q[write_pointer_q] <= push_data;
+    end
+  end
+
+  // head, one-hot read select straight from its flops
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < VECTOR_DEPTH; i++) begin
+      head = head | (entries_q[i] & {128{read_select_q[i]}});
+    end
+  end
+
+endmodule

@@ -1,0 +1,49 @@
+// Staging and operand registers of the operand slots. A bank read made in a
+// pass before the last is kept in its slot's staging register, which loads
+// during the hold. The operand registers that feed X load only in an issue
+// cycle, every slot at once, from staging or from the crossbar, so X's operands
+// never change while its word waits.
+module tile_operands
+  import husavik_pkg::*;
+(
+  input  logic clk,
+  input  logic test_mode,
+  input  logic [LANES-1:0] operand_clk,
+  input  logic hold_req,
+  input  logic [SLOTS-1:0] slot_read,
+  input  logic [SLOTS-1:0] slot_now,
+  input  logic [SLOTS-1:0][31:0] crossbar_data,
+  output logic [SLOTS-1:0][31:0] operand
+);
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic stage_clk;
+    logic [31:0] staged;
+    logic [31:0] held;
+
+    // staging register
+    clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(hold_req & slot_now[s]),
+      .test_enable(test_mode),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      staged <= crossbar_data[s];
+    end
+
+    // Bypass, import and zero operands cannot change during the hold, so only
+    // bank reads of earlier passes come from staging.
+    always_ff @(posedge operand_clk[s/4]) begin
+      if (slot_read[s] & ~slot_now[s]) begin
+        held <= staged;
+      end else begin
+        held <= crossbar_data[s];
+      end
+    end
+
+    assign operand[s] = held;
+  end
+
+endmodule
