@@ -221,8 +221,10 @@ Each tile has ten banks of 16 entries x 32 bits, each with two read ports and
 one write port. Lane ``k`` writes only banks ``2k`` and ``2k+1``. Every lane
 may read every bank of its tile. Entries have no reset.
 
-The arbiter works on the 20 source specifiers of the word in F. Specifiers
-that name the same entry are served by one read. The distinct entries of one
+The arbiter works on the 20 source specifiers of the word in F. Only the
+lanes whose op is EVAL or EVAL with force, in a word with fetch-valid high,
+read their specifiers, so NOP and END lanes never raise ``hold_req``.
+Specifiers that name the same entry are served by one read. The distinct entries of one
 bank are ranked in slot order (slot ``4k + j`` is lane ``k``'s ``src j``), and
 the entry of rank ``r`` is read in R pass ``r div 2`` on port ``r mod 2``. An
 instruction whose busiest bank has ``m`` distinct reads needs
@@ -237,7 +239,7 @@ passes raises ``hold_req`` for ``P-1`` cycles. The cluster ORs the eight
 tile and the sequencer apply in the same cycle.
 
 While ``hold`` is high, every pipeline register of the cluster keeps its value:
-F, R and X keep their words, and no bank write, result load, exchange load,
+F, R and X keep their words, and no result load, exchange load,
 link push or pop, vector pop, observe accumulation or result dump happens.
 Traffic at the ports goes on. Link receive beats and vector beats are
 accepted, the transmit queues and the result queue send their heads, and
@@ -248,6 +250,11 @@ slot, and all 20 operand registers load together in the issue cycle that ends
 the hold, from staging or from the crossbar. The operand registers that feed X therefore
 never change while X's word waits, and X's outputs and the bypass stay valid
 through the hold.
+
+The word in X writes its destination entry in every held cycle as well. The
+value cannot change while X waits, and the only word that reads the entry in
+that window is the word in R, which takes the bypass for it, so the repeated
+write is invisible. It keeps ``hold`` off the bank clock gates.
 
 A tile whose own passes end before the hold falls repeats its last pass until
 it does. This is harmless, because bank contents, X outputs and import words
@@ -313,6 +320,9 @@ beat that arrives or leaves during the cycle counts from the next cycle.
 * E of a word that selects a word of a receive queue, or pops it, while that
   queue is empty.
 * E of a word that pushes a transmit beat while that transmit queue is full.
+  A beat that leaves through the port frees its entry for this condition one
+  cycle later, so that ``tx_ready`` never reaches the hold in the cycle it
+  arrives.
 * The dump of a pass while the result queue has fewer free entries than the
   enabled observe pairs.
 
@@ -417,9 +427,12 @@ registers), the register port's captured address, write data and read data on
 both sides, and the SRAM contents, which keep the program.
 
 The handshake outputs of a domain (``load_ready``, ``result_valid``, the link
-valids and readies, ``reg_ack``) fall at the second edge that samples the
-reset pin low, one cycle before the internal reset is asserted. No port
-therefore accepts a transfer while the logic behind it is in reset. The
+valids and readies, ``reg_ack``) are flops that fall at the third edge that
+samples the reset pin low, the edge at which the internal reset is asserted,
+so they are low one cycle before the first edge that clears the state behind
+them. A transfer at the third edge is still taken by the running logic and is
+then cleared with it. No port accepts a transfer while the logic behind it is
+in reset. The
 internal reset is released at the third edge that samples the pin high.
 ``load_ready`` and the two ``rx_ready`` outputs rise one cycle after that, the
 valids rise once their queues hold a beat again, and the register side can
