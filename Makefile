@@ -1,0 +1,103 @@
+# Build of the tile and, through its include, the cluster
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+include tools/tools.mk
+
+# Hash of a stage's inputs. The file is rewritten only when the content of the
+# inputs or the settings text changes, so a stage redoes on content, not dates.
+define hash-inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$(1)); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Tile
+TILE_BUILD ?= build/tile
+TILE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tile.json"))["files"]))')
+TILE_SDC_FUNC := constraints/tile_func.sdc
+TILE_SDC_SHIFT := constraints/tile_shift.sdc
+TILE_NETLIST := $(TILE_BUILD)/synth/tile.v
+SPINE_ORDER := floorplan/spine_order.tcl
+
+# The tile's runs keep to their own CPUs, beside the cluster's
+TILE_CPUS ?= 0-3
+TILE_PNR = taskset -c $(TILE_CPUS) env BUILD=$(TILE_BUILD) NETLIST=$(TILE_NETLIST) SDC_FUNC=$(TILE_SDC_FUNC) \
+  SDC_SHIFT=$(TILE_SDC_SHIFT) $(PNR)
+
+.PHONY: tile tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-abstract tile-early tile-ci tile-picture tile-ir
+tile: tile-place
+tile-synth: $(TILE_NETLIST)
+tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
+tile-pins: $(TILE_BUILD)/2_pins.odb
+tile-pdn: $(TILE_BUILD)/3_pdn.odb
+tile-scan: $(TILE_BUILD)/4_scan.odb
+tile-place: $(TILE_BUILD)/5_place.odb
+
+# Synthesis at the slow corner, with unit cell counts
+$(TILE_BUILD)/synth/inputs.sum: $(TILE_RTL) $(TILE_SDC_FUNC) $(SYNTH_TCL) tools/tools.mk FORCE
+	$(call hash-inputs,$^,$(TILE_RTL) $(LIB_SLOW) $(DONT_USE) $(SYNTH_EFFORT))
+
+$(TILE_NETLIST): $(TILE_BUILD)/synth/inputs.sum
+	@taskset -c $(TILE_CPUS) env TOP=tile RTL_FILES="$(TILE_RTL)" SDC=$(TILE_SDC_FUNC) OUT_DIR=$(@D) \
+	  $(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@taskset -c $(TILE_CPUS) env NETLIST=$@ UNITS=$(@D)/units.txt $(PNR) -log $(@D)/units.log flow/tile/units.tcl > /dev/null 2>&1
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
+	@cat $(@D)/units.txt
+
+# Layout stages, each from the checkpoint before it
+$(TILE_BUILD)/1_floorplan.sum: $(TILE_NETLIST) $(TILE_SDC_FUNC) flow/platform.tcl flow/tile/floorplan.tcl FORCE
+	$(call hash-inputs,$^,$(PLATFORM_DIR))
+$(TILE_BUILD)/2_pins.sum: $(TILE_BUILD)/1_floorplan.odb $(SPINE_ORDER) flow/tile/pins.tcl FORCE
+	$(call hash-inputs,$^)
+$(TILE_BUILD)/3_pdn.sum: $(TILE_BUILD)/2_pins.odb flow/tile/pdn.tcl FORCE
+	$(call hash-inputs,$^)
+$(TILE_BUILD)/4_scan.sum: $(TILE_BUILD)/3_pdn.odb flow/tile/scan.tcl FORCE
+	$(call hash-inputs,$^)
+$(TILE_BUILD)/5_place.sum: $(TILE_BUILD)/4_scan.odb $(TILE_SDC_FUNC) tools/place_settings.tcl flow/tile/place.tcl FORCE
+	$(call hash-inputs,$^)
+
+$(TILE_BUILD)/%.odb: $(TILE_BUILD)/%.sum
+	@stage=$*; script=flow/tile/$${stage#*_}.tcl; echo "$$script -> $@"; \
+	  start=$$(date +%s); \
+	  $(TILE_PNR) -log $(TILE_BUILD)/$*.log $$script > /dev/null 2>&1 || { tail -30 $(TILE_BUILD)/$*.log; exit 1; }; \
+	  echo "$* done in $$(( $$(date +%s) - start )) s"
+
+# Abstract of the placed tile for the cluster: LEF and one timing view a corner
+TILE_ABSTRACT := $(TILE_BUILD)/abstract
+TILE_CORNERS := slow typical fast
+tile-abstract: $(TILE_ABSTRACT)/tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_ABSTRACT)/tile_$(corner).lib)
+
+$(TILE_ABSTRACT)/tile_func.sdc: $(TILE_SDC_FUNC)
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@
+
+$(TILE_ABSTRACT)/tile.lef: $(TILE_BUILD)/5_place.odb flow/tile/abstract.tcl
+	@mkdir -p $(@D)
+	@$(TILE_PNR) -log $(@D)/tile_lef.log flow/tile/abstract.tcl > /dev/null 2>&1 || { tail -20 $(@D)/tile_lef.log; exit 1; }
+	@echo "wrote $@"
+
+$(TILE_ABSTRACT)/tile_%.lib: $(TILE_BUILD)/5_place.odb $(TILE_ABSTRACT)/tile_func.sdc flow/tile/abstract.tcl
+	@env CORNER=$* SDC_ABSTRACT=$(TILE_ABSTRACT)/tile_func.sdc $(TILE_PNR) -log $(@D)/tile_$*.log \
+	  flow/tile/abstract.tcl > /dev/null 2>&1 || { tail -20 $(@D)/tile_$*.log; exit 1; }
+	@echo "wrote $@"
+
+# Early sign-off of the constraints and taps on the placed tile
+tile-early: $(TILE_BUILD)/5_place.odb
+	taskset -c $(TILE_CPUS) $(SIGNOFF) run signoff/tile.toml --early $(TILE_BUILD)/5_place.def --out build/signoff/tile.early -j $(THREADS)
+
+# Static drop of the tile grid at the peak workload
+tile-ir: $(TILE_BUILD)/5_place.odb
+	@env STAGE=5_place $(TILE_PNR) -log $(TILE_BUILD)/ir.log flow/tile/ir.tcl > /dev/null 2>&1 || { tail -20 $(TILE_BUILD)/ir.log; exit 1; }
+	@grep -aE 'Total|Worstcase|Average|IR drop|PSM' $(TILE_BUILD)/ir.log
+
+# The tile's part of CI: placement from RTL, early sign-off and the floorplan check
+tile-ci: tile-place tile-early tile-check
+
+# Picture of the placed tile
+tile-picture: $(TILE_BUILD)/5_place.odb
+	@taskset -c $(TILE_CPUS) env DEF=$(TILE_BUILD)/5_place.def IMAGE=doc/tile_placed.png $(PICTURE) flow/tile/picture.tcl
+
+-include flow/cluster/cluster.mk

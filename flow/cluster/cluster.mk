@@ -1,0 +1,139 @@
+# Cluster build: synthesis with the tiles as macros, layout stages and checks
+
+CLUSTER_BUILD ?= build/cluster
+CLUSTER_CPUS ?= 4-7
+CLUSTER_SDC_FUNC := constraints/cluster_func.sdc
+CLUSTER_SDC_SHIFT := constraints/cluster_shift.sdc
+CLUSTER_NETLIST := $(CLUSTER_BUILD)/synth/cluster.v
+CLUSTER_RTL := rtl/common/husavik_pkg.sv rtl/common/clock_gate.sv rtl/common/imem.sv \
+  rtl/common/reset_sync.sv rtl/common/sync_2ff.sv $(sort $(wildcard rtl/cluster/*.sv))
+
+# Tile views
+# The tile's abstract from the tile flow. CLUSTER_TILE_VIEWS=stub runs the
+# cluster on stand-in views instead, made from the outline below, the spine
+# order and the agreed port budgets, for when the abstract is out of date or
+# missing.
+CLUSTER_TILE_VIEWS ?= abstract
+CLUSTER_TILE_OUTLINE ?= 180.0 71.82
+ifeq ($(CLUSTER_TILE_VIEWS),abstract)
+CLUSTER_TILE_LEF := $(CLUSTER_BUILD)/tile/tile.lef
+CLUSTER_TILE_LIB := $(CLUSTER_BUILD)/tile/tile_slow.lib
+else
+CLUSTER_TILE_LEF := $(CLUSTER_BUILD)/stub/tile.lef
+CLUSTER_TILE_LIB := $(CLUSTER_BUILD)/stub/tile_slow.lib
+endif
+CLUSTER_MACRO_LIBS = $(CLUSTER_TILE_LIB) $(LIB_DIR)/fakeram_256x64.lib
+CLUSTER_MACRO_LEFS = $(CLUSTER_TILE_LEF) $(LEF_DIR)/fakeram_256x64.lef
+
+CLUSTER_PNR = taskset -c $(CLUSTER_CPUS) env BUILD=$(CLUSTER_BUILD) NETLIST=$(CLUSTER_NETLIST) \
+  SDC_FUNC=$(CLUSTER_SDC_FUNC) SDC_SHIFT=$(CLUSTER_SDC_SHIFT) SPINE_ORDER=$(SPINE_ORDER) \
+  TILE_LEF=$(CLUSTER_TILE_LEF) TILE_LIB=$(CLUSTER_TILE_LIB) DONT_USE="$(DONT_USE)" \
+  CLUSTER_SETTINGS=$(CLUSTER_PLACE_SETTINGS) $(PNR)
+
+.PHONY: cluster cluster-synth cluster-floorplan cluster-srams cluster-pins cluster-pdn cluster-place \
+  cluster-check cluster-check-bad tile-check check-floorplan cluster-early cluster-picture
+cluster: cluster-place
+cluster-synth: $(CLUSTER_NETLIST)
+cluster-floorplan: $(CLUSTER_BUILD)/1_floorplan.odb
+cluster-srams: $(CLUSTER_BUILD)/2_srams.odb
+cluster-pins: $(CLUSTER_BUILD)/3_pins.odb
+cluster-pdn: $(CLUSTER_BUILD)/4_pdn.odb
+cluster-place: $(CLUSTER_BUILD)/5_place.odb
+
+# Tile stand-in
+$(CLUSTER_BUILD)/stub/inputs.sum: $(SPINE_ORDER) flow/cluster/tile_stub.tcl FORCE
+	$(call hash-inputs,$^,$(CLUSTER_TILE_OUTLINE))
+
+$(CLUSTER_BUILD)/stub/tile.lef $(foreach corner,slow typical fast,$(CLUSTER_BUILD)/stub/tile_$(corner).lib) &: $(CLUSTER_BUILD)/stub/inputs.sum
+	tclsh flow/cluster/tile_stub.tcl $(SPINE_ORDER) $(CLUSTER_TILE_OUTLINE) $(@D)
+
+# Tile abstract as the cluster reads it
+# The abstract obstructs each layer that the tile uses over its whole
+# outline. The tile routes its signals up to M5 and puts only its supply
+# straps, which are pins, on M6, so the M6 obstruction is dropped and
+# cluster wires may run over the tiles between the straps.
+$(CLUSTER_BUILD)/tile/tile.lef: $(TILE_BUILD)/abstract/tile.lef
+	@mkdir -p $(@D)
+	awk '/^ *OBS/ {obs = 1} obs && /^ *(LAYER|END)/ {skip = ($$1 == "LAYER" && $$2 == "M6")} !(obs && skip) {print}' $< > $@
+
+$(CLUSTER_BUILD)/tile/tile_%.lib: $(TILE_BUILD)/abstract/tile_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Synthesis at the slow corner, tiles and SRAMs as macros
+$(CLUSTER_BUILD)/synth/inputs.sum: $(CLUSTER_RTL) $(CLUSTER_SDC_FUNC) $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_LIB) $(SYNTH_TCL) \
+    tools/tools.mk tools/cluster.mk FORCE
+	$(call hash-inputs,$^,$(CLUSTER_RTL) $(LIB_SLOW) $(DONT_USE))
+
+$(CLUSTER_NETLIST): $(CLUSTER_BUILD)/synth/inputs.sum
+	@taskset -c $(CLUSTER_CPUS) env TOP=cluster RTL_FILES="$(CLUSTER_RTL)" SDC=$(CLUSTER_SDC_FUNC) OUT_DIR=$(@D) \
+	  $(CLUSTER_SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|area)' $(@D)/synth.log
+
+# Layout stages, each from the checkpoint before it. Every step runs on four
+# threads (THREADS) on CPUs 4 to 7 with a pinned placement seed, so that a
+# run repeats exactly.
+$(CLUSTER_BUILD)/1_floorplan.sum: $(CLUSTER_NETLIST) $(CLUSTER_SDC_FUNC) $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_LIB) \
+    flow/cluster/views.tcl flow/cluster/floorplan.tcl FORCE
+	$(call hash-inputs,$^,$(PLATFORM_DIR))
+$(CLUSTER_BUILD)/2_srams.sum: $(CLUSTER_BUILD)/1_floorplan.odb $(SPINE_ORDER) flow/cluster/views.tcl flow/cluster/srams.tcl FORCE
+	$(call hash-inputs,$^)
+$(CLUSTER_BUILD)/3_pins.sum: $(CLUSTER_BUILD)/2_srams.odb flow/cluster/views.tcl flow/cluster/pins.tcl FORCE
+	$(call hash-inputs,$^)
+$(CLUSTER_BUILD)/4_pdn.sum: $(CLUSTER_BUILD)/3_pins.odb flow/cluster/views.tcl flow/cluster/pdn.tcl FORCE
+	$(call hash-inputs,$^)
+$(CLUSTER_BUILD)/5_place.sum: $(CLUSTER_BUILD)/4_pdn.odb $(CLUSTER_SDC_FUNC) flow/cluster/views.tcl flow/cluster/place.tcl \
+    $(CLUSTER_PLACE_SETTINGS) tools/place_settings.tcl FORCE
+	$(call hash-inputs,$^,$(DONT_USE))
+
+$(CLUSTER_BUILD)/%.odb: $(CLUSTER_BUILD)/%.sum
+	@stage=$*; script=flow/cluster/$${stage#*_}.tcl; echo "$$script -> $@"; \
+	  start=$$(date +%s); \
+	  $(CLUSTER_PNR) -log $(CLUSTER_BUILD)/$*.log $$script > /dev/null 2>&1 || { tail -30 $(CLUSTER_BUILD)/$*.log; exit 1; }; \
+	  echo "$* done in $$(( $$(date +%s) - start )) s"
+
+# Floorplan targets of each placed level
+CHECK_FLOORPLAN = taskset -c $(CLUSTER_CPUS) env SPINE_ORDER=$(SPINE_ORDER) $(PNR) scripts/check_floorplan.tcl
+
+cluster-check: $(CLUSTER_BUILD)/5_place.odb
+	@env CHECK_LEVEL=cluster CHECK_DB=$< $(CHECK_FLOORPLAN) 2>&1 | grep -E '^(PASS|FAIL|Error|\[ERROR)|passed'; exit $${PIPESTATUS[0]}
+
+tile-check: $(TILE_BUILD)/5_place.odb
+	@env CHECK_LEVEL=tile CHECK_DB=$< $(CHECK_FLOORPLAN) 2>&1 | grep -E '^(PASS|FAIL|Error|\[ERROR)|passed'; exit $${PIPESTATUS[0]}
+
+check-floorplan: tile-check cluster-check
+
+# The check must fail on the faulty floorplan in tests/cases, on each fault,
+# and the target passes only then. The case is drawn for a 134 x 69.12 um
+# tile, so it reads a stand-in LEF of that outline whatever views the
+# cluster runs with.
+CLUSTER_BAD_OUTLINE := 134.0 69.12
+CLUSTER_BAD_FAULTS := routing_setting tile_orientation channels srams port_edges clock_entry supply_mesh
+
+$(CLUSTER_BUILD)/check/tile.lef: $(SPINE_ORDER) flow/cluster/tile_stub.tcl
+	@tclsh flow/cluster/tile_stub.tcl $(SPINE_ORDER) $(CLUSTER_BAD_OUTLINE) $(@D)
+
+cluster-check-bad: $(CLUSTER_BUILD)/check/tile.lef tests/cases/cluster_floorplan_bad.def tests/cases/cluster_floorplan_bad.tcl
+	@taskset -c $(CLUSTER_CPUS) env BAD_DB=$(CLUSTER_BUILD)/check/floorplan_bad.odb TILE_LEF=$< $(PNR) \
+	  -log $(CLUSTER_BUILD)/check/floorplan_bad.log tests/cases/cluster_floorplan_bad.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(CLUSTER_BUILD)/check/floorplan_bad.log; exit 1; }
+	@env CHECK_LEVEL=cluster CHECK_DB=$(CLUSTER_BUILD)/check/floorplan_bad.odb $(CHECK_FLOORPLAN) \
+	  > $(CLUSTER_BUILD)/check/floorplan_bad.txt 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|passed' $(CLUSTER_BUILD)/check/floorplan_bad.txt; \
+	  if [ $$status -eq 0 ]; then echo "the check passed a faulty floorplan"; exit 1; fi; \
+	  for fault in $(CLUSTER_BAD_FAULTS); do \
+	    grep -q "^FAIL $$fault:" $(CLUSTER_BUILD)/check/floorplan_bad.txt || { echo "fault $$fault not caught"; exit 1; }; \
+	  done; \
+	  echo "the check failed on each of the $(words $(CLUSTER_BAD_FAULTS)) planted faults, as it must"
+
+# Early sign-off of the constraints and taps on the placed cluster
+CLUSTER_TILE_VIEW_FILES = $(CLUSTER_TILE_LEF) $(foreach corner,slow typical fast,$(dir $(CLUSTER_TILE_LEF))tile_$(corner).lib)
+
+cluster-early: $(CLUSTER_BUILD)/5_place.odb $(CLUSTER_TILE_VIEW_FILES)
+	taskset -c $(CLUSTER_CPUS) $(SIGNOFF) run signoff/cluster.toml --early $(CLUSTER_BUILD)/5_place.def \
+	  -D tile_views=$(patsubst %/,%,$(dir $(CLUSTER_TILE_LEF))) --out build/signoff/cluster.early -j $(THREADS)
+
+# Picture of the placed cluster
+cluster-picture: $(CLUSTER_BUILD)/5_place.odb
+	taskset -c $(CLUSTER_CPUS) env PICTURE_DEF=$(CLUSTER_BUILD)/5_place.def PICTURE_PNG=doc/cluster_placed.png \
+	  TILE_LEF=$(CLUSTER_TILE_LEF) $(PICTURE) flow/cluster/picture.tcl

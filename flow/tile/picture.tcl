@@ -1,0 +1,12 @@
+# Picture of a tile layout, supply nets hidden
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+save_image -resolution 0.05 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(IMAGE)

@@ -1,0 +1,207 @@
+# Timing-driven placement of the tile at the slow corner
+
+source flow/platform.tcl
+read_db $::env(BUILD)/4_scan.odb
+read_sdc $::env(SDC_FUNC)
+source $::env(PLACE_SETTINGS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+# As in synthesis, except that the scan flops may now be sized. Repeaters
+# stay LVT: SLVT is kept for logic, where it gains more a cell, and the tile
+# stays under its SLVT share (28% of cells).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFL* BUF*_ASAP7_75t_SL}
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+
+# Register banks along the spine edge. Lane k's two banks go in the k-th
+# column of the width, under that lane's logic and over its SRAM, in a band
+# deep enough for their cells at the band's density. The band leaves shallow
+# notches at the output pins for the flops that drive them, hold_req and each
+# lane's results, whose output budgets leave no time for a wire across it.
+set bank_density 0.75
+set bank_cell {^g_bank\[([0-9]+)\]\.u_bank\.}
+set lanes 0
+foreach inst [$block getInsts] {
+  if {[regexp $bank_cell [string map {\\ {}} [$inst getName]] -> bank]} {
+    set lane [expr {$bank / 2}]
+    lappend bank_cells($lane) $inst
+    set lanes [expr {max($lanes, $lane + 1)}]
+  }
+}
+
+# Output flops and their notches, one per lane's results and one for hold_req
+set row [expr {int(0.27 * $dbu)}]
+set margin [expr {int(1.0 * $dbu)}]
+set output_density 0.5
+proc pin_span {block ports} {
+  set left 1e12
+  set right -1e12
+  foreach port $ports {
+    set box [lindex [[$block findBTerm $port] getBBox] 0]
+    set left [expr {min($left, [$box xMin])}]
+    set right [expr {max($right, [$box xMax])}]
+  }
+  return [list $left $right]
+}
+set notches {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set ports {}
+  for {set bit [expr {32 * $lane}]} {$bit < 32 * ($lane + 1)} {incr bit} {
+    lappend ports "result\[$bit\]"
+  }
+  lappend notches [list results_$lane [pin_span $block $ports] "^g_lane\\\[$lane\\\]\\.u_lane\\.result\\\["]
+}
+lappend notches [list hold_request [pin_span $block hold_req] {^u_arbiter\.hold_req\$}]
+set notch_boxes {}
+foreach notch $notches {
+  lassign $notch name span pattern
+  set area 0.0
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend flops $inst
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set left [expr {max([$core xMin], [lindex $span 0] - $margin)}]
+  set right [expr {min([$core xMax], [lindex $span 1] + $margin)}]
+  set width [expr {max($right - $left, int(6.0 * $dbu))}]
+  set left [expr {max([$core xMin], ($left + $right - $width) / 2)}]
+  set right [expr {min([$core xMax], $left + $width)}]
+  set height [expr {max(4 * $row, int(ceil($area / $output_density / ($right - $left) / $row)) * $row)}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $left [$core yMin] $right [expr {[$core yMin] + $height}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $flops {
+    $group addInst $inst
+  }
+  lappend notch_boxes [list $left $right [expr {[$core yMin] + $height}]]
+  puts [format "%s: %d flops in %.2f x %.2f um" $name [llength $flops] \
+    [expr {double($right - $left) / $dbu}] [expr {double($height) / $dbu}]]
+}
+set notch_boxes [lsort -integer -index 0 $notch_boxes]
+
+# Each lane's band takes its column less the notches in it, deep enough for
+# its own banks
+set column [expr {([$core xMax] - [$core xMin]) / $lanes}]
+set bottom [$core yMin]
+set top $bottom
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set left [expr {[$core xMin] + $lane * $column}]
+  set right [expr {$left + $column}]
+  set area 0.0
+  foreach inst $bank_cells($lane) {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set notched {}
+  foreach box $notch_boxes {
+    lassign $box notch_left notch_right notch_top
+    set notch_left [expr {max($left, $notch_left)}]
+    set notch_right [expr {min($right, $notch_right)}]
+    if {$notch_left < $notch_right} {
+      lappend notched [list $notch_left $notch_right $notch_top]
+      set area [expr {$area + $bank_density * ($notch_right - $notch_left) * ($notch_top - $bottom)}]
+    }
+  }
+  set depth [expr {int(ceil($area / $bank_density / $column / $row)) * $row}]
+  set top [expr {max($top, $bottom + $depth)}]
+  set region [odb::dbRegion_create $block banks_$lane]
+  set x $left
+  foreach box $notched {
+    lassign $box notch_left notch_right notch_top
+    if {$notch_left > $x} {
+      odb::dbBox_create $region $x $bottom $notch_left [expr {$bottom + $depth}]
+    }
+    odb::dbBox_create $region $notch_left $notch_top $notch_right [expr {$bottom + $depth}]
+    set x $notch_right
+  }
+  if {$x < $right} {
+    odb::dbBox_create $region $x $bottom $right [expr {$bottom + $depth}]
+  }
+  set group [odb::dbGroup_create $region banks_$lane]
+  foreach inst $bank_cells($lane) {
+    $group addInst $inst
+  }
+  puts "banks of lane $lane: [llength $bank_cells($lane)] cells, band [expr {double($depth) / $dbu}] um deep"
+}
+
+# Arbiter and port addresses in the middle, above the banks, equally far
+# from every lane's instruction pins and every bank's read ports. The port
+# select flops stay free, so that each can sit between its bank's read mux
+# and the arbiter.
+set arbiter_density 0.7
+set arbiter_cell {^u_(arbiter|port_address)\.}
+set arbiter_area 0.0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp $arbiter_cell $name] && ![regexp {^u_arbiter\.(hold_req|port_select)} $name]} {
+    lappend arbiter_cells $inst
+    set master [$inst getMaster]
+    set arbiter_area [expr {$arbiter_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set arbiter_height [expr {[$core yMax] - $top}]
+set arbiter_width [expr {int($arbiter_area / $arbiter_density / $arbiter_height)}]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set region [odb::dbRegion_create $block arbiter]
+odb::dbBox_create $region [expr {$middle - $arbiter_width / 2}] $top [expr {$middle + $arbiter_width / 2}] [$core yMax]
+set group [odb::dbGroup_create $region arbiter]
+foreach inst $arbiter_cells {
+  $group addInst $inst
+}
+puts "arbiter: [llength $arbiter_cells] cells in [expr {double($arbiter_width) / $dbu}] um"
+
+# Port buffers, so that every switching port sees one cell
+buffer_ports -inputs -outputs
+
+# Placement and repair, with the seed pinned among the tool's settings
+global_placement -timing_driven -routability_driven -density 0.72 {*}$placement_options
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+
+# Second round on the legal placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Utilization and SLVT share of the placed tile
+set cells 0
+set slvt 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+puts [format "placed tile: %d cells, utilization %.1f%%, SLVT %.1f%% of cells, worst slack %.1f ps, total %.1f ps" \
+  $cells [expr {100.0 * $cell_area / $core_area}] [expr {100.0 * $slvt / $cells}] \
+  [worst_slack -max] [total_negative_slack -max]]
+
+# Reports
+set report $::env(BUILD)/5_place.timing.rpt
+report_design_area > $report
+report_tns >> $report
+report_wns >> $report
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} >> $report
+report_checks -path_delay min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+write_db $::env(BUILD)/5_place.odb
+write_def $::env(BUILD)/5_place.def
+
+# SLVT is limited to 28% of the cells
+if {$slvt > 0.28 * $cells} {
+  error "SLVT cells are [format %.1f [expr {100.0 * $slvt / $cells}]]% of all cells, over 28%"
+}
