@@ -269,11 +269,11 @@ whole cluster. A pair of programs is free of deadlock when, in each direction:
 
 1. every send that a receive of the neighbor depends on has a lower address than
    any receive of the sender that depends on the neighbor's reply, and
-2. the sender is never more than five beats ahead of the receiver's pops.
+2. the sender is never more than six beats ahead of the receiver's pops.
 
-Five beats is what the two clusters can buffer between them, two in the
+Six beats is what the two clusters can buffer between them, three in the
 sender's transmit queue and three in the receiver's receive queue, whose
-``rx_ready`` lets no more in. A sixth beat finds the transmit
+``rx_ready`` lets no more in. A seventh beat finds the transmit
 queue full and holds the sender until the receiver pops. If the receiver
 waits in turn for that sender, neither can move.
 

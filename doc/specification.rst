@@ -318,7 +318,9 @@ beat that arrives or leaves during the cycle counts from the next cycle.
 * E of a word that selects a vector word, or pops the vector queue, while the
   vector queue is empty.
 * E of a word that selects a word of a receive queue, or pops it, while that
-  queue is empty.
+  queue is empty. A beat that arrives through the port counts for this
+  condition one cycle later, so that ``rx_valid`` never reaches the hold in
+  the cycle it arrives.
 * E of a word that pushes a transmit beat while that transmit queue is full.
   A beat that leaves through the port frees its entry for this condition one
   cycle later, so that ``tx_ready`` never reaches the hold in the cycle it
@@ -358,7 +360,9 @@ The receive queue has four entries. Its ``rx_ready`` is a flop, set from the
 queue's next state, and is high in a cycle exactly when at least two entries
 are free in that cycle. A beat can only arrive while ``rx_ready`` is high, so
 the queue never holds more than three beats, and the fourth entry stays
-unused. The transmit queue has two entries.
+unused. The transmit queue has three entries. Its hold condition sees the
+occupancy before the cycle's departure, and the third entry keeps a link that
+is sent a beat in every issue cycle at full rate under that rule.
 
 Clusters are not in lock step, so a receive that waits for a beat holds the
 whole cluster. Neighbor programs must therefore keep the program rule given in

@@ -93,7 +93,7 @@ package cluster_model_pkg;
       foreach (issued[g]) issued[g] = 0;
     endfunction
 
-    // helpers
+    // small utilities
 
     static function logic [31:0] evaluate(logic [15:0] table_bits, logic [31:0] operand [4]);
       logic [31:0] result;

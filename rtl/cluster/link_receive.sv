@@ -16,7 +16,7 @@ module link_receive
   input  logic pop,
   output logic [1:0][31:0] head,
 
-  // empty in the next cycle, with and without the E-stage pop
+  // empty in the next cycle, with and without the E-stage pop, before arrivals
   output logic empty_held,
   output logic empty_advanced
 );
@@ -42,8 +42,11 @@ module link_receive
   assign count_held = count_q + {2'd0, push};
   assign count_advanced = count_held - {2'd0, pop};
   assign count_next = hold ? count_held : count_advanced;
-  assign empty_held = (count_held == 3'd0);
-  assign empty_advanced = (count_advanced == 3'd0);
+  // The hold ignores this cycle's arrival, so that rx_valid, late at the
+  // port, never reaches the hold across the die. An arrived beat counts for
+  // the hold one cycle later.
+  assign empty_held = (count_q == 3'd0);
+  assign empty_advanced = (count_q <= {2'd0, pop});
 
   // ready with and without this cycle's push, since rx_valid arrives late
   assign count_popped = count_q - {2'd0, pop_now};

@@ -1,6 +1,8 @@
-// Transmit side of one neighbor link. A two-entry queue whose head register
+// Transmit side of one neighbor link. A three-entry queue whose head register
 // drives tx_data directly, because the port leaves only 45% of the cycle
-// inside the cluster.
+// inside the cluster. The hold sees the occupancy before this cycle's pop, so
+// tx_ready never reaches the hold in its own cycle; the third entry keeps a
+// streamed link at full rate under that rule.
 module link_transmit
   import husavik_pkg::*;
 (
@@ -23,31 +25,25 @@ module link_transmit
   output logic full_advanced
 );
 
-  logic [63:0] head_q;
-  logic [63:0] tail_q;
-  logic [1:0] count_q;
-  logic [1:0] count_held;
-  logic [1:0] count_advanced;
-  logic [1:0] count_next;
+  localparam int COUNT_BITS = $clog2(TX_DEPTH + 1);
+
+  logic [TX_DEPTH-1:0][63:0] entries_q;
+  logic [COUNT_BITS-1:0] count_q;
+  logic [COUNT_BITS-1:0] count_popped;
+  logic [COUNT_BITS-1:0] count_next;
   logic valid_q;
   logic pop;
   logic push_now;
-  logic head_from_push;
-  logic head_from_tail;
-  logic tail_from_push;
 
   // occupancy
   assign tx_valid = valid_q;
   assign pop = tx_valid && tx_ready;
   assign push_now = push && !hold;
-  assign count_held = count_q - {1'b0, pop};
-  assign count_advanced = count_held + {1'b0, push};
-  assign count_next = hold ? count_held : count_advanced;
-  // The hold ignores this cycle's pop, so that tx_ready, late at the port,
-  // never reaches the hold across the die. A departed beat frees its entry
-  // for the hold one cycle later.
-  assign full_held = (count_q == 2'(TX_DEPTH));
-  assign full_advanced = ((count_q + {1'b0, push}) >= 2'(TX_DEPTH));
+  assign count_popped = count_q - COUNT_BITS'(pop);
+  assign count_next = count_popped + COUNT_BITS'(push_now);
+
+  assign full_held = (count_q == COUNT_BITS'(TX_DEPTH));
+  assign full_advanced = ((count_q + COUNT_BITS'(push)) >= COUNT_BITS'(TX_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,31 +54,26 @@ module link_transmit
 
       // tx_valid is this flop, and port_enable in its next value drops it one
       // cycle before the synchronized reset clears the queue.
-      valid_q <= port_enable && (count_next != 2'd0);
+      valid_q <= port_enable && (count_next != '0);
     end
   end
 
-  // head and tail
-  assign head_from_push = push_now && (count_held == 2'd0);
-  assign head_from_tail = pop && (count_q == 2'd2);
-  assign tail_from_push = push_now && (count_held == 2'd1);
-
+  // Entry 0 is the head. A pop shifts the queue down by one, and a push
+  // lands in the first entry left free after that shift.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_q <= '0;
-      tail_q <= '0;
+      entries_q <= '0;
     end else begin
-      if (head_from_push) begin
-        head_q <= push_words;
-      end else if (head_from_tail) begin
-        head_q <= tail_q;
-      end
-      if (tail_from_push) begin
-        tail_q <= push_words;
+      for (int i = 0; i < TX_DEPTH; i++) begin
+        if (push_now && (count_popped == COUNT_BITS'(i))) begin
+          entries_q[i] <= push_words;
+        end else if (pop && (i < TX_DEPTH - 1)) begin
+          entries_q[i] <= entries_q[i + 1];
+        end
       end
     end
   end
 
-  assign tx_data = head_q;
+  assign tx_data = entries_q[0];
 
 endmodule

@@ -54,7 +54,7 @@ package husavik_pkg;
   // queue depths
   localparam int VECTOR_DEPTH = 4;
   localparam int RX_DEPTH = 4;
-  localparam int TX_DEPTH = 2;
+  localparam int TX_DEPTH = 3;
   localparam int RESULT_DEPTH = 4;
 
   // long-hold status threshold in clock cycles
