@@ -101,3 +101,24 @@ tile-picture: $(TILE_BUILD)/5_place.odb
 	@taskset -c $(TILE_CPUS) env DEF=$(TILE_BUILD)/5_place.def IMAGE=doc/tile_placed.png $(PICTURE) flow/tile/picture.tcl
 
 -include flow/cluster/cluster.mk
+
+# Continuous integration: the function checks of both levels run beside the
+# layout of both levels, then the early sign-off and the floorplan checks
+CI_CORES ?= 6
+CI_FUNCTION_CPUS ?= 8-14
+
+.PHONY: ci ci-function ci-layout
+ci:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function_job=$$!; \
+	  $(MAKE) --no-print-directory ci-layout; layout_status=$$?; \
+	  wait $$function_job; function_status=$$?; \
+	  cat build/ci-function.log; \
+	  echo "ci: layout exit $$layout_status, function checks exit $$function_status"; \
+	  test $$layout_status -eq 0 && test $$function_status -eq 0
+
+ci-function:
+	taskset -c $(CI_FUNCTION_CPUS) $(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,mutants --out build/signoff/cluster.function -j $(CI_CORES)
+	taskset -c $(CI_FUNCTION_CPUS) $(SIGNOFF) run signoff/tile.toml --only lock,design,bench,mutants --out build/signoff/tile.function -j $(CI_CORES)
+
+ci-layout: tile-place cluster-place tile-early cluster-early tile-check cluster-check cluster-check-bad

@@ -51,7 +51,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   for {set bit [expr {32 * $lane}]} {$bit < 32 * ($lane + 1)} {incr bit} {
     lappend ports "result\[$bit\]"
   }
-  lappend notches [list results_$lane [pin_span $block $ports] "^g_lane\\\[$lane\\\]\\.u_lane\\.result\\\["]
+  lappend notches [list results_$lane [pin_span $block $ports] "^g_lane\\\[$lane\\\]\\.u_lane\\.result_n\\\["]
 }
 lappend notches [list hold_request [pin_span $block hold_req] {^u_arbiter\.hold_req\$}]
 set notch_boxes {}

@@ -58,6 +58,7 @@ module tile
   logic [SLOTS-1:0] slot_now;
   logic [SLOTS-1:0] slot_port;
   logic [2*BANKS-1:0][ENTRIES-1:0] port_select;
+  logic early_pass;
 
   tile_arbiter u_arbiter (
     .clk(clk),
@@ -80,6 +81,7 @@ module tile
     .slot_now(slot_now),
     .slot_port(slot_port),
     .port_select(port_select),
+    .early_pass(early_pass),
     .hold_req(hold_req)
   );
 
@@ -139,7 +141,7 @@ module tile
     .clk(clk),
     .test_mode(test_mode),
     .operand_clk(operand_clk),
-    .hold_req(hold_req),
+    .early_pass(early_pass),
     .slot_read(slot_read),
     .slot_now(slot_now),
     .crossbar_data(crossbar_data),

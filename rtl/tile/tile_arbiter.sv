@@ -31,6 +31,7 @@ module tile_arbiter
   output logic [SLOTS-1:0] slot_now,
   output logic [SLOTS-1:0] slot_port,
   output logic [2*BANKS-1:0][ENTRIES-1:0] port_select,
+  output logic early_pass,
   output logic hold_req
 );
 
@@ -51,38 +52,22 @@ module tile_arbiter
     return {two[0], one[0]};
   endfunction
 
-  // Flags whether at least three of the entry bits are set. Groups of four
-  // give one, two and three set bits each, and the groups combine in one
-  // level, so the threshold is about four gates deep.
+  // Flags whether at least three of the entry bits are set, by a tree of pairs.
   function automatic logic at_least_three(input logic [ENTRIES-1:0] bits);
-    localparam int GROUPS = ENTRIES / 4;
-    logic [GROUPS-1:0] one;
-    logic [GROUPS-1:0] two;
-    logic [GROUPS-1:0] three;
-    logic found;
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [3:0] group;
-      group = bits[4*g +: 4];
-      one[g] = |group;
-      two[g] = (group[0] & group[1]) | (group[0] & group[2]) | (group[0] & group[3])
-             | (group[1] & group[2]) | (group[1] & group[3]) | (group[2] & group[3]);
-      three[g] = (group[0] & group[1] & group[2]) | (group[0] & group[1] & group[3])
-               | (group[0] & group[2] & group[3]) | (group[1] & group[2] & group[3]);
-    end
-    found = |three;
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int h = 0; h < GROUPS; h++) begin
-        if (h != g) begin
-          found = found | (two[g] & one[h]);
-        end
-        for (int i = h + 1; i < GROUPS; i++) begin
-          if (g < h) begin
-            found = found | (one[g] & one[h] & one[i]);
-          end
-        end
+    logic [ENTRIES-1:0] one;
+    logic [ENTRIES-1:0] two;
+    logic [ENTRIES-1:0] three;
+    one = bits;
+    two = '0;
+    three = '0;
+    for (int width = ENTRIES; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        three[i] = three[2*i] | three[2*i+1] | (two[2*i] & one[2*i+1]) | (one[2*i] & two[2*i+1]);
+        two[i] = two[2*i] | two[2*i+1] | (one[2*i] & one[2*i+1]);
+        one[i] = one[2*i] | one[2*i+1];
       end
     end
-    return found;
+    return three[0];
   endfunction
 
   // word fields in F
@@ -91,6 +76,10 @@ module tile_arbiter
   logic [LANES-1:0] fetch_force;
   logic [LANES-1:0] fetch_write;
   logic [SLOTS-1:0][7:0] specifier;
+  logic [SLOTS-1:0][BANKS-1:0] fetch_bank;
+  logic [SLOTS-1:0][3:0] fetch_entry;
+  logic [SLOTS-1:0] reads_bank;
+  logic [SLOTS-1:0] reads_import;
 
   for (genvar k = 0; k < LANES; k++) begin : g_fetch_lane
     assign fetch_op[k] = instr[64*k+OP_LO +: 2];
@@ -99,43 +88,28 @@ module tile_arbiter
     assign fetch_write[k] = fetch_eval[k] & instr[64*k+WE_BIT];
   end
 
-  // One decoder per specifier half. Everything below compares the one-hot
-  // forms, so each specifier bit drives a single small decoder instead of a
-  // compare in every slot pair and every entry of its bank.
-  logic [SLOTS-1:0][15:0] high_hot;
-  logic [SLOTS-1:0][ENTRIES-1:0] entry_hot;
-  logic [SLOTS-1:0][BANKS-1:0] fetch_bank;
-  logic [SLOTS-1:0][BANKS-1:0] bank_hot;
-  logic [SLOTS-1:0][3:0] fetch_entry;
-  logic [SLOTS-1:0] reads_bank;
-  logic [SLOTS-1:0] reads_import;
-
   for (genvar s = 0; s < SLOTS; s++) begin : g_fetch_slot
     assign specifier[s] = instr[64*(s/4)+SRC_LO+8*(s%4) +: 8];
-    assign high_hot[s] = 16'(1) << specifier[s][7:4];
-    assign entry_hot[s] = ENTRIES'(1) << specifier[s][3:0];
-    assign fetch_bank[s] = high_hot[s][BANKS-1:0];
+    assign fetch_bank[s] = BANKS'(1) << specifier[s][7:4];
     assign fetch_entry[s] = specifier[s][3:0];
-    assign bank_hot[s] = fetch_bank[s] & {BANKS{fetch_eval[s/4]}};
-    assign reads_bank[s] = |bank_hot[s];
-    assign reads_import[s] = fetch_eval[s/4] & high_hot[s][SRC_IMPORT0[7:4]]
-                           & (entry_hot[s][SRC_IMPORT0[3:0]] | entry_hot[s][SRC_IMPORT1[3:0]]);
+    assign reads_bank[s] = fetch_eval[s/4] & (specifier[s][7:4] < 4'(BANKS));
+    assign reads_import[s] = fetch_eval[s/4] & ((specifier[s] == SRC_IMPORT0) | (specifier[s] == SRC_IMPORT1));
   end
 
-  // pairwise compares of bank reads, earlier slot t against slot s
-  logic [SLOTS-1:0][SLOTS-1:0] same_bank;
+  // pairwise compares, earlier slot t against slot s
   logic [SLOTS-1:0][SLOTS-1:0] same_entry;
+  logic [SLOTS-1:0][SLOTS-1:0] same_bank;
   logic [SLOTS-1:0][SLOTS-1:0] other_entry;
 
   always_comb begin
-    same_bank = '0;
     same_entry = '0;
+    same_bank = '0;
     other_entry = '0;
     for (int s = 1; s < SLOTS; s++) begin
       for (int t = 0; t < s; t++) begin
-        same_bank[t][s] = |(bank_hot[t] & bank_hot[s]);
-        same_entry[t][s] = same_bank[t][s] & |(entry_hot[t] & entry_hot[s]);
-        other_entry[t][s] = same_bank[t][s] & ~|(entry_hot[t] & entry_hot[s]);
+        same_entry[t][s] = specifier[t] == specifier[s];
+        same_bank[t][s] = reads_bank[t] & (specifier[t][7:4] == specifier[s][7:4]);
+        other_entry[t][s] = same_bank[t][s] & ~same_entry[t][s];
       end
     end
   end
@@ -149,63 +123,49 @@ module tile_arbiter
     for (int s = 0; s < SLOTS; s++) begin
       first_read[s] = reads_bank[s];
       for (int t = 0; t < s; t++) begin
-        first_read[s] = first_read[s] & ~same_entry[t][s];
+        first_read[s] = first_read[s] & ~(reads_bank[t] & same_entry[t][s]);
       end
     end
     for (int s = 1; s < SLOTS; s++) begin
       for (int t = 0; t < s; t++) begin
-        repeats[t][s] = first_read[t] & same_entry[t][s];
+        repeats[t][s] = reads_bank[s] & first_read[t] & same_entry[t][s];
       end
     end
   end
 
-  // A slot leads its bank when no earlier slot reads the bank, and has rank
-  // one or more when an earlier slot of its bank names another entry. Among
-  // the slots of one bank, the first with rank one or more is the first read
-  // of rank exactly one, because every slot before it names the leading
-  // entry. Every later first read of the bank has rank two or more.
-  logic [SLOTS-1:0] leads;
+  // Rank 1 or more means another entry of the bank is read in an earlier slot.
+  // A first read has rank 2 or more exactly when an earlier slot of its bank
+  // already has rank 1 or more, because those two slots name two entries that
+  // the first read differs from.
   logic [SLOTS-1:0] rank_one;
-  logic [SLOTS-1:0] follows_rank_one;
   logic [SLOTS-1:0] rank_two;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      leads[s] = reads_bank[s];
       rank_one[s] = 1'b0;
       for (int t = 0; t < s; t++) begin
-        leads[s] = leads[s] & ~same_bank[t][s];
         rank_one[s] = rank_one[s] | other_entry[t][s];
       end
     end
     for (int s = 0; s < SLOTS; s++) begin
-      follows_rank_one[s] = 1'b0;
+      rank_two[s] = 1'b0;
       for (int t = 0; t < s; t++) begin
-        follows_rank_one[s] = follows_rank_one[s] | (rank_one[t] & same_bank[t][s]);
+        rank_two[s] = rank_two[s] | (rank_one[t] & same_bank[t][s]);
       end
-      rank_two[s] = rank_one[s] & follows_rank_one[s];
+      rank_two[s] = rank_two[s] & rank_one[s];
     end
   end
 
   // bypass from the word now in R, which will be in X
-  logic [BANKS-1:0] bypass_bank;
-  logic [LANES-1:0][ENTRIES-1:0] bypass_entry;
   logic [SLOTS-1:0] takes_bypass;
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_bypass_bank
-    assign bypass_bank[b] = read_write[b/2] & (read_dst[b/2][4] == 1'(b % 2));
-  end
-
-  for (genvar k = 0; k < LANES; k++) begin : g_bypass_entry
-    assign bypass_entry[k] = ENTRIES'(1) << read_dst[k][3:0];
-  end
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       takes_bypass[s] = 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        takes_bypass[s] = takes_bypass[s]
-                        | (bank_hot[s][b] & bypass_bank[b] & |(entry_hot[s] & bypass_entry[b/2]));
+      for (int k = 0; k < LANES; k++) begin
+        if ((specifier[s][7:5] == 3'(k)) & read_write[k] & (read_dst[k] == specifier[s][4:0])) begin
+          takes_bypass[s] = reads_bank[s];
+        end
       end
     end
   end
@@ -216,11 +176,11 @@ module tile_arbiter
   logic [BANKS-1:0] crowded;
 
   always_comb begin
+    present = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        present[b][e] = 1'b0;
         for (int s = 0; s < SLOTS; s++) begin
-          present[b][e] = present[b][e] | (bank_hot[s][b] & entry_hot[s][e]);
+          present[b][e] = present[b][e] | (reads_bank[s] & (specifier[s] == 8'(ENTRIES * b + e)));
         end
       end
       crowded[b] = at_least_three(present[b]);
@@ -314,69 +274,75 @@ module tile_arbiter
   logic [SLOTS-1:0] first_port_one;
   logic [SLOTS-1:0] next_port_zero;
   logic [SLOTS-1:0] next_port_one;
-  logic [SLOTS-1:0][ENTRIES-1:0] next_entry;
-  logic [2*BANKS-1:0][ENTRIES-1:0] first_select;
-  logic [2*BANKS-1:0][ENTRIES-1:0] next_select;
+  logic [2*BANKS-1:0][3:0] first_address;
+  logic [2*BANKS-1:0][3:0] next_address;
 
-  assign first_port_zero = leads & ~takes_bypass;
-  assign first_port_one = rank_one & ~follows_rank_one & ~takes_bypass;
+  assign first_port_zero = first_read & ~takes_bypass & ~rank_one;
+  assign first_port_one = first_read & ~takes_bypass & rank_one & ~rank_two;
   assign next_port_zero = next_now & ~next_port;
   assign next_port_one = next_now & next_port;
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_next_entry
-    assign next_entry[s] = ENTRIES'(1) << slot_entry[s];
-  end
 
   tile_port_address u_first_address (
     .port_zero(first_port_zero),
     .port_one(first_port_one),
-    .slot_bank(bank_hot),
-    .slot_entry(entry_hot),
-    .port_select(first_select)
+    .slot_bank(fetch_bank),
+    .slot_entry(fetch_entry),
+    .port_address(first_address)
   );
 
   tile_port_address u_next_address (
     .port_zero(next_port_zero),
     .port_one(next_port_one),
     .slot_bank(slot_bank),
-    .slot_entry(next_entry),
-    .port_select(next_select)
+    .slot_entry(slot_entry),
+    .port_address(next_address)
   );
 
   // Pass state of the first reads. It loads in an issue cycle and in every
   // pass before the last, also during the hold. The cluster raises hold
-  // whenever hold_req is high, so hold_req alone tells a new pass from a new
-  // word, and the late hold only reaches the clock gate.
+  // whenever hold_req is high, so early_pass alone tells a new pass from a
+  // new word, and the late hold only reaches the clock gate. hold_req is an
+  // equal flop that drives only the port, to keep the output budget to one
+  // flop and its port buffer.
   logic pass_clk;
+  logic more_passes;
 
   clock_gate u_pass_gate (
     .clk(clk),
-    .enable(advance | hold_req | ~rst_n),
+    .enable(advance | early_pass | ~rst_n),
     .test_enable(test_mode),
     .gated_clk(pass_clk)
   );
+
+  assign more_passes = early_pass ? |next_later : |crowded;
 
   always_ff @(posedge pass_clk) begin
     if (!rst_n) begin
       entry_now <= '0;
       later <= '0;
       entry_port <= '0;
+      early_pass <= 1'b0;
       hold_req <= 1'b0;
-    end else if (hold_req) begin
+    end else if (early_pass) begin
       entry_now <= next_now;
       later <= next_later;
       entry_port <= next_port;
-      hold_req <= |next_later;
+      early_pass <= more_passes;
+      hold_req <= more_passes;
     end else begin
       entry_now <= first_read & ~takes_bypass & ~rank_two;
       later <= first_read & rank_two;
       entry_port <= first_read & rank_one;
-      hold_req <= |crowded;
+      early_pass <= more_passes;
+      hold_req <= more_passes;
     end
   end
 
+  // An idle port reads entry 0.
   always_ff @(posedge pass_clk) begin
-    port_select <= hold_req ? next_select : first_select;
+    for (int p = 0; p < 2*BANKS; p++) begin
+      port_select[p] <= ENTRIES'(1) << (early_pass ? next_address[p] : first_address[p]);
+    end
   end
 
   // repeated reads take the pass and port of their first read

@@ -9,7 +9,7 @@ module tile_operands
   input  logic clk,
   input  logic test_mode,
   input  logic [LANES-1:0] operand_clk,
-  input  logic hold_req,
+  input  logic early_pass,
   input  logic [SLOTS-1:0] slot_read,
   input  logic [SLOTS-1:0] slot_now,
   input  logic [SLOTS-1:0][31:0] crossbar_data,
@@ -24,7 +24,7 @@ module tile_operands
     // staging register
     clock_gate u_stage_gate (
       .clk(clk),
-      .enable(hold_req & slot_now[s]),
+      .enable(early_pass & slot_now[s]),
       .test_enable(test_mode),
       .gated_clk(stage_clk)
     );
