@@ -202,3 +202,119 @@ pipeline and the protocols through their corner cases.
        core reset outlasts the register side's capture and the release of its
        request.
      - ``+test=reset_core``.
+
+Changes after the first synthesis
+---------------------------------
+
+A third pass checked the plan, the specification and the interface after the
+move to five lanes, the later budgets and the changes to the hold, the links
+and the resets. It worked each point through at ``LANES = 5``, with the
+geometry of the placed tile and the cluster floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The plan still described four lanes: 491 spine pins instead of 587,
+       32 SRAMs and 48 mW instead of 40 and 60 mW, a 153.6 um column pitch,
+       the 65% and 80% budgets, 1,400-flop tile chains and a workload divided
+       by 32 lanes. The specification refers to the plan, so the documents
+       contradicted each other.
+     - serious
+     - The plan is rewritten for five lanes, with the measured figures of the
+       layout runs and the name of the run behind each.
+     - The plan, runs T15 and C4.
+   * - R20
+     - A 182.4 um column pitch is not a whole number of 10.24 um M7 pitches,
+       so the M7 crossings over the tiles' M6 pins would shift by 1.92 um from
+       column to column, and the tile's drop analysis would hold for two of
+       the eight placements only.
+     - serious
+     - None needed. The M7 straps are at 9.6 um per net, and
+       182.4 = 19 x 9.6, so every column sees the M7 centres at 2.448 um
+       (VDD) and 7.248 um (VSS) from its west edge. The plan now states the
+       9.6 um pitch.
+     - Cluster floorplan from C4 on, and the tile's feed points in T15.
+   * - R21
+     - A write to PASSES is captured, and ``reg_rst_n`` falls before the core
+       has seen the request. The interface said such an access is not carried
+       out, yet the internal request stays high until the fourth ``reg_clk``
+       edge after the pin falls, the core sees it within a few ``clk`` edges,
+       and PASSES changes. An access captured just after the pin fell behaves
+       the same.
+     - serious
+     - The interface says that an access captured before the register side's
+       internal reset clears its request is carried out exactly once, and
+       that one not captured by then is not carried out.
+     - ``+test=reset_register``, which writes PASSES at ten phases of a
+       register reset. It still accepts the old or the new value, so it does
+       not yet tell the two outcomes apart.
+   * - R22
+     - A program pushes an east beat in every issue cycle to a neighbor that
+       keeps ``tx_ready`` high. With two transmit entries and the occupancy
+       counted before the cycle's departure, the whole cluster holds in one
+       cycle of three. The interface and the hold-condition list also
+       disagreed on which occupancy counts.
+     - minor
+     - The transmit queue has three entries, and the hold sees the link
+       occupancy before the cycle's arrival or departure, so neither
+       ``rx_valid`` nor ``tx_ready`` reaches the hold in its own cycle and a
+       streamed link runs at full rate. The program rule becomes six beats.
+     - ``+test=link``, with random neighbor ``ready`` and valid and a
+       loopback within the rule. The rate of a streamed link is not measured
+       yet.
+   * - R23
+     - At 88% the tile keeps 114 ps for the ``result`` path, 84 ps after the
+       setup uncertainty, less than the path takes.
+     - minor
+     - None yet. The result path measures about 99 ps with the flops at their
+       pins driving the port buffer from QN (T16a), so it is listed as a tile
+       timing miss. The cluster side has no time to give back, since it
+       misses on the exchange (C10).
+     - Tile placed timing, runs T15 and T16a.
+   * - R24
+     - The reset text predated the handshake change. The 25 ns register reset
+       held by 2.1 ns, not the stated margin, and as counted did not prove
+       the figure. A register access seen by the core at the first or second
+       ``clk`` edge after ``rst_n`` falls is carried out at the third by the
+       running logic, and no phase covered it. An instruction beat taken at
+       the third edge was written at the fourth, the first clearing edge, and
+       the text left open whether it lands.
+     - minor
+     - The register reset length counts four ``reg_clk`` edges (20 ns) to
+       the clear of the internal request. The interface judges the phase of a
+       register access at the third ``clk`` edge that samples ``rst_n`` low,
+       and states that an instruction beat accepted at that edge is written
+       into its SRAMs, whose contents survive the reset.
+     - ``+test=reset_core``, ``+test=reset_register``, ``+test=reset_both``.
+   * - R25
+     - A tile holds about 8,000 flops, so each of its four chains holds about
+       2,000, over the plan's limit of 1,500 flops per chain.
+     - minor
+     - The limit applies to the cluster's own chains. The tile chains hold
+       about 2,000 flops and load in about 20 us at 100 MHz, as the plan now
+       states, and the 40 scan ports stay.
+     - Scan flop count of T15. The chains are not stitched yet.
+   * - R26
+     - The host writes LOAD_PTR with lane pair 20 and sends an instruction
+       beat. The interface did not say whether the beat is written, dropped
+       or flagged, nor how the pointer advances.
+     - minor
+     - The interface states what the RTL does: the beat is accepted, writes
+       no SRAM and advances the pointer, which goes on at pair 0 after
+       address 255.
+     - No bench run yet. ``+test=load`` covers the wrap from pair 19 only.
+   * - R27
+     - The workload sizing still divided by 32 lanes, so it gave 217 words
+       per lane instead of 173 at 5,000 gates, and wrongly ruled out
+       6,000 gates.
+     - minor
+     - The plan sizes the workload at 6,000 gates over 40 lanes, as the
+       workload generator does, about 205 words per lane.
+     - ``+test=throughput``, whose smallest lane issue share is 89.1%.

@@ -204,13 +204,17 @@ sends the beats.
 Here ``p`` is LOAD_PTR[12:8] (the lane pair) and ``A`` is LOAD_PTR[7:0] (the
 address). Global lane ``g`` is lane ``g mod 5`` of tile ``g div 5``, so a pair
 can span two tiles (pair 2 is lane 4 of tile 0 and lane 0 of tile 1). Pairs 0
-to 19 exist, and the host must not set ``p`` above 19.
+to 19 exist.
 
 After every accepted instruction beat the pointer advances. ``A`` increments,
 and after 255 it wraps to 0 while ``p`` increments, wrapping from 19 to 0. For
 example, a host that writes LOAD_PTR = 0 and then sends 5,120 instruction
 beats fills all 40 SRAMs, lanes 0 and 1 first, and leaves the pointer at 0
 again. A read of LOAD_PTR returns the pointer as advanced so far.
+
+LOAD_PTR also takes pairs 20 to 31 and reads them back. An instruction beat
+for such a pair is accepted like any other, writes no SRAM and advances the
+pointer, and after address 255 the pointer goes on at pair 0.
 
 An instruction beat is accepted only while RUNNING and MBIST_BUSY are low and
 no RUN or MBIST command is accepted in the same cycle. Any other instruction
@@ -654,14 +658,18 @@ Resets
 Both resets are active low, asynchronous at the pins and synchronized on
 assertion and on release. What each reset clears and stops, when the
 handshake outputs fall and rise, and the minimum low times are given in the
-specification, section Resets. The program in the SRAMs survives both. No port
+specification, section Resets. The program in the SRAMs survives both, and an
+instruction beat accepted at the third edge that samples ``rst_n`` low is
+still written into its two SRAMs at the next edge. No port
 accepts a transfer while the logic behind it is in reset, and a transfer
 offered in the first cycle after the outputs rise again is handled normally.
 When both resets are applied, the order of their release is free, and an
 access started after the register reset ends waits until the core is out of
 reset.
 
-A register access meets a core reset in one of these phases.
+A register access meets a core reset in one of these phases, judged at the
+third ``clk`` edge that samples ``rst_n`` low. An access that the running logic
+carries out at that edge counts as carried out by the core.
 
 .. list-table::
    :header-rows: 1
@@ -685,16 +693,20 @@ decided by the register side's synchronizer. A testbench must therefore accept
 either of the two middle outcomes for an access whose acknowledge rises in the
 last cycles before the reset reaches the core.
 
-A register access meets a register reset in one of these phases.
+The register side's reset clears its internal request at the fourth
+``reg_clk`` edge that samples ``reg_rst_n`` low. Until then the core can still
+see the request, so a register access meets a register reset in one of these
+phases.
 
 .. list-table::
    :header-rows: 1
 
-   * - Phase of the access when the register reset starts
+   * - Phase of the access when the register reset clears the request
      - Outcome
-   * - Captured, request not yet seen by the core
+   * - Not captured
      - Not carried out.
-   * - Request seen by the core
+   * - Captured, ``reg_ack`` not yet high, a capture after the pin fell
+       included
      - Carried out exactly once. The core drops its acknowledge when it sees
        the internal request fall.
    * - ``reg_ack`` high, ``reg_req`` not yet dropped

@@ -1,151 +1,160 @@
 Floorplan and clocking plan
 ===========================
 
-The cluster is eight copies of one hardened tile arranged in two rows of four
-around a horizontal spine. The spine holds the 32 instruction SRAMs in two
-rows, one row for each row of tiles, and between them the exchange, sequencer,
-observe unit, MBIST, link queues and the load and result paths. Every tile
-turns its pin edge to the spine, so the wide buses (instructions in, results
-out, imports in) cross only the short distance between a tile and its SRAM row.
-The behavior is in the specification and the ports in the interface document.
-This plan derives the sizes and margins of the layout from the cell estimates
-and the ASAP7 platform data. Figures marked *estimate* rest on cell counts
-before synthesis or on the typical-only SRAM model, and are replaced by the
-measured figures at the end.
+The cluster is eight copies of one hardened tile of five lanes, arranged in two
+rows of four around a horizontal spine. The spine holds the 40 instruction
+SRAMs in two rows, one row for each row of tiles, and between them the
+exchange, sequencer, observe unit, MBIST, link queues and the load and result
+paths. Every tile turns its pin edge to the spine, so the wide buses
+(instructions in, results out, imports in) cross only the short distance
+between a tile and its SRAM row. The behavior is in the specification and the
+ports in the cluster interface.
+
+This plan derives the sizes and margins of the layout. Where a layout run has
+measured a figure, the plan gives the measured value and names the run as the
+layout run records list it (tile runs T1 onwards, cluster runs C1 onwards, in
+the Layout runs document). Bench runs are named by their ``+test`` argument.
+Figures marked *estimate* have not been measured yet. Placement figures are
+read at SS on an ideal clock with placement parasitics, so they are estimates
+of the routed design too.
 
 Tile outline
 ------------
 
 The tile is placed at 64% utilization because the operand crossbar is bound by
-wires, and at about 2.5:1 so that one long edge can carry all wide ports. The
-cell area comes from the unit estimates of about 38,000 cells.
+wires, and at about 2.5:1 so that one long edge can carry all wide ports. We
+fix the width at 180.0 um and derive the height from the synthesized area and
+the growth that placement adds (port buffers, repair and taps), which T12
+measured as 1.19 (8,133 um² placed over the scan netlist's area below, the
+same netlist as T15's).
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Count
-     - Cell
+   * - Step, run T15
+     - Cells
      - Area (um²)
-   * - Scan flops (banks 4,096, pipeline about 1,500)
-     - 5,596
-     - ``SDFHx1``, 0.365 um²
-     - 2,040
-   * - Bank clock gates
-     - 128
-     - ``ICGx1``, 0.262 um²
-     - 34
-   * - Other cells, average 0.10 um² (estimate)
-     - 32,276
+   * - Synthesis
+     - 40,832
+     - 6,212
+   * - Scan flops at their own size
      - 
-     - 3,228
-   * - Total
-     - 38,000
+     - 6,799
+   * - Core needed, times 1.19 over 64%
      - 
-     - 5,301
+     - 12,642
+   * - Core, 3,313 sites x 262 rows
+     - 
+     - 12,656
+   * - Placed
+     - 53,423
+     - 64.4% of the core
 
-At 64% the outline needs 8,283 um², which at 2.5:1 is 143.9 x 57.6 um. We
-round the height to 216 rows of 0.27 um (58.32 um) and the width to a multiple
-of 1.728 um, the common grid of the site (0.054 um) and the M5 and M7 track
-pitches (0.048 and 0.064 um), so that the rows hold whole sites and the edges
-fall on whole tracks. The outline is then 145.152 x 58.32 um
-(8,465 um², 2.49:1), and the estimate fills 62.6% of it. The first synthesis
-sets the final width on the same grid.
+With a border of 0.54 um the core of 178.902 x 70.740 um gives an outline of
+180.000 x 71.820 um (2.51:1). SLVT cells are 25.6% of the placed cells, under
+the limit of 28%. The width was chosen so that 2.5:1 holds at the grown area,
+and it also sets the column pitch below.
 
 Tile pins and the spine port order
 ----------------------------------
 
-Every port except the scan ports sits on the south long edge, on M5. The scan
-ports have no functional timing and go on the north edge.
+Every port except the scan ports sits on the south long edge, on M5. The ten
+scan and test ports have no functional timing and go on the north edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Count
-   * - Pins on the spine edge (``instr`` 256, ``result`` 128,
+   * - Pins on the spine edge (``instr`` 320, ``result`` 160,
        ``import_word`` 64, ``cfg_*`` 38, ``instr_valid``, ``hold_req``,
-       ``hold``, ``clk``, ``rst_n``)
-     - 491
-   * - M5 tracks along 145.152 um at 0.048 um
-     - 3,024
-   * - Tracks under the M5 power straps (17 per net, 4 tracks each)
-     - 136
-   * - Free tracks
-     - 2,888
+       ``hold``, ``clk``, ``rst_n``), placed in T15
+     - 587
+   * - M5 tracks along 180 um at 0.048 um
+     - 3,750
+   * - Tracks under the M5 power straps (*estimate*)
+     - about 170
    * - Tracks needed at one pin every second track
-     - 982 (34% of the free tracks)
+     - 1,174 (a third of the free tracks)
 
 The order of the pins along this edge is written once, in
 ``floorplan/spine_order.tcl``, and the tile's pin placement and the cluster's
-SRAM and pin placement both read it. The idea is that lane ``k``'s 64
-``instr`` pins lie directly over the place where lane ``k``'s SRAM sits in the
-spine, so each SRAM word travels straight up to its tile. An SRAM is 16.72 um
-wide, which gives 348 tracks for its 64 pins. The ``result`` and
-``import_word`` pins lie in the gaps between the SRAM groups, where the
-exchange cells sit, and the control pins (``hold_req``, ``hold``, ``clk``,
-``rst_n``, ``cfg_*``) lie near the middle of the edge, which keeps the hold
-path short. The lower tiles are mirrored about the x axis (MX), which keeps
-the left-to-right order, so one order serves both rows.
+SRAM and pin placement both read it. Lane ``k``'s SRAM (16.72 um wide) is
+centred in the ``k``-th fifth of the tile's width, and lane ``k``'s 64
+``instr`` pins lie directly over it, so each SRAM word travels straight up to
+its tile. For the 180 um tile the SRAMs start at 9.64, 45.64, 81.64, 117.64
+and 153.64 um from the tile's left edge. The ``result`` and ``import_word``
+pins lie in the gaps between the SRAMs, where the exchange cells sit, and the
+control pins (``hold_req``, ``hold``, ``clk``, ``rst_n``, ``cfg_*``) lie in the
+two middle gaps. The lower tiles are mirrored about the x axis (MX), which
+keeps the left-to-right order, so one order serves both rows.
 
 Cluster outline
 ---------------
 
-The width is set by four tiles and three channels. The tile column pitch must
-be a whole multiple of the cluster's M7 strap pitch, so that every placement
-sees the same M7 crossings over its M6 supply pins. With the M7 straps at
-10.24 um per net the column pitch is 153.6 um (15 straps), and the channel
-between tiles is 8.45 um, within the 12 um limit.
+The width is set by four tiles and three channels. The column pitch is the
+narrowest whole number of M7 strap pitches (9.6 um per net) that leaves at
+least 2 um between tiles, so that every placement sees the same M7 crossings
+over its M6 supply pins. For the 180 um tile this is 182.4 um (19 x 9.6 um),
+with a channel of 2.4 um. The first column sits at x = 12.288 um, so the M7
+centres lie 2.448 um (VDD) and 7.248 um (VSS) from every tile's west edge, in
+both orientations.
 
 .. list-table::
    :header-rows: 1
 
-   * - Width
+   * - Width, runs C4 to C10
      - um
-   * - Four tiles
-     - 580.6
-   * - Three channels
-     - 25.3
-   * - East and west ends (link queues, ``clk`` entry)
-     - 2 x 12.0
+   * - West end (link queues, ``clk`` entry)
+     - 12.288
+   * - Three column pitches and the last tile
+     - 3 x 182.4 + 180.0
+   * - East end, rounded up to the 0.192 um track grid
+     - 12.384
    * - Cluster
-     - 630
+     - 751.872
 
-The height is set by the two tile rows and the spine. A fakeram_256x64 is
-16.72 um wide and 42 um tall, with all its pins on M4 along its west edge and
-the read data in the 18 um at one end of that edge.
+A fakeram_256x64 is 16.72 um wide and 42 um tall, with all its pins on M4
+along its west edge and the read data in the 18 um at one end of that edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - Height, north to south
+   * - Height, south to north, runs C4 to C6
      - um
-   * - Register strip along the north edge (22 rows)
-     - 5.94
-   * - Upper tiles
-     - 58.32
-   * - Halo, upper SRAM row, central band, lower SRAM row, halo
-     - 2 + 42 + 29.42 + 42 + 2
+   * - Port strip along the south edge
+     - 6.48
    * - Lower tiles
-     - 58.32
-   * - Cluster
-     - 240
+     - 71.82
+   * - Channel, lower SRAM row, central band, upper SRAM row, channel
+     - 4.32 + 42 + 18.5 + 42 + 4.32
+   * - Upper tiles
+     - 71.82
+   * - Register strip along the north edge
+     - 6.48
+   * - Cluster, with the SRAM rows and tiles on their track and row grids
+     - 267.84
 
-The SRAMs of the upper row are mirrored (MX) and those of the lower row are
-placed R0, so the read-data end of every SRAM faces its tile. The spine offers
-about 48,000 um² for standard cells in the central band and in the gaps between
-SRAMs. The cluster's own logic, about 40,000 cells with the exchange at 22,000,
-needs under 10,000 um² of it. The spine is therefore bound by wires and by the
-SRAM rows, not by cell area. The load and result ports on the south edge reach
-the spine over the lower tiles on M7, and the links enter at the spine's east
-and west ends.
+The die is therefore 751.9 x 267.8 um. C10 read a tile view 81.0 um tall and
+came to 286.2 um. The SRAMs of the upper row are mirrored (MX) and those of
+the lower row are placed R0, so the read-data end of every SRAM faces its
+tile. Each row holds 20 SRAMs, 83.6 um of every tile's 180 um.
+
+The cluster's own logic came to 74,927 cells after repair in C10, 14.7% of the
+rows left between the macros (60,325 um²). The spine is bound by wires and by
+the SRAM rows, not by cell area. Its cells are 46% SLVT in C10, and with the
+eight tiles the whole design is at about 27.8%, just under the 28% limit, so the
+cluster has no SLVT share left to spend. The load and result ports on the
+south edge reach the spine over the lower tiles on M7, and the links enter at
+the spine's east and west ends.
 
 Timing across the tile boundary
 -------------------------------
 
 The tile is timed alone with the budgets below, counted from the mean clock
 arrival at the registers, and the whole cluster is then timed flat with the
-tiles' parasitics. At 0.952 ns one percent is 9.52 ps.
+tiles' timing views. At 0.952 ns one percent is 9.52 ps, and every check
+subtracts a setup uncertainty of 30 ps.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +167,7 @@ tiles' parasitics. At 0.952 ns one percent is 9.52 ps.
      - Tile share
    * - ``instr``, ``instr_valid``
      - in
-     - 256, 1
+     - 320, 1
      - input delay 35%
      - 333 ps
      - 619 ps
@@ -171,15 +180,15 @@ tiles' parasitics. At 0.952 ns one percent is 9.52 ps.
    * - ``hold``
      - in
      - 1
-     - input delay 65%
-     - 476 ps after ``hold_req``
-     - 333 ps
+     - input delay 72%
+     - 543 ps after ``hold_req``
+     - 267 ps
    * - ``result``
      - out
-     - 128
-     - output delay 80%
-     - 762 ps
-     - 190 ps
+     - 160
+     - output delay 88%
+     - 838 ps
+     - 114 ps
    * - ``import_word``
      - in
      - 64
@@ -193,47 +202,66 @@ tiles' parasitics. At 0.952 ns one percent is 9.52 ps.
      - 476 ps
      - 476 ps
 
+The first split gave ``hold`` 65% and ``result`` 80%. The cluster's placed
+timing of the hold loop and of the exchange moved them to 72% and 88%, and
+the tile's bank write gates no longer wait for ``hold`` (bank writes of the
+held X word repeat during a hold, which changes nothing visible), which is
+what lets the tile accept the later ``hold``.
+
 ``instr``. The SRAM's clock-to-output is 218 ps in the kit's model, which is
 typical only, so we add 10% (240 ps). The read data then needs a buffer and
 about 20 um of wire to the tile pin, about 60 ps, so the word arrives at about
-300 ps (*estimate*), inside the 333 ps. The tile keeps 589 ps after the 30 ps
-setup uncertainty for the per-bank read flags and the pass count, which is
-why the read schedule itself is derived at the start of R rather than in F.
+300 ps (*estimate*). The tile keeps 589 ps after the uncertainty for the F
+stage. This is the tile's worst path: in T15 ``instr`` to ``hold_req`` misses
+by 64.1 ps, with some 270 ps spent distributing each specifier bit to the
+compares of its bank before the logic starts. C10 sees the SRAM-to-tile paths
+miss by up to 140 ps over the single 20 um wire, because the tile view it read
+carried that tile's own misses to its pins.
 
-``hold``. The path starts at a tile's ``hold_req`` flop, runs to the OR at the
-spine center, and returns to every tile, where ``hold`` gates all pipeline
-registers. The outer tile's control pins are 230 um from the spine center
-along x and 59 um along y, so the path has about 578 um of wire. ``hold_req``
-leaves the tile at 15% of the period and ``hold`` must arrive at 65%, which
-gives the cluster a window of 476 ps.
+``hold``. The loop starts at a tile's ``hold_req`` flop, runs to the OR of the
+eight requests, and returns to every tile, where ``hold`` reaches the clock
+gate enables of the pipeline. The OR is placed midway between the outer tiles'
+``hold`` pins, so the longest request and the longest branch are each half the
+span of those pins, 3 x 182.4 / 2 = 273.6 um along x, and about 330 um with
+the way to the spine centre (C4). ``hold_req`` leaves the tile at 15% of the
+period and ``hold`` must arrive at 72%.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the cluster share
+   * - Part of the cluster's 543 ps (*estimate*)
      - ps
-   * - 578 um on M6 and M7 with repeaters, 50 ps per 100 um at SS (*estimate*)
-     - 289
-   * - OR of eight ``hold_req`` and the cluster's own hold flop, two levels
+   * - 660 um of wire on M6 and M7 with repeaters, 50 ps per 100 um
+     - 330
+   * - OR of eight ``hold_req`` and the cluster's hold flop
      - 40
-   * - OCV of 5% on the clock branches below the spine center, about 250 ps
-       on each side
-     - 25
+   * - OCV of 5% on the clock branches, both sides
+     - 29
    * - Setup uncertainty
      - 30
    * - Total
-     - 384
+     - 429
 
-This leaves about 90 ps. The margin depends on the common clock path. The
-``clk`` trunk runs to the spine center before it branches, so launch and
-capture share everything above the branch point. Inside the tile the 333 ps
-carry ``hold`` to the enables of every pipeline register and bank write
-gate.
+The estimate leaves 114 ps, but placement reads the buffered M6 wire at about
+0.95 ps per um with coupling, nearly twice the estimate. In C4 the far tile's
+``hold_req`` leaves at 126 ps and the loop needs about 880 ps against the
+691 ps required, so it misses by 188 ps. Every 9.6 um of tile width adds
+28.8 um of loop, about 27 ps. The 72% budget alone does not close the loop at
+a 180 um tile, so this is an open point of the plan. Inside the tile the
+267 ps carry ``hold`` to 17 clock gate enables, which meet in T15.
 
-``result``. The result flops sit at the tile pins and need about 90 ps of the
-tile's 190 ps. The cluster's 762 ps carry the exchange, up to about 600 um of
-wire from the outer tile to the far end of the spine and a 40:1 multiplexer
-(*estimate* 300 ps and 150 ps), with room to spare.
+``result``. The tile keeps 114 ps, 84 ps after the uncertainty. The result
+flops sit in notches at their pins and hold the result as its complement, so
+each pin is driven by the flop's QN through the port buffer, and the path
+still takes about 99 ps (T16a), so the tile misses by about 15 ps. The
+cluster's 838 ps carry the exchange. In C10 a far tile's result crosses up to
+about 660 um of wire to the destination multiplexer next to its consumer,
+about 600 ps after the 115 ps from the tile, and the 48:1 multiplexer adds
+about 250 ps. There the results miss at the import registers by 300 to 321 ps
+(477 ends). Drawing the multiplexers to the spine centre (C7) overfilled the
+routing tenfold. What would close the exchange is a register stage for the
+lane results at the spine, which changes the architecture, so this is also
+open.
 
 ``import_word``. The import registers sit next to their tile, so the cluster
 needs little of its half. The tile's half carries the operand crossbar, as for
@@ -243,16 +271,17 @@ Clocks
 ------
 
 ``clk`` enters on the west edge at the height of the spine. Its trunk runs on
-M7 to the spine center (about 300 um), and the tree branches there to the
-eight tiles, the two SRAM rows and the spine logic. The hold path, the exchange
-and the SRAM-to-tile path all start and end below that branch point, which
-keeps their uncommon clock paths short. Each tile's ``clk`` pin is driven early
-by the tile's own insertion delay, taken from its timing model, so that the
-tile's registers and the spine's registers see the clock at the same mean time.
-Clock gating is per tile, with ``test_mode`` as the test enable of every gate.
+M7 to the spine centre (about 375 um), and the tree branches there to the
+eight tiles, the two SRAM rows and the spine logic. The hold loop, the
+exchange and the SRAM-to-tile paths all start and end below that branch
+point, which keeps their uncommon clock paths short. Each tile's ``clk`` pin
+is driven early by the tile's own insertion delay, taken from its timing view,
+so that the tile's registers and the spine's registers see the clock at the
+same mean time. Clock gating is per tile, with ``test_mode`` as the test
+enable of every gate. No run has built a clock tree yet.
 
 ``reg_clk`` enters on the north edge and drives only the register side, about
-100 flops in the north strip. The request and acknowledge levels cross to the
+80 flops in the north strip. The request and acknowledge levels cross to the
 core through two-flop synchronizers in the receiving domain. The captured
 payload and the read data are held stable by the handshake while they are
 read, so those paths get a maximum delay of one period of the receiving clock
@@ -266,18 +295,20 @@ Power
 -----
 
 VDD and VSS bumps alternate on a 50 um checkerboard. Bump ``(i, j)`` sits at
-``(25 + 50i, 25 + 50j)`` um and is VDD when ``i + j`` is even. Over
-630 x 240 um that gives 13 x 5 = 65 bumps, 33 VDD and 32 VSS, so each VDD bump
-serves about 5,000 um². The tile pitch of 153.6 um does not match the bump
-pitch, so each of the eight placements sees the bumps at a different offset,
-which the cluster's mesh absorbs.
+``(25 + 50i, 25 + 50j)`` um and is VDD when ``i + j`` is even, and a bump is
+placed where its 16 um pad fits on the die. Over 751.9 x 267.8 um that gives
+15 x 5 = 75 bumps, 38 VDD and 37 VSS, so each VDD bump serves about
+5,300 um². The column pitch of 182.4 um does not match the bump pitch, so each
+of the eight placements sees the bumps at a different offset, which the
+cluster's mesh absorbs.
 
 Peak power
 ~~~~~~~~~~
 
 The peak workload has every lane issuing every cycle on random vectors and
-every SRAM reading each cycle. For logic we take 0.64 uW per cell, the
-exchange estimate of 14 mW for 22,000 cells, and apply it to every cell.
+every SRAM reading each cycle. For logic we take 0.64 uW per cell at peak, the
+figure first estimated for the exchange, and apply it to the placed cell
+counts.
 
 .. list-table::
    :header-rows: 1
@@ -286,20 +317,22 @@ exchange estimate of 14 mW for 22,000 cells, and apply it to every cell.
      - Basis
      - mW at peak
    * - Tiles
-     - 8 x 38,000 cells x 0.64 uW (*estimate*)
-     - 194.6
+     - 8 x 53,423 cells (T15) x 0.64 uW (*estimate*)
+     - 273.5
    * - Cluster logic
-     - 40,000 cells x 0.64 uW (*estimate*)
-     - 25.6
-   * - SRAMs
-     - 32 x 1.5 mW
+     - 74,927 cells (C10) x 0.64 uW (*estimate*)
      - 48.0
+   * - SRAMs
+     - 40 x 1.5 mW
+     - 60.0
    * - Total
      - 
-     - 268
+     - 381.5
 
-At 1.25 times peak this is 335 mW, or 479 mA at 0.7 V. Over a tile the current
-density is 5.1 uA/um², so a VDD bump over the tiles carries about 26 mA.
+At 1.25 times peak this is 477 mW, or 681 mA at 0.7 V. Over a tile the current
+density is 4.7 uA/um², so a VDD bump over the tiles carries about 25 mA. The
+bench's ``+test=peak`` run gives the activity that will replace the 0.64 uW,
+and no power analysis has used it yet.
 
 Drop budget
 ~~~~~~~~~~~
@@ -307,9 +340,17 @@ Drop budget
 The limit is 3% static drop per rail at 1.25 times peak. The drops of the two
 levels add, so the cluster takes 2.0% and the tile 1.0%. Static drop is linear
 in current, so at the peak power itself, which is what the analysis runs, the
-limits become 1.6% for the cluster and 0.8% for the tile. The cluster's drop is
-taken at the tile's supply pins, and the grid note adds the tile's own drop
-for each placement.
+limits become 1.6% for the cluster and 0.8% (5.04 mV) for the tile. The
+cluster's drop is taken at the tile's supply pins, and the grid note adds the
+tile's own drop for each placement.
+
+The tile's analysis feeds its grid where the cluster's M7 columns (19 VDD and
+18 VSS) cross its M6 straps, 482 points, and takes every net toggling at half
+the clock rate, 56.5 mW, as an upper bound until the peak activity is in. On
+T15 the worst drop is 8.52 mV (1.35%) on VDD and 6.02 mV (0.96%) on VSS. The
+VDD figure is one spot, two abutting clock gates of the arbiter taken at full
+clock power, and the rest of the tile stays under 4.2 mV. The cluster's drop
+has not been analysed yet, although its grid and bump feeds are built.
 
 Grid
 ~~~~
@@ -324,67 +365,42 @@ Grid
    * - cluster
      - M9, M8
      - vertical, horizontal
-     - 4 um wide, 12.5 um per net, about 64% of each layer. Under every bump
-       column a VDD and a VSS strap lie inside the 16 um pad, so every pad
-       lands on a strap of its own net.
+     - 1.6 um wide, VDD and VSS pairs at 10 um, placed so that two straps of
+       each net lie under every 16 um bump pad
    * - cluster
      - M7
      - vertical
-     - 0.544 um wide, 10.24 um per net, crossing every tile's M6 pins at the
+     - 0.544 um wide, 9.6 um per net, crossing every tile's M6 pins at the
        same places in all placements
    * - cluster
-     - M5, M6, M1, M2
+     - M6, M5, M2, M1
      - 
-     - in the spine's standard-cell areas as in the tile, M5 straps over the
-       SRAMs' M4 rails
+     - in the spine's standard-cell areas, M6 0.288 um every 5.376 um and M5
+       0.12 um every 4.32 um per net, M5 straps every 2.16 um over the SRAMs'
+       M4 rails
    * - tile
      - M6
      - horizontal
-     - at least 0.6 um wide, 5.376 um per net, the tile's supply pins
+     - 0.576 um wide, 5.4 um per net, the tile's supply pins
    * - tile
      - M5
      - vertical
-     - 0.12 um wide, 8.64 um per net, 4.5% of the M5 tracks
+     - 0.216 um wide, 5.4 um per net
    * - tile
      - M1, M2
      - horizontal
      - followpins on every row
 
-The tile's M5 straps are kept sparse because the bank read ports, the operand
-crossbar and the bypass loop need the same M5 tracks. The estimate below shows
-that the tile can afford it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Segment, at 1.25 times peak (*estimate*)
-     - mV
-   * - Cluster mesh, spreading from a bump over 5,000 um² at 26 mA
-     - 4.4
-   * - Cluster M7 between M8 straps
-     - 0.8
-   * - Cluster vias from M9 to the tile's M6
-     - about 1
-   * - Cluster total, against 14 mV (2.0% of 0.7 V)
-     - 6.2
-   * - Tile M6 between M7 crossings
-     - 0.2
-   * - Tile M5 between M6 straps
-     - 0.6
-   * - Tile followpins between M5 straps
-     - 0.4
-   * - Tile vias
-     - about 0.3
-   * - Tile total, against 7 mV (1.0% of 0.7 V)
-     - 1.5
-
-Both levels keep more than half their share in reserve, which covers a hot
-spot of twice the average density or a per-cell power twice our estimate.
+The tile's M5 straps were first kept sparse because the bank read ports, the
+operand crossbar and the bypass loop need the same M5 tracks. At 0.12 um every
+10.8 um per net the drop was 2.4%, so T8 and T9 moved them to the width and
+pitch above.
 
 Scan
 ----
 
 Full scan runs in both domains, and every chain belongs to one clock domain.
+The cluster has 40 scan ports, so the tile keeps four chains.
 
 .. list-table::
    :header-rows: 1
@@ -394,80 +410,72 @@ Full scan runs in both domains, and every chain belongs to one clock domain.
      - Flops per chain
    * - 4 per tile, 32 in all
      - ``scan_in[4t+c]``
-     - about 1,400 (5,596 / 4)
+     - about 2,000 (8,050 scan flops in T15)
    * - 7 on the cluster's ``clk`` flops
      - ``scan_in[38:32]``
-     - about 530 (about 3,700 flops, *estimate*)
+     - about 510 (about 3,560 flops, *estimate*)
    * - 1 on the ``reg_clk`` flops
      - ``scan_in[39]``
-     - about 100
+     - about 80
 
-No chain exceeds 1,500 flops, so a load takes at most 15 us at 100 MHz. A tile
-chain has about 7% of headroom, so a synthesis that keeps more registers than
-estimated may push it to the limit. Chains are stitched by location after the
-first global placement, and none ends on the first stage of a synchronizer.
+A tile chain takes about 20 us to load at 100 MHz. The cluster's own chains
+are held to 1,500 flops (15 us), which leaves them room to grow. Chains are
+stitched by location after placement, and none ends on the first stage of a
+synchronizer. No run has stitched them yet, so the lengths above are counts of
+flops, not of stitched chains.
 
 Workload sizing
 ---------------
 
-The testbench's workload must fit 256 words per lane with its copies and
-imports, and keep every lane issuing in at least 85% of cycles. We size it at
-about 5,000 gates, with one to four inputs per gate (2.5 on average) and a
-partition that cuts at most 15% of the edges between tiles.
+The testbench's throughput workload must fit the 256 words per lane with its
+copies, and keep every lane issuing in at least 85% of cycles. The 40 lanes
+give 10,240 instruction slots per pass. A gate takes one slot, and every value
+that crosses a tile, and every primary input that a tile reads, takes one copy
+instruction in the receiving tile. The import word itself is loaded by the
+owner lane's exchange select and costs no slot.
 
 .. list-table::
    :header-rows: 1
 
-   * - Words per lane
-     - Count
-   * - Evaluations, 5,000 / 32
-     - 157
-   * - Copies, at most one per cut edge, 0.15 x 2.5 x 5,000 / 32
-     - 59
-   * - END
-     - 1
-   * - Issuing words and END
-     - 217 of 256
+   * - Sizing
+     - Planned
+     - Seed 1
+   * - Gates, 1 to 4 inputs each (2.5 on average)
+     - 6,000
+     - 6,080
+   * - Edges
+     - about 15,000
+     - 15,052
+   * - Cut edges between tiles
+     - about 1,600 (10 to 12%)
+     - 1,579 (10.5%)
+   * - Copies, input copies included
+     - about 1,700
+     - 1,697
+   * - Instructions, per lane
+     - 7,800, 195
+     - 
+   * - Words per lane after scheduling
+     - about 205
+     - 207
 
-At the 85% target the 216 issuing words may take at most 254 cycles per pass,
-so the NOPs between dependent levels, the hold cycles and the drain at the end
-of the pass share 38 cycles, and the program stays under 256 words. Imports
-need no words of their own, because they ride on the exchange
-select fields of the words that are there anyway. The 1,875 cut edges over 217
-issue cycles need 8.6 import loads per cycle, 54% of the 16 import words. At
-6,000 gates the same count gives 260 words, which does not fit.
+A value with several readers in one tile is copied once. The schedule
+stretches the 195 instructions per lane by the input start-up (a vector word
+is usable four words after its select), the tail of the critical path and the
+slots left idle where no ready gate fits the bank ports. That leaves about 50
+words of margin below 256. With the drain of five cycles per pass a lane
+issues in about 89% of the cycles, and ``+test=throughput`` measures 89.1% for
+the lane that issues least. The copies of seed 1 need about 8 import loads per
+issue cycle, half of the 16 import words.
 
-Measured figures
-----------------
+Open points
+-----------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Estimate
-     - Measured
-   * - Tile cells and utilization
-     - 38,000, 62.6%
-     - *to be filled in*
-   * - Cluster cells of its own
-     - 40,000
-     - *to be filled in*
-   * - Worst slack of the hold path, flat, SS
-     - about 90 ps
-     - *to be filled in*
-   * - Peak power (``+test=peak`` activity)
-     - 268 mW
-     - *to be filled in*
-   * - Worst drop per rail at 1.25 times peak, cluster plus tile, per
-       placement
-     - 1.1%
-     - *to be filled in*
-   * - Longest scan chain
-     - about 1,400 flops
-     - *to be filled in*
-   * - Program words per lane of the throughput workload
-     - at most 256, 217 of them issuing or END
-     - *to be filled in*
-   * - Smallest lane issue share
-     - at least 85%
-     - *to be filled in*
+* The hold loop misses at the cluster level (section Timing across the tile
+  boundary), and the budget alone cannot close it at this die width.
+* The exchange misses at the cluster level, and the structural fix changes the
+  architecture.
+* The tile misses on its F path and on its result pins.
+* The tile's drop exceeds 0.8% at one spot under the upper-bound activity.
+* Clock tree, routing, scan stitching and the cluster's drop analysis have not
+  been run.

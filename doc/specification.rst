@@ -471,17 +471,18 @@ access a second time.
    * - Step
      - Cycles
      - Time
-   * - The core's reset synchronizer clears the core state, during which the
-       core can still raise an acknowledge
-     - 3 ``clk`` edges
-     - 2.9 ns
+   * - The core's reset synchronizer asserts the internal reset, which clears
+       the core state at the next edge; until then the core can still raise an
+       acknowledge
+     - 4 ``clk`` edges
+     - 3.8 ns
    * - The register side sees that acknowledge, captures the read data and
        drops its internal request
      - 3 ``reg_clk`` cycles
      - 15.0 ns
    * - Sum
      - 
-     - 17.9 ns
+     - 18.8 ns
 
 ``reg_rst_n`` must last until the core has seen the internal request fall and
 has dropped its acknowledge. Otherwise the register side, once released, could
@@ -493,9 +494,10 @@ take the stale acknowledge for the next access.
    * - Step
      - Cycles
      - Time
-   * - The register side's reset synchronizer clears the internal request
-     - 3 ``reg_clk`` edges
-     - 15.0 ns
+   * - The register side's reset synchronizer asserts its internal reset,
+       which clears the internal request at the next edge
+     - 4 ``reg_clk`` edges
+     - 20.0 ns
    * - The core's request synchronizer sees the request fall
      - 2 ``clk`` edges
      - 1.9 ns
@@ -504,11 +506,12 @@ take the stale acknowledge for the next access.
      - 1.0 ns
    * - Sum
      - 
-     - 17.9 ns
+     - 22.9 ns
 
-At the functional clocks the 25 ns minimum leaves 7.1 ns in both cases, more
+At the functional clocks the 25 ns minimum leaves 6.2 ns for ``rst_n``, more
 than one ``reg_clk`` period, which covers the unknown phase between the pin
-and the first synchronizer edge. We count no credit for the release here and
+and the first synchronizer edge, and 2.1 ns for ``reg_rst_n``, whose table
+already counts that phase in its fourth edge. We count no credit for the release here and
 keep it as margin.
 
 At slower clocks one clock's cycles can dominate, so we count in periods

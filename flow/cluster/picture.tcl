@@ -9,7 +9,7 @@ read_lef $::env(TILE_LEF)
 read_def $::env(PICTURE_DEF)
 
 # macros and cells over the floorplan, supply straps hidden
-save_image -width 2400 \
+save_image -width 1000 \
   -display_option [list Nets/Power false] \
   -display_option [list Nets/Ground false] \
   -display_option [list "Misc/Scale bar" true] \

@@ -6,7 +6,7 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.05 \
+save_image -resolution 0.25 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE)

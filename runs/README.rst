@@ -1,0 +1,394 @@
+Layout runs
+===========
+
+Every layout run of the tile and of the cluster so far, in order. Tile runs
+are named T1 onwards and cluster runs C1 onwards. A trial that varied one run
+carries that run's name and a letter. Runs that decided something, or failed
+in a way that taught something, have a record of their own in this folder,
+named after the run.
+
+All figures are at SS (LVT and SLVT cells) after placement and repair, on an
+ideal clock with placement parasitics, 5% OCV derates and 30 ps of setup
+uncertainty. They are estimates of the routed design, not sign-off figures.
+No run has built a clock tree or routed in detail, so hold slack has not been
+timed and no DRC count exists for any run, and those columns stay empty. Overflow
+is the cluster's global route after placement: the share of the die above
+what detailed routing can fill, gcell edges short of tracks, and peak use.
+The tile runs have no global route.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 14 10 6 6 6 18
+
+   * - Run
+     - RTL and change
+     - Stage reached
+     - WNS ps
+     - TNS ns
+     - Hold slack
+     - Overflow
+     - DRC
+     - Outline um, utilization
+   * - T1
+     - four lanes, first RTL (25,215 cells, 4,064 um²)
+     - placement
+     - -59.9
+     - -1.37
+     - 
+     - 
+     - 
+     - 134.0 x 54.5, 69%
+   * - T2
+     - as T1, higher price of area in repair, second repair, ``hold_req``
+       flop at its pin
+     - placement
+     - -40.0 (1 end)
+     - -0.04
+     - 
+     - 
+     - 
+     - 69%
+   * - T3
+     - four lanes, later RTL (25,181 cells)
+     - placement
+     - -25.5 (1 end)
+     - -0.03
+     - 
+     - 
+     - 
+     - 69%
+   * - T4
+     - five lanes, first RTL (36,372 cells, 5,685 um²)
+     - placement
+     - -42.8
+     - -0.59
+     - 
+     - 
+     - 
+     - 157.2 x 63.7, 71%
+   * - T5
+     - as T4, placement seeds 2 and 3
+     - placement
+     - -117, -102
+     - -33.7, -3.29
+     - 
+     - 
+     - 
+     - 71%
+   * - T6
+     - arbiter region in the middle, seeds 1 to 4
+     - placement
+     - -55.8, -27.8, -31.7, -49.1
+     - 
+     - 
+     - 
+     - 
+     - 72 to 73%
+   * - T7
+     - best of three placements, placed again
+     - placement
+     - -40.9 (143 ends)
+     - -1.11
+     - 
+     - 
+     - 
+     - 73%
+   * - T8
+     - M5 straps 0.12 um every 5.4 um per net
+     - placement
+     - -44.2 to -54.5
+     - 
+     - 
+     - 
+     - 
+     - 72%
+   * - T9, T10
+     - M5 straps 0.216 um, every placement written out, SLVT at most 28%
+     - placement
+     - -44.2 (144 ends)
+     - -1.22
+     - 
+     - 
+     - 
+     - 73%
+   * - T11
+     - bank port selects registered in F (40,429 cells)
+     - placement
+     - -93.7
+     - -22.6
+     - 
+     - 
+     - 
+     - 157.2 x 69.66
+   * - T12
+     - registered selects, shallow ``hold_req``, bank writes off ``hold``,
+       ``hold`` at 72% and ``result`` at 88%, one seed and four threads
+     - placement, failed the SLVT check (29.2%)
+     - -89.5
+     - -23.9
+     - 
+     - 
+     - 
+     - 175.2 x 70.74, 67.1%
+   * - T13
+     - scan flops sizable, result and ``hold_req`` flops in notches, growth
+       1.19
+     - stopped in global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 180.0 x 71.82
+   * - T14
+     - shallow notches
+     - placement
+     - -94.2
+     - -17.4
+     - 
+     - 
+     - 
+     - 63.5%
+   * - T14h
+     - T14 at high placement effort (trial)
+     - placement
+     - -94.0
+     - -17.3
+     - 
+     - 
+     - 
+     - 64.0%
+   * - T14a
+     - T14, port select flops free to leave the arbiter region (trial)
+     - placement, SLVT 30.2%
+     - -87.5
+     - -17.0
+     - 
+     - 
+     - 
+     - 64.2%
+   * - T14b
+     - T14a, no SLVT inverters or buffers (trial)
+     - placement
+     - -101.7
+     - -28.4
+     - 
+     - 
+     - 
+     - 65.0%
+   * - T15
+     - T14a without SLVT buffers, three times from a clean build folder
+     - placement, abstract, early sign-off, drop analysis
+     - -64.1
+     - -18.3
+     - 
+     - 
+     - 
+     - 180.0 x 71.82, 64.4%
+   * - T16
+     - RTL with complemented result flops and a ``hold_req`` flop of its own
+     - placement
+     - -89.7
+     - -18.4
+     - 
+     - 
+     - 
+     - 180.0 x 71.82, 63.2%
+   * - T16a
+     - T16 with the result notches found again (trial)
+     - placement
+     - -93.5
+     - 
+     - 
+     - 
+     - 
+     - 180.0 x 71.82
+   * - T17
+     - the flow of commit e1b8f6a from a clean checkout (CI), result
+       notches matching the complemented flops; 39,951 cells synthesized,
+       52,216 placed, SLVT 22.4%
+     - placement
+     - -93.5
+     - -26.2
+     - 
+     - 
+     - 
+     - 180.0 x 71.82, 63.2%
+
+Cluster
+-------
+
+C1 to C3 read a tile stand-in, and C4 onwards the tile's abstract. Only C4,
+C5 and C6 share one abstract. C7, C8 and C10 each began with a rebuild of the
+tile that the build started through the abstract, and the tile grew from
+71.82 to 81.0 um in height on the way, so the differences between C6 and C10
+are not all due to the changes named. One run between C9 and C10 is not
+listed, since the abstract changed between its steps. C7, C8 and C9 were
+reverted. "GR WNS" is the worst slack read with the global route's
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 22 10 8 8 6 16 6 10
+
+   * - Run
+     - Tile view, die um
+     - Change
+     - WNS ps (GR WNS)
+     - TNS ns
+     - Cells, SLVT
+     - Hold slack
+     - Overflow
+     - DRC
+     - Row use
+   * - C1
+     - stand-in 134 x 69.12, 590.6 x 262.4
+     - earlier state
+     - -74.0
+     - -12.2
+     - 53,665, 51%
+     - 
+     - 
+     - 
+     - 
+   * - C2
+     - stand-in 157.2 x 69.66, 671.4 x 263.5
+     - budgets 72% and 88%, pitch 163.2 um, hold fence at the pins' midpoint,
+       seed pinned
+     - -113.8
+     - -88.1
+     - 52,362, 38%
+     - 
+     - 
+     - 
+     - 
+   * - C3
+     - as C2
+     - room for long late nets, with results, import words and link inputs
+       on M6 and M7
+     - -44.4 (-647)
+     - -2.5
+     - 53,599, 44%
+     - 
+     - 10%, 0, 140%
+     - 
+     - 
+   * - C4
+     - abstract 180 x 71.82, 751.9 x 267.8
+     - C3's settings, abstract as written
+     - -187.8 (-666)
+     - -98.2
+     - 68,571, 44%
+     - 
+     - 9%, 37,129, 329%
+     - 
+     - 
+   * - C5
+     - as C4
+     - results and import words off M6 and M7
+     - -248.8 (-831)
+     - -196.0
+     - 70,856, 48%
+     - 
+     - 11%, 67,243, 346%
+     - 
+     - 
+   * - C6
+     - as C4, M6 obstruction dropped
+     - as C5
+     - -149.3 (-934)
+     - -72.8
+     - 70,889, 42%
+     - 
+     - 10%, 1,118, 157%
+     - 
+     - 
+   * - C7
+     - rebuilt tile
+     - exchange, link queues and observe unit fenced in 150 um at the centre
+     - -1,652 (-2,773)
+     - -2,091
+     - 92,601, 54%
+     - 
+     - 33%, 261,966, 1073%
+     - 
+     - 
+   * - C8
+     - rebuilt tile
+     - results on M6 and M7 again, reset synchronizer in the hold fence
+     - -300.7 (-844)
+     - -180.3
+     - 72,376, 50%
+     - 
+     - 11%, 9,512, 219%
+     - 
+     - 
+   * - C9
+     - as C8
+     - reset synchronizer in the hold fence only
+     - -220.3 (-640)
+     - -123.5
+     - 68,352, 45%
+     - 
+     - 8%, 4, 146%
+     - 
+     - 
+   * - C10
+     - abstract 180 x 81.0 (tile WNS -159), 751.9 x 286.2
+     - C6's settings, clean build
+     - -496.6 (-927)
+     - -405.6
+     - 74,927, 46%
+     - 
+     - 10%, 15,113, 206%
+     - 
+     - 14.7%
+   * - C11
+     - abstract of T17 (180 x 71.82), 751.9 x 267.8, the flow of commit
+       e1b8f6a from a clean checkout (CI); 32,222 cells synthesized
+     - C6's settings, clean build
+     - -253.6 (-1,069)
+     - -141.4
+     - 74,141, 44.7%
+     - 
+     - 12%, 8,700, 206%
+     - 
+     - 
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Subject
+   * - ``T02.rst``
+     - first placement at four lanes, the ``hold_req`` flop at its pin
+   * - ``T06.rst``
+     - placement seeds and the one pinned seed
+   * - ``T09.rst``
+     - the tile's M5 straps
+   * - ``T11.rst``
+     - bank port selects registered in F
+   * - ``T12.rst``
+     - the later ``hold`` and ``result`` budgets, the outline for 64%
+   * - ``T13.rst``
+     - notches for the port flops
+   * - ``T15.rst``
+     - the SLVT guard, and the tile the cluster is planned on
+   * - ``T16.rst``
+     - complemented result flops, the result clock-to-pin path
+   * - ``C02.rst``
+     - budgets and the hold fence on the tile stand-in
+   * - ``C04.rst``
+     - the hold loop at the full die width
+   * - ``C06.rst``
+     - the M6 obstruction of the tile abstract
+   * - ``C07.rst``
+     - exchange and reset fences, reverted
+   * - ``C10.rst``
+     - the current state
