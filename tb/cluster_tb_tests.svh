@@ -392,6 +392,23 @@
     finish_run("run from a full vector queue");
     flush_core();
 
+    // a full vector queue does not stop instruction beats
+    vector_mode();
+    queue_vectors(VECTOR_DEPTH);
+    set_load_pointer(1'b0, GLOBAL_LANES / 2 - 1, 200);
+    seen = 0;
+    repeat (8) begin
+      @(core_fall);
+      if (!vif.load_ready) seen++;
+    end
+    note_check(seen == 0, $sformatf("load_ready stays high for instruction beats with the vector queue full (low in %0d of 8 cycles)", seen));
+    if (seen == 0) begin
+      load_pending.push_back({2{program_builder::nop_word()}});
+      wait_load_empty();
+      expect_register(REG_LOAD_PTR, '1, {19'h0, 5'(GLOBAL_LANES / 2 - 1), 8'd201}, "an instruction beat is taken with the vector queue full");
+    end
+    flush_core();
+
     // pointer wrap from address 255 to the next lane pair, and from the last pair to 0
     image = random_program(12, 0, 0, 2, 2);
     load_program(image, 12);
@@ -478,6 +495,38 @@
     clear_error();
     expect_register(REG_STATUS, 32'h1FF, 32'h080, "CLEAR clears LINK_STALL");
 
+    // A word reads the west receive head without popping it while the queue
+    // is empty, and the west transmit queue is full but not pushed. The wait
+    // must end with the beat's arrival, and the east beat carries its words.
+    flush_core();
+    image = new();
+    begin
+      logic [7:0] unused [4] = '{SRC_UNUSED, SRC_UNUSED, SRC_UNUSED, SRC_UNUSED};
+      image.place(1, 0, program_builder::eval_word(OP_EVAL, 16'h0001, unused, 5'd0, 1'b0));
+    end
+    image.send(WEST, 3, 1, 2);
+    image.send(WEST, 4, 2, 1);
+    image.send(WEST, 5, 1, XSEL_NONE);
+    image.send(EAST, 7, XSEL_LINK_BASE + 2, XSEL_LINK_BASE + 3);
+    image.pop_receive(WEST, 9);
+    image.finish(11);
+    load_program(image, 12);
+    idle_streams();
+    transmit_ready_percent[WEST] = 0;
+    start_run(1);
+    repeat (100) @(core_rise);
+    read_register(REG_STATUS, status);
+    note_check(status[STATUS_RUNNING] && transmit_unchecked[EAST].size() == 0,
+               $sformatf("a select of the empty west receive queue waits (STATUS 0x%03h)", status));
+    queue_receive(WEST, 1);
+    wait_status(STATUS_RUNNING, 1'b0, 20, reached);
+    read_register(REG_STATUS, status);
+    note_check(reached && !status[STATUS_LINK_STALL],
+               $sformatf("the run ends with three beats waiting on the west link (STATUS 0x%03h)", status));
+    transmit_ready_percent[WEST] = 100;
+    finish_run("west receive head selected before its pop");
+    expect_error(1'b0, "west receive head selected before its pop");
+
     // East looped back into west, keeping the program rule. Beats left in the
     // west receive queue would take room that the rule counts on.
     flush_core();
@@ -558,6 +607,7 @@
   task test_conflict();
     program_builder image;
     int address;
+    int port_one_address = 2*ENTRIES + 4;
 
     for (int round = 1; round < 2; round++) begin
       image = new();
@@ -567,7 +617,26 @@
       image.fill_entries(0);
       image.end_address = 95;
       image.random_body(2*ENTRIES, 95);
-      address = 2*ENTRIES + 2;
+
+      // Tile 0 reads entries 2, 3 and 4 of bank 0 in lane 0 and entry 9 in
+      // lane 2 source 0, which has rank 3 and is read in pass 1 on port 1.
+      // Entry 9 holds ones and entry 1 zeros, so an address bit lost in that
+      // pass shows in lane 2's result on the west link.
+      address = port_one_address;
+      begin
+        logic [7:0] source [4] = '{SRC_UNUSED, SRC_UNUSED, SRC_UNUSED, SRC_UNUSED};
+        image.place(0, address - 4, program_builder::eval_word(OP_EVAL, 16'hFFFF, source, 5'd9, 1'b1));
+        image.place(0, address - 3, program_builder::eval_word(OP_EVAL, 16'h0000, source, 5'd1, 1'b1));
+        image.place(0, address - 2, program_builder::nop_word());
+        image.place(0, address - 1, program_builder::nop_word());
+        source[0] = 8'h09;
+        image.place(2, address, program_builder::eval_word(OP_EVAL, 16'hAAAA, source, 5'd0, 1'b0));
+        source = '{8'h02, 8'h03, 8'h04, SRC_UNUSED};
+        image.place(0, address, program_builder::eval_word(OP_EVAL, 16'($urandom), source, 5'd16, 1'b0));
+        source = '{SRC_IMPORT0, SRC_IMPORT1, SRC_UNUSED, SRC_UNUSED};
+        image.place(1, address, program_builder::eval_word(OP_EVAL, 16'($urandom), source, 5'd0, 1'b0));
+      end
+      address += 3;
       for (int passes = 2; passes <= 8; passes++) begin
         image.conflict(address, $urandom_range(TILES - 1), $urandom_range(BANKS - 1), passes);
         address += 3 + $urandom_range(4);
@@ -581,6 +650,7 @@
       end
       for (int a = 2*ENTRIES + 1; a < 95; a += 3)
         image.send(WEST, a, $urandom_range(GLOBAL_LANES - 1), $urandom_range(GLOBAL_LANES - 1));
+      image.send(WEST, port_one_address, 2, 0);
       image.finish(95);
       load_program(image, 96);
       idle_streams();
@@ -644,9 +714,26 @@
     load_pending.delete();
     clear_error();
 
+    // Every lane evaluates once with force, then runs NOP words while the links
+    // carry all 40 result registers. Each table is chosen so that the lane's
+    // force changes its result, so a NOP that loaded the unforced value would show.
+    image = new();
+    for (int g = 0; g < GLOBAL_LANES; g++) begin
+      logic [7:0] unused [4] = '{SRC_UNUSED, SRC_UNUSED, SRC_UNUSED, SRC_UNUSED};
+      logic [15:0] table_bits = (model.force_mask[g] & ~model.force_value[g]) != 0 ? 16'h0001 : 16'h0000;
+      image.place(g, 0, program_builder::eval_word(OP_EVAL_FORCE, table_bits, unused, 5'd0, 1'b0));
+    end
+    for (int i = 0; i < GLOBAL_LANES / 4; i++) begin
+      image.send(EAST, 2 + i, 4*i, 4*i + 1);
+      image.send(WEST, 2 + i, 4*i + 2, 4*i + 3);
+    end
+    image.finish(GLOBAL_LANES / 4 + 3);
+    load_program(image, GLOBAL_LANES / 4 + 4);
+    run_program(image, 1, "NOP words keep the forced results");
+
     // a core reset clears the force registers
     flush_core();
-    run_program(image, 1, "forced evaluations after a core reset");
+    run_program(image, 1, "the same words after a core reset, unforced");
   endtask
 
   // resets
