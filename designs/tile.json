@@ -62,7 +62,7 @@
       "tests/cases/throughput_netlist.hex",
       "tests/cases/peak_program.hex"
     ],
-    "seconds": 30,
+    "seconds": 38,
     "plusargs": [
       "+test=throughput",
       "+test=peak",
