@@ -29,7 +29,7 @@ parasitics at SS, 5% OCV and 30 ps uncertainty, not sign-off figures.
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 0.952 ns; placed WNS no worse than -48 ps | tile -93.5 ps (TNS -26.2 ns), cluster -253.6 ps (-1,069 ps on global routes) | T17, C11 |
 | Lane issue share on the bench workload | at least 85% | 89.06% | bench `+test=throughput` |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels; survivors are listed below | CI of `e1b8f6a` |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels; five of the eight survivors of `e1b8f6a` now have directed cases, two change no output and one acts only with `test_mode` high; survivor 101 (link receive need in `exchange_select`) still survives the sign-off draw although its new case fails on a scratch copy with that mutant, which is not yet explained | CI of `a2f8fa3` |
 | Tile outline | about 2.5:1 at 64% | 180.0 x 71.82 um (2.51:1), 63.2% placed | T17 |
 | Channels between tiles | at most 12 um | 2.4 um, column pitch 182.4 um = 19 M7 strap pitches | C11 |
 | SLVT share | at most 28% of cells | tile 22.4%, cluster's own 44.7%, all 491,869 placed cells 25.8% | T17, C11 |
