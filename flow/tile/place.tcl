@@ -5,10 +5,11 @@ read_db $::env(BUILD)/4_scan.odb
 read_sdc $::env(SDC_FUNC)
 source $::env(PLACE_SETTINGS)
 source $::env(PLATFORM_DIR)/setRC.tcl
-# As in synthesis, except that the scan flops may now be sized. Repeaters
-# stay LVT: SLVT is kept for logic, where it gains more a cell, and the tile
-# stays under its SLVT share (28% of cells).
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFL* BUF*_ASAP7_75t_SL}
+# As in synthesis, except that the scan flops may now be sized. Buffers and
+# inverters stay LVT: SLVT is kept for logic, where it gains more a cell, and
+# the tile stays well under its SLVT share (28% of cells) so that the cluster
+# as a whole does too.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFL* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 set block [ord::get_db_block]
@@ -20,7 +21,11 @@ set core [$block getCoreArea]
 # deep enough for their cells at the band's density. The band leaves shallow
 # notches at the output pins for the flops that drive them, hold_req and each
 # lane's results, whose output budgets leave no time for a wire across it.
+# It also starts a few rows above the edge, so that the port buffers stay at
+# their pins. Legalizing pushed them out of the band to its far side (24 um
+# away) when it reached the edge.
 set bank_density 0.75
+set port_rows 4
 set bank_cell {^g_bank\[([0-9]+)\]\.u_bank\.}
 set lanes 0
 foreach inst [$block getInsts] {
@@ -53,7 +58,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
   lappend notches [list results_$lane [pin_span $block $ports] "^g_lane\\\[$lane\\\]\\.u_lane\\.result_n\\\["]
 }
-lappend notches [list hold_request [pin_span $block hold_req] {^u_arbiter\.hold_req\$}]
+lappend notches [list hold_request [pin_span $block hold_req] {^u_arbiter\.hold_request_n\$}]
 set notch_boxes {}
 foreach notch $notches {
   lassign $notch name span pattern
@@ -87,7 +92,7 @@ set notch_boxes [lsort -integer -index 0 $notch_boxes]
 # Each lane's band takes its column less the notches in it, deep enough for
 # its own banks
 set column [expr {([$core xMax] - [$core xMin]) / $lanes}]
-set bottom [$core yMin]
+set bottom [expr {[$core yMin] + $port_rows * $row}]
 set top $bottom
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set left [expr {[$core xMin] + $lane * $column}]
@@ -104,7 +109,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set notch_right [expr {min($right, $notch_right)}]
     if {$notch_left < $notch_right} {
       lappend notched [list $notch_left $notch_right $notch_top]
-      set area [expr {$area + $bank_density * ($notch_right - $notch_left) * ($notch_top - $bottom)}]
+      set area [expr {$area + $bank_density * ($notch_right - $notch_left) * max(0, $notch_top - $bottom)}]
     }
   }
   set depth [expr {int(ceil($area / $bank_density / $column / $row)) * $row}]
@@ -116,7 +121,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     if {$notch_left > $x} {
       odb::dbBox_create $region $x $bottom $notch_left [expr {$bottom + $depth}]
     }
-    odb::dbBox_create $region $notch_left $notch_top $notch_right [expr {$bottom + $depth}]
+    odb::dbBox_create $region $notch_left [expr {max($bottom, $notch_top)}] $notch_right [expr {$bottom + $depth}]
     set x $notch_right
   }
   if {$x < $right} {
@@ -129,16 +134,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   puts "banks of lane $lane: [llength $bank_cells($lane)] cells, band [expr {double($depth) / $dbu}] um deep"
 }
 
-# Arbiter and port addresses in the middle, above the banks, equally far
-# from every lane's instruction pins and every bank's read ports. The port
-# select flops stay free, so that each can sit between its bank's read mux
-# and the arbiter.
+# Arbiter in the middle, above the banks, equally far from every lane's
+# instruction pins. The port selects are scheduled in the banks.
 set arbiter_density 0.7
-set arbiter_cell {^u_(arbiter|port_address)\.}
+set arbiter_cell {^u_arbiter\.}
 set arbiter_area 0.0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp $arbiter_cell $name] && ![regexp {^u_arbiter\.(hold_req|port_select)} $name]} {
+  if {[regexp $arbiter_cell $name] && ![regexp {^u_arbiter\.hold_request_n} $name]} {
     lappend arbiter_cells $inst
     set master [$inst getMaster]
     set arbiter_area [expr {$arbiter_area + double([$master getWidth]) * [$master getHeight]}]
@@ -158,16 +161,44 @@ puts "arbiter: [llength $arbiter_cells] cells in [expr {double($arbiter_width) /
 # Port buffers, so that every switching port sees one cell
 buffer_ports -inputs -outputs
 
+# Repair places repeaters along their nets, also those that synthesis put
+# in a fenced unit, such as the arbiter's inverters on the instruction bits.
+# A repeater left outside its fence leaves the fence's group before each
+# legalization, because dragging it back cost up to 120 um of wire.
+proc release_repeaters {block} {
+  set released 0
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set inside 0
+    foreach box [[$group getRegion] getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      $group removeInst $inst
+      incr released
+    }
+  }
+  puts "repeaters released from their fences: $released"
+}
+
 # Placement and repair, with the seed pinned among the tool's settings
 global_placement -timing_driven -routability_driven -density 0.72 {*}$placement_options
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+release_repeaters $block
 detailed_placement
 
 # Second round on the legal placement
 estimate_parasitics -placement
 repair_timing -setup
+release_repeaters $block
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -1,10 +1,11 @@
-// Evaluation tile. The arbiter schedules the word in F onto the bank read
-// ports, R fills the operand registers through the crossbar in one or more
-// passes, and each lane evaluates in X, writes its bank and loads its result
-// register. A hold freezes every stage, and only the staging registers and the
-// pass state of a tile still in its passes move meanwhile. The word in X keeps
-// writing its bank entry through the hold, which is harmless because its value
-// cannot change.
+// Evaluation tile. The arbiter marks the entries that the word in F reads,
+// each bank schedules its own read ports from them, R fills the operand
+// registers through the crossbar in one or more passes, and each lane
+// evaluates in X, writes its bank and loads its result register. A hold
+// freezes every stage, and only the staging registers and the pass state of a
+// tile still in its passes move meanwhile. The word in X keeps writing its
+// bank entry through the hold, which is harmless because its value cannot
+// change.
 module tile
   import husavik_pkg::*;
 (
@@ -55,9 +56,9 @@ module tile
   logic [SLOTS-1:0] slot_import;
   logic [SLOTS-1:0][BANKS-1:0] slot_bank;
   logic [SLOTS-1:0][3:0] slot_entry;
-  logic [SLOTS-1:0] slot_now;
-  logic [SLOTS-1:0] slot_port;
-  logic [2*BANKS-1:0][ENTRIES-1:0] port_select;
+  logic [BANKS-1:0][ENTRIES-1:0] present;
+  logic [BANKS-1:0] bank_crowded;
+  logic pass_clk;
   logic early_pass;
 
   tile_arbiter u_arbiter (
@@ -68,6 +69,7 @@ module tile
     .advance(advance),
     .instr(instr),
     .instr_valid(instr_valid),
+    .bank_crowded(bank_crowded),
     .read_eval(read_eval),
     .read_force(read_force),
     .read_write(read_write),
@@ -78,30 +80,50 @@ module tile
     .slot_import(slot_import),
     .slot_bank(slot_bank),
     .slot_entry(slot_entry),
-    .slot_now(slot_now),
-    .slot_port(slot_port),
-    .port_select(port_select),
+    .present(present),
+    .pass_clk(pass_clk),
     .early_pass(early_pass),
     .hold_req(hold_req)
   );
 
-  // register banks
+  // register banks and their read schedules
   logic [BANKS-1:0] bank_write;
   logic [LANES-1:0][3:0] write_entry;
   logic [LANES-1:0][31:0] lane_result;
+  logic [2*BANKS-1:0][3:0] port_address;
+  logic [2*BANKS-1:0] port_valid;
   logic [2*BANKS-1:0][31:0] port_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     tile_bank u_bank (
       .clk(clk),
+      .pass_clk(pass_clk),
       .test_mode(test_mode),
+      .early_pass(early_pass),
+      .present(present[b]),
       .write_enable(bank_write[b]),
       .write_entry(write_entry[b/2]),
       .write_data(lane_result[b/2]),
-      .read_select(port_select[2*b +: 2]),
+      .port_address(port_address[2*b +: 2]),
+      .port_valid(port_valid[2*b +: 2]),
+      .crowded(bank_crowded[b]),
       .read_data(port_data[2*b +: 2])
     );
   end
+
+  // the port that reads each slot's entry in this pass
+  logic [SLOTS-1:0] slot_now;
+  logic [SLOTS-1:0] slot_port;
+
+  tile_port_address u_port_address (
+    .slot_read(slot_read),
+    .slot_bank(slot_bank),
+    .slot_entry(slot_entry),
+    .port_address(port_address),
+    .port_valid(port_valid),
+    .slot_now(slot_now),
+    .slot_port(slot_port)
+  );
 
   // operand crossbar
   logic [SLOTS-1:0] import_select;

@@ -1,15 +1,108 @@
-// One register bank of 16 entries, two read ports and one write port
+// One register bank of 16 entries, two read ports and one write port, with
+// the read schedule of its ports. A pass reads the two lowest entries still
+// waiting, port 0 the lower one. The schedule starts from the present bits of
+// the word in F and then works through what is left, on the pass clock, so the
+// port selects are flops next to the read multiplexers.
 module tile_bank
   import husavik_pkg::*;
 (
   input  logic clk,
+  input  logic pass_clk,
   input  logic test_mode,
+  input  logic early_pass,
+  input  logic [ENTRIES-1:0] present,
   input  logic write_enable,
   input  logic [3:0] write_entry,
   input  logic [31:0] write_data,
-  input  logic [1:0][ENTRIES-1:0] read_select,
+  output logic [1:0][3:0] port_address,
+  output logic [1:0] port_valid,
+  output logic crowded,
   output logic [1:0][31:0] read_data
 );
+
+  // Flags whether at least three of the entry bits are set, by a tree of pairs.
+  function automatic logic at_least_three(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] one;
+    logic [ENTRIES-1:0] two;
+    logic [ENTRIES-1:0] three;
+    one = bits;
+    two = '0;
+    three = '0;
+    for (int width = ENTRIES; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        three[i] = three[2*i] | three[2*i+1] | (two[2*i] & one[2*i+1]) | (one[2*i] & two[2*i+1]);
+        two[i] = two[2*i] | two[2*i+1] | (one[2*i] & one[2*i+1]);
+        one[i] = one[2*i] | one[2*i+1];
+      end
+    end
+    return three[0];
+  endfunction
+
+  // Binary number of the set bit of a one-hot line
+  function automatic logic [3:0] line_number(input logic [ENTRIES-1:0] line);
+    logic [3:0] number;
+    number = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      number = number | ({4{line[e]}} & 4'(e));
+    end
+    return number;
+  endfunction
+
+  // entries still to read, from the new word or left from the passes before
+  logic [ENTRIES-1:0] waiting;
+  logic [ENTRIES-1:0] wanted;
+
+  assign wanted = early_pass ? waiting : present;
+
+  // Whether one and two wanted entries lie below each entry, as a prefix
+  // over the entries, four steps deep.
+  logic [ENTRIES-1:0] one_below;
+  logic [ENTRIES-1:0] two_below;
+
+  always_comb begin
+    logic [ENTRIES-1:0] one;
+    logic [ENTRIES-1:0] two;
+    logic [ENTRIES-1:0] one_next;
+    logic [ENTRIES-1:0] two_next;
+    one = wanted;
+    two = '0;
+    for (int span = 1; span < ENTRIES; span = span * 2) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (e >= span) begin
+          two_next[e] = two[e] | two[e-span] | (one[e] & one[e-span]);
+          one_next[e] = one[e] | one[e-span];
+        end else begin
+          two_next[e] = two[e];
+          one_next[e] = one[e];
+        end
+      end
+      one = one_next;
+      two = two_next;
+    end
+    one_below = one << 1;
+    two_below = two << 1;
+  end
+
+  logic [ENTRIES-1:0] lowest;
+  logic [ENTRIES-1:0] second;
+
+  assign lowest = wanted & ~one_below;
+  assign second = wanted & one_below & ~two_below;
+
+  // port selects, addresses for the slots' match, and what is left
+  logic [1:0][ENTRIES-1:0] read_select;
+
+  always_ff @(posedge pass_clk) begin
+    read_select[0] <= lowest;
+    read_select[1] <= second;
+    port_address[0] <= line_number(lowest);
+    port_address[1] <= line_number(second);
+    port_valid[0] <= |lowest;
+    port_valid[1] <= |second;
+    waiting <= wanted & two_below;
+  end
+
+  assign crowded = at_least_three(waiting);
 
   // The write enable comes from X's flops alone. A word held in X writes the
   // same value in every held cycle, so the late hold never reaches these gates.
@@ -43,7 +136,7 @@ module tile_bank
     assign entry[e] = stored;
   end
 
-  // read ports, one-hot selects from flops
+  // read ports, one-hot selects from flops, an idle port reads zero
   always_comb begin
     read_data = '0;
     for (int q = 0; q < 2; q++) begin
