@@ -67,22 +67,33 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # The core synchronizer's test-mode bypass is a multiplexer built of gates,
-# through which the timer still traces rst_n with test_mode at 0. Those
-# paths reach the tiles' reset pins, which take only the synchronized reset
-# in this mode.
+# through which the timer still traces rst_n with test_mode at 0. In this
+# mode the pin reaches only the synchronizer's first flop, so its paths to
+# the tiles' reset pins and to every other register are false.
 set_false_path -from [get_ports rst_n] -to [get_pins u_tile_*/rst_n]
+set_false_path -from [get_ports rst_n] -to [get_cells -filter "full_name !~ u_core_reset.meta_q*" [all_registers]]
 
 # clock crossings
 # clk and reg_clk are asynchronous. The register port passes a request level
 # and the core an acknowledge level through two-flop synchronizers, and the
 # address, write data and read data beside them are held stable from before
-# the level changes until after it has been synchronized. Every path between
-# the two clocks is therefore bounded to one core period of data path, and
-# its hold check is dropped.
+# the level changes until after it has been synchronized. The paths between
+# the two clocks are therefore bounded to one core period of data path, the
+# payload into the core excepted below, and their hold checks are dropped.
 set_max_delay 952 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# The payload flops of the register side load at the reg_clk edge that
+# raises the request. The core reads them only in its access, at the second
+# clk edge after the one at which the request synchronizer's first flop took
+# the new level, and that edge came after the request flop's own delay. So
+# the payload has two core periods, less 104 ps that we keep for the skew
+# between the two clock trees. The payload never changes while the request
+# is high, and the core does not read it while the request is low.
+set register_payload [get_cells {u_register_port.address_q* u_register_port.write_q* u_register_port.write_data_q*}]
+set_max_delay 1800 -ignore_clock_latency -from $register_payload -to [get_clocks clk]
 
 # scan ports, 10% of clk
 # The chains carry functional data in this mode and nothing outside samples

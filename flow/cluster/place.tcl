@@ -55,11 +55,10 @@ source $::env(CLUSTER_SETTINGS)
 # unit regions
 # The hold logic sits on the spine's centre line, midway between the hold
 # pins of the outer tiles, so that the longest hold request and the longest
-# hold branch are equally short. The register-clock logic goes in the strip
-# above the upper tiles. Each region is a fence that holds the unit's cells
-# and keeps others out. The exchange stays free: each destination
-# multiplexer goes next to its consumer, since drawn to the middle of the
-# spine the lane results overfill its routing many times over.
+# hold branch are equally short. The core reset synchronizer and its tile
+# branch join it, since the tiles' reset pins lie beside their hold pins.
+# The register-clock logic goes in the strip above the upper tiles. Each
+# region is a fence that holds the unit's cells and keeps others out.
 proc fence_units {name type boxes prefixes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -108,11 +107,96 @@ set hold_right [expr {$hold_x + 12.0}]
 set hold_bottom [expr {($spine_bottom + $spine_top) / 2 - 9.0}]
 set hold_top [expr {$hold_bottom + 18.0}]
 fence_units hold EXCLUSIVE [list [list $hold_left $hold_bottom $hold_right $hold_top]] \
-  [list u_hold_control. $hold_copy]
+  [list u_hold_control. u_core_reset. $hold_copy $reset_copy]
 
 fence_units register_clock EXCLUSIVE \
   [list [list [expr {$die_width / 2 - 115}] [expr {$upper_tile_top + 1.08}] [expr {$die_width / 2 + 115}] $die_height]] \
   {u_register_port. u_register_reset.}
+
+# exchange destinations
+# A lane result may travel from one end of the spine to the other. The import
+# and observe registers, the E-stage selects and the cycle counters that the
+# hold steps are set down in the band between the SRAM rows, within 100 um of
+# the centre and clear of the hold fence, so that a result crosses about half
+# the spine into them and an import word the other half out to its tile,
+# inside the tile's input budget. Each tile's import registers take the
+# quarter of that stretch on its own side and the half of the band nearer
+# its row. They stay fixed through global placement, which then gathers the
+# multiplexers between the lanes and their registers, and are released for
+# repair and legalization.
+proc set_down {insts left right bottom top first_row} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {[$box yMin] / double($dbu)}]
+    if {$y >= $bottom && $y + 0.27 <= $top && [$box xMin] / double($dbu) <= $left && [$box xMax] / double($dbu) >= $right} {
+      lappend rows [list $y [$box xMin] [[$row getSite] getWidth]]
+    }
+  }
+  set rows [lsort -real -index 0 [lsort -unique $rows]]
+  set rows [lmap {even odd} $rows {expr {$first_row ? $odd : $even}}]
+  set rows [lsearch -all -inline -not $rows {}]
+  set per_row [expr {int(ceil(double([llength $insts]) / [llength $rows]))}]
+  set step [expr {($right - $left) / $per_row}]
+  set index 0
+  foreach inst $insts {
+    lassign [lindex $rows [expr {$index / $per_row}]] y row_x site
+    set x [expr {$left + ($index % $per_row + 0.5) * $step}]
+    $inst setLocation [expr {$row_x + $site * round(($x * $dbu - $row_x) / $site)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+}
+
+# registers by name pattern, in name order
+proc registers {pattern} {
+  set insts {}
+  foreach cell [get_cells $pattern] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isSequential]} {
+      lappend insts [list [get_full_name $cell] $inst]
+    }
+  }
+  lmap pair [lsort -dictionary -index 0 $insts] {lindex $pair 1}
+}
+
+set band_bottom [expr {$spine_bottom + 42.0 + 1.08}]
+set band_top [expr {$spine_top - 42.0 - 1.08}]
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+set centre [expr {$die_width / 2}]
+set quarters [list [expr {$centre - 100}] [expr {$centre - 57}] [expr {$hold_left - 2}] \
+  [expr {$hold_right + 2}] [expr {$centre + 57}] [expr {$centre + 100}]]
+set windows [list [lrange $quarters 0 1] [lrange $quarters 1 2] [lrange $quarters 3 4] [lrange $quarters 4 5]]
+set fixed {}
+for {set tile 0} {$tile < 8} {incr tile} {
+  lassign [lindex $windows [expr {$tile % 4}]] left right
+  set insts {}
+  for {set bit [expr {64 * $tile}]} {$bit < 64 * ($tile + 1)} {incr bit} {
+    lappend insts {*}[registers "u_exchange.import_q\\\[$bit\\\]*"]
+  }
+  if {$tile < 4} {
+    set_down $insts $left $right $band_middle $band_top 0
+  } else {
+    set_down $insts $left $right $band_bottom $band_middle 0
+  }
+  lappend fixed {*}$insts
+}
+set insts {}
+foreach pattern {u_observe.* u_exchange_select.group_q* u_exchange_select.index_q* u_exchange_select.load_q* u_control_registers.count_* u_control_registers.low_full_q*} {
+  lappend insts {*}[registers $pattern]
+}
+set half [expr {[llength $insts] / 2}]
+set_down [lrange $insts 0 [expr {$half - 1}]] [lindex $quarters 0] [lindex $quarters 2] $band_bottom $band_top 1
+set_down [lrange $insts $half end] [lindex $quarters 3] [lindex $quarters 5] $band_bottom $band_top 1
+lappend fixed {*}$insts
+puts "set down [llength $fixed] exchange destination registers about the centre"
+
+# Every lane result crosses the centre on its way to the 24 multiplexers, so
+# the multiplexer cells get a site of room on each side, which spreads them
+# and the pins that the results reach over more routing.
+set_placement_padding -instances [get_cells u_exchange.g_destination*] -left 1 -right 1
 
 # port buffers
 buffer_ports -inputs -outputs
@@ -121,6 +205,9 @@ buffer_ports -inputs -outputs
 # The cluster's own cells fill about a tenth of the free rows, so the target
 # density mainly sets how tightly each unit gathers around its macro pins.
 global_placement -timing_driven -routability_driven -density 0.6 -random_seed 1
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
 
 # repair
 estimate_parasitics -placement
@@ -143,28 +230,32 @@ report_checks -path_delay max
 report_design_area
 
 # failing ends by start and end register, bit indices folded
-set classes {}
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-  set names {}
-  foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
-    set name [get_full_name $point]
-    regsub -all {\[[0-9]+\]} $name {[*]} name
-    regsub {\$.*} $name {} name
-    regsub {^u_tile_[0-9]/} $name {u_tile_*/} name
-    lappend names $name
+proc report_failing_classes {} {
+  set classes {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set names {}
+    foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+      set name [get_full_name $point]
+      regsub -all {\[[0-9]+\]} $name {[*]} name
+      regsub {\$.*} $name {} name
+      regsub {^u_tile_[0-9]/} $name {u_tile_*/} name
+      lappend names $name
+    }
+    set key [join $names " -> "]
+    set slack [get_property $path slack]
+    if {![dict exists $classes $key]} {
+      dict set classes $key [list $slack 0]
+    }
+    lassign [dict get $classes $key] worst count
+    dict set classes $key [list [expr {min($worst, $slack)}] [incr count]]
   }
-  set key [join $names " -> "]
-  set slack [get_property $path slack]
-  if {![dict exists $classes $key]} {
-    dict set classes $key [list $slack 0]
+  puts "failing ends by class: worst slack, ends, start -> end"
+  foreach {key value} [lsort -stride 2 -index {1 0} -real $classes] {
+    puts [format "%9.1f %6d  %s" {*}$value $key]
   }
-  lassign [dict get $classes $key] worst count
-  dict set classes $key [list [expr {min($worst, $slack)}] [incr count]]
 }
-puts "failing ends by class: worst slack, ends, start -> end"
-foreach {key value} [lsort -stride 2 -index {1 0} -real $classes] {
-  puts [format "%9.1f %6d  %s" {*}$value $key]
-}
+
+report_failing_classes
 
 # cell counts
 set cells 0
@@ -195,3 +286,4 @@ global_route -allow_congestion -congestion_report_file $::env(BUILD)/5_place.con
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
+report_failing_classes

@@ -48,8 +48,8 @@ module control_registers
 
   // tile configuration bus
   output logic [TILES-1:0] cfg_valid,
-  output logic [4:0] cfg_addr,
-  output logic [31:0] cfg_data
+  output logic [TILES-1:0][4:0] cfg_addr,
+  output logic [TILES-1:0][31:0] cfg_data
 );
 
   logic request_seen;
@@ -63,13 +63,14 @@ module control_registers
   logic error_q;
   logic [15:0] passes_q;
   logic [1:0] pair_enable_q;
-  logic [31:0] run_cycles_q;
-  logic [31:0] hold_cycles_q;
-  logic [31:0] conflict_cycles_q;
+  logic [2:0] count_up;
+  logic [2:0][15:0] count_low_q;
+  logic [2:0][15:0] count_high_q;
+  logic [2:0] low_full_q;
   logic [16:0] pass_done_q;
   logic [TILES-1:0] cfg_valid_q;
-  logic [4:0] cfg_addr_q;
-  logic [31:0] cfg_data_q;
+  logic [TILES-1:0][4:0] cfg_addr_q;
+  logic [TILES-1:0][31:0] cfg_data_q;
   logic [31:0] read_data_q;
   logic [31:0] read_value;
   logic [31:0] status;
@@ -135,34 +136,40 @@ module control_registers
   end
 
   // run counters
+  // Each cycle counter is two halves. The upper half steps on a flag that
+  // tells, from the last edge, that the lower half is all ones, so that no
+  // carry runs through all 32 bits in one cycle. The count is exact.
+  assign count_up = {running && conflict, running && hold, running};
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      run_cycles_q <= '0;
-      hold_cycles_q <= '0;
-      conflict_cycles_q <= '0;
-      pass_done_q <= '0;
-    end else if (run_start) begin
-      run_cycles_q <= '0;
-      hold_cycles_q <= '0;
-      conflict_cycles_q <= '0;
-      pass_done_q <= '0;
+    if (!rst_n || run_start) begin
+      count_low_q <= '0;
+      count_high_q <= '0;
+      low_full_q <= '0;
     end else begin
-      if (running) begin
-        run_cycles_q <= run_cycles_q + 32'd1;
-        if (hold) begin
-          hold_cycles_q <= hold_cycles_q + 32'd1;
+      for (int c = 0; c < 3; c++) begin
+        if (count_up[c]) begin
+          count_low_q[c] <= count_low_q[c] + 16'd1;
+          low_full_q[c] <= (count_low_q[c] == 16'hFFFE);
+          if (low_full_q[c]) begin
+            count_high_q[c] <= count_high_q[c] + 16'd1;
+          end
         end
-        if (conflict) begin
-          conflict_cycles_q <= conflict_cycles_q + 32'd1;
-        end
-      end
-      if (pass_done) begin
-        pass_done_q <= pass_done_q + 17'd1;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || run_start) begin
+      pass_done_q <= '0;
+    end else if (pass_done) begin
+      pass_done_q <= pass_done_q + 17'd1;
+    end
+  end
+
   // FORCE writes to the tiles
+  // Each tile has its own copy of the bus registers, placed beside its pins,
+  // since one set could not reach all eight tiles within their input budget.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_valid_q <= '0;
@@ -171,10 +178,10 @@ module control_registers
     end else begin
       for (int t = 0; t < TILES; t++) begin
         cfg_valid_q[t] <= force_write && !running && (request_address[7:5] == 3'(t));
-      end
-      if (force_write && !running) begin
-        cfg_addr_q <= request_address[4:0];
-        cfg_data_q <= request_data;
+        if (force_write && !running) begin
+          cfg_addr_q[t] <= request_address[4:0];
+          cfg_data_q[t] <= request_data;
+        end
       end
     end
   end
@@ -193,9 +200,9 @@ module control_registers
       REG_OBS_CTRL: read_value = {30'd0, pair_enable_q};
       REG_MBIST_FAIL: read_value = fail_bits[31:0];
       REG_MBIST_FAIL_HIGH: read_value = fail_bits[63:32];
-      REG_RUN_CYCLES: read_value = run_cycles_q;
-      REG_HOLD_CYCLES: read_value = hold_cycles_q;
-      REG_CONFLICT_CYCLES: read_value = conflict_cycles_q;
+      REG_RUN_CYCLES: read_value = {count_high_q[0], count_low_q[0]};
+      REG_HOLD_CYCLES: read_value = {count_high_q[1], count_low_q[1]};
+      REG_CONFLICT_CYCLES: read_value = {count_high_q[2], count_low_q[2]};
       REG_PASS_DONE: read_value = {15'd0, pass_done_q};
       default: read_value = '0;
     endcase

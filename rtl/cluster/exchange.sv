@@ -1,13 +1,16 @@
 // Exchange crossbar. Every destination has its own multiplexer over the lane
-// results, the two receive queue heads and the vector queue head, placed
-// beside its consumer. The import words are registered here, the transmit and
-// observe words in the link queues and the observe unit.
+// results, the two receive queue heads and the vector queue head. The import
+// words are registered here, the transmit and observe words in the link
+// queues and the observe unit. Each import word has a clock gate that opens
+// when its owner loads it outside a hold, so the multiplexer feeds the flops
+// directly and the late hold reaches one enable per word.
 module exchange
   import husavik_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic hold,
+  input  logic test_mode,
 
   // sources
   input  logic [GLOBAL_LANES-1:0][31:0] lane_result,
@@ -45,14 +48,21 @@ module exchange
   end
 
   // import words
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      import_q <= '0;
-    end else if (!hold) begin
-      for (int d = 0; d < 2 * TILES; d++) begin
-        if (destination_load[DEST_IMPORT_BASE + d]) begin
-          import_q[d] <= selected[DEST_IMPORT_BASE + d];
-        end
+  for (genvar d = 0; d < 2 * TILES; d++) begin : g_import
+    logic import_clk;
+
+    clock_gate u_import_gate (
+      .clk(clk),
+      .enable((destination_load[DEST_IMPORT_BASE + d] && !hold) || !rst_n),
+      .test_enable(test_mode),
+      .gated_clk(import_clk)
+    );
+
+    always_ff @(posedge import_clk) begin
+      if (!rst_n) begin
+        import_q[d] <= '0;
+      end else begin
+        import_q[d] <= selected[DEST_IMPORT_BASE + d];
       end
     end
   end

@@ -3,13 +3,15 @@
 // select is decoded on its way into E into a one-hot group of eight sources
 // and a one-hot index within the group, so the multiplexers see a one-hot
 // select one AND gate after the flops. The stage also tells which queues the
-// words in X and in E use, for the hold conditions.
+// words in X and in E use, for the hold conditions. Its registers share one
+// clock gate that the hold closes, so the late hold reaches one enable.
 module exchange_select
   import husavik_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic hold,
+  input  logic test_mode,
 
   // F stage
   input  logic [TILES-1:0] instr_valid,
@@ -51,15 +53,23 @@ module exchange_select
   logic [2:0] pop_exchange_q;
   logic [4:0] need_next;
   logic [4:0] need_q;
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(!hold || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk(stage_clk)
+  );
 
   // F to R and R to X
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       select_read_q <= {DESTS{XSEL_NONE}};
       select_execute_q <= {DESTS{XSEL_NONE}};
       pop_read_q <= '0;
       pop_execute_q <= '0;
-    end else if (!hold) begin
+    end else begin
       for (int d = 0; d < DESTS; d++) begin
         select_read_q[d] <= instr_valid[d / LANES] ? control_field[d][XSEL_HI:XSEL_LO] : XSEL_NONE;
       end
@@ -103,14 +113,14 @@ module exchange_select
   end
 
   // X to E
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       group_q <= '0;
       index_q <= '0;
       load_q <= '0;
       pop_exchange_q <= '0;
       need_q <= '0;
-    end else if (!hold) begin
+    end else begin
       group_q <= group_next;
       index_q <= index_next;
       load_q <= load_next;

@@ -2,7 +2,9 @@
 // issues one operation per cycle: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 // down(r1,w0), up(r0). An operation reaches the SRAM pins one cycle after it
 // is issued and its read data returns one cycle later, where every SRAM's word
-// is compared on its own against all zeros or all ones.
+// is compared on its own against all zeros or all ones. Each tile's group of
+// SRAMs has its own copy of the compare controls, loaded a cycle ahead, so
+// that the compare and the fail bits stay beside the SRAMs.
 module mbist
   import husavik_pkg::*;
 (
@@ -37,7 +39,9 @@ module mbist
   logic read_pins_q;
   logic expect_pins_q;
   logic read_data_q;
-  logic expect_data_q;
+  logic [TILES-1:0] compare_q;
+  logic [TILES-1:0] expect_data_q;
+  logic clear_fail_q;
   logic down;
   logic paired;
   logic last_operation;
@@ -97,30 +101,47 @@ module mbist
       read_pins_q <= 1'b0;
       expect_pins_q <= 1'b0;
       read_data_q <= 1'b0;
-      expect_data_q <= 1'b0;
+      compare_q <= '0;
+      expect_data_q <= '0;
     end else begin
       read_pins_q <= request && !write;
       expect_pins_q <= pattern;
       read_data_q <= read_pins_q;
-      expect_data_q <= expect_pins_q;
+      compare_q <= {TILES{read_pins_q}};
+      expect_data_q <= {TILES{expect_pins_q}};
+    end
+  end
+
+  // The fail bits lie along the whole spine, so they clear a cycle after the
+  // start. No compare can fall in that cycle, and no register read can see it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_fail_q <= 1'b0;
+    end else begin
+      clear_fail_q <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_fail_q) begin
+      fail_q <= '0;
+    end else begin
+      for (int g = 0; g < GLOBAL_LANES; g++) begin
+        if (compare_q[g / LANES] && (expect_data_q[g / LANES] ? !(&read_data[g]) : (|read_data[g]))) begin
+          fail_q[g] <= 1'b1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fail_q <= '0;
       done_q <= 1'b0;
       pass_q <= 1'b0;
     end else if (start) begin
-      fail_q <= '0;
       done_q <= 1'b0;
       pass_q <= 1'b0;
     end else begin
-      for (int g = 0; g < GLOBAL_LANES; g++) begin
-        if (read_data_q && (expect_data_q ? !(&read_data[g]) : (|read_data[g]))) begin
-          fail_q[g] <= 1'b1;
-        end
-      end
       if (busy_q && !issuing_q && !read_pins_q && !read_data_q) begin
         done_q <= 1'b1;
         pass_q <= !(|fail_q);

@@ -1,12 +1,14 @@
 // Observe unit. Each pair's faulty and fault-free words are loaded in E when
 // the faulty word's owner selects a source, and their difference is ORed into
 // the pair's detect accumulator in O. At the dump both accumulators are
-// cleared and each enabled one leaves as a result beat.
+// cleared and each enabled one leaves as a result beat. Clock gates take the
+// hold and the pair loads, so that the late hold reaches a few enables.
 module observe
 (
   input  logic clk,
   input  logic rst_n,
   input  logic hold,
+  input  logic test_mode,
 
   // E stage
   input  logic [3:0][31:0] observe_word,
@@ -26,20 +28,43 @@ module observe
   logic [1:0][31:0] fault_free_q;
   logic [1:0] loaded_q;
   logic [1:0][31:0] accumulator_q;
+  logic stage_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(!hold || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk(stage_clk)
+  );
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    logic pair_clk;
+
+    clock_gate u_pair_gate (
+      .clk(clk),
+      .enable((pair_load[p] && !hold) || !rst_n),
+      .test_enable(test_mode),
+      .gated_clk(pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      if (!rst_n) begin
+        faulty_q[p] <= '0;
+        fault_free_q[p] <= '0;
+      end else begin
+        faulty_q[p] <= observe_word[2 * p];
+        fault_free_q[p] <= observe_word[2 * p + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
-      faulty_q <= '0;
-      fault_free_q <= '0;
       loaded_q <= '0;
       accumulator_q <= '0;
-    end else if (!hold) begin
+    end else begin
       for (int p = 0; p < 2; p++) begin
         loaded_q[p] <= pair_load[p];
-        if (pair_load[p]) begin
-          faulty_q[p] <= observe_word[2 * p];
-          fault_free_q[p] <= observe_word[2 * p + 1];
-        end
         accumulator_q[p] <= (dump_pending ? 32'd0 : accumulator_q[p])
                             | ((loaded_q[p] && pair_enable[p]) ? (faulty_q[p] ^ fault_free_q[p]) : 32'd0);
       end
