@@ -225,8 +225,9 @@ The arbiter works on the 20 source specifiers of the word in F. Only the
 lanes whose op is EVAL or EVAL with force, in a word with fetch-valid high,
 read their specifiers, so NOP and END lanes never raise ``hold_req``.
 Specifiers that name the same entry are served by one read. The distinct entries of one
-bank are ranked in slot order (slot ``4k + j`` is lane ``k``'s ``src j``), and
-the entry of rank ``r`` is read in R pass ``r div 2`` on port ``r mod 2``. An
+bank are ranked by entry number, and the entry of rank ``r`` is read in R pass
+``r div 2`` on port ``r mod 2``. For example, a word that reads entries 9, 2,
+4 and 2 of bank 0 reads entries 2 and 4 in pass 0 and entry 9 in pass 1. An
 instruction whose busiest bank has ``m`` distinct reads needs
 ``P = max(1, ceil(m/2))`` R cycles, at most 8. Reads served by the bypass are
 still counted, since the arbiter does not compare against the instruction
@@ -408,7 +409,9 @@ cycle after it is issued, and its read data is compared one cycle after that.
 MBIST_BUSY is therefore high for 2,563 cycles, from the cycle after the
 accepted MBIST command. MBIST_DONE is set at the edge at which MBIST_BUSY
 falls, and MBIST_PASS with it if no SRAM failed. An accepted MBIST clears
-MBIST_DONE, MBIST_PASS and every fail bit at its start. A fail bit is set as
+MBIST_DONE and MBIST_PASS at its start. The fail bits clear one cycle later,
+since they stand beside their SRAMs along the whole spine. That is still
+before the first compare, and no register read can fall in between. A fail bit is set as
 soon as its SRAM miscompares, so while MBIST runs the fail bits show the
 failures found so far. They keep their value until the next accepted MBIST or
 a core reset.
