@@ -26,7 +26,8 @@ if {[info exists ::env(BLACKBOXES)]} {
 read_rtl -top $::env(TOP) {*}$boxes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize -effort $::env(EFFORT)
+# The inner stages guide the equivalence proof and leave the netlist as it is
+synthesize -effort $::env(EFFORT) -stages $::env(OUT_DIR)/stages
 
 set out $::env(OUT_DIR)
 write_netlist -flat -paths $out/$::env(TOP).v
