@@ -30,17 +30,18 @@ set_input_delay {*}$outside -max [expr {0.35 * $period}] [get_ports {instr[*] in
 set_input_delay {*}$outside -min 0 [get_ports {instr[*] instr_valid}]
 
 # Cluster hold, the OR of all hold requests at the spine center. The input
-# budget is 72%, not the first split's 65%, corrected by the cluster's placed
-# timing of the hold loop.
-set_input_delay {*}$outside -max [expr {0.72 * $period}] [get_ports hold]
+# budget is 80%, not the first split's 65%, corrected from the cluster's placed
+# timing of run C12.
+set_input_delay {*}$outside -max [expr {0.80 * $period}] [get_ports hold]
 set_input_delay {*}$outside -min 0 [get_ports hold]
 set_output_delay {*}$outside -max [expr {0.85 * $period}] [get_ports hold_req]
 set_output_delay {*}$outside -min 0 [get_ports hold_req]
 
-# Exchange: import words in, lane results out. The results leave at 88%,
-# not the first split's 80%, corrected by the cluster's placed timing of the
-# exchange.
-set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {import_word[*]}]
+# Exchange: import words in, lane results out. The import words arrive at
+# 65%, not the first split's 50%, corrected from the cluster's placed timing
+# of run C12. The results leave at 88%, not 80%, corrected by the cluster's
+# placed timing of the exchange.
+set_input_delay {*}$outside -max [expr {0.65 * $period}] [get_ports {import_word[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {import_word[*]}]
 set_output_delay {*}$outside -max [expr {0.88 * $period}] [get_ports {result[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {result[*]}]

@@ -9,7 +9,7 @@ sdc = ["constraints/tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/tile_shift.sdc"]
 
-# Tile port budgets, from the mean clock arrival. hold (72%) and result (88%)
+# Tile port budgets, from the mean clock arrival. hold, import_word and result
 # are corrected from the first split by the cluster's placed timing of the
 # hold loop and of the exchange.
 [[timing.port]]
@@ -17,13 +17,20 @@ name = ["instr*", "instr_valid"]
 modes = ["func"]
 input_pct = [0.0, 35.0]
 
+# Corrected from the cluster's placed timing of run C12
 [[timing.port]]
 name = ["hold"]
 modes = ["func"]
-input_pct = [0.0, 72.0]
+input_pct = [0.0, 80.0]
+
+# Corrected from the cluster's placed timing of run C12
+[[timing.port]]
+name = ["import_word*"]
+modes = ["func"]
+input_pct = [0.0, 65.0]
 
 [[timing.port]]
-name = ["import_word*", "cfg_*", "rst_n"]
+name = ["cfg_*", "rst_n"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 
@@ -73,5 +80,5 @@ top_supply_layer = "M6"
 
 [files]
 synth = "build/tile/synth/tile.v"
-def = "build/tile/8_final.def"
-gds = "build/tile/8_final.gds"
+def = "build/tile/9_final.def"
+gds = "build/tile/tile.gds"

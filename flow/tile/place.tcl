@@ -36,43 +36,58 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Output flops and their notches, one per lane's results and one for hold_req
+# Port buffers, so that every switching port sees one cell
+buffer_ports -inputs -outputs
+
+# Output flops and their notches, one per lane's results and one for hold_req.
+# hold_req and the results leave only 143 and 114 ps for clock to output, so
+# each notch holds its flops and their port buffers, both sized up here and
+# kept from repair. The second repair round resizes every cell together and
+# shrank the flops that the first had sized up, and port buffers left outside
+# the notch were pushed beyond the bank band, 25 um from their pins. The
+# hold_req flop also ends the F path, where an x4 flop's setup costs more
+# than its drive gains, so it is x2.
 set row [expr {int(0.27 * $dbu)}]
 set margin [expr {int(1.0 * $dbu)}]
 set output_density 0.5
-proc pin_span {block ports} {
-  set left 1e12
-  set right -1e12
-  foreach port $ports {
-    set box [lindex [[$block findBTerm $port] getBBox] 0]
-    set left [expr {min($left, [$box xMin])}]
-    set right [expr {max($right, [$box xMax])}]
-  }
-  return [list $left $right]
-}
 set notches {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set ports {}
   for {set bit [expr {32 * $lane}]} {$bit < 32 * ($lane + 1)} {incr bit} {
     lappend ports "result\[$bit\]"
   }
-  lappend notches [list results_$lane [pin_span $block $ports] "^g_lane\\\[$lane\\\]\\.u_lane\\.result_n\\\["]
+  lappend notches [list results_$lane $ports "^g_lane\\\[$lane\\\]\\.u_lane\\.result_n\\\[" SDFHx4_ASAP7_75t_SL]
 }
-lappend notches [list hold_request [pin_span $block hold_req] {^u_arbiter\.hold_request_n\$}]
+lappend notches [list hold_request hold_req {^u_arbiter\.hold_request_n\$} SDFHx2_ASAP7_75t_SL]
 set notch_boxes {}
 foreach notch $notches {
-  lassign $notch name span pattern
-  set area 0.0
-  set flops {}
+  lassign $notch name ports pattern flop_cell
+  set cells {}
   foreach inst [$block getInsts] {
     if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
-      lappend flops $inst
-      set master [$inst getMaster]
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      replace_cell $inst $flop_cell
+      lappend cells $inst
     }
   }
-  set left [expr {max([$core xMin], [lindex $span 0] - $margin)}]
-  set right [expr {min([$core xMax], [lindex $span 1] + $margin)}]
+  set flops [llength $cells]
+  set left 1e12
+  set right -1e12
+  foreach port $ports {
+    set term [$block findBTerm $port]
+    set box [lindex [$term getBBox] 0]
+    set left [expr {min($left, [$box xMin])}]
+    set right [expr {max($right, [$box xMax])}]
+    set buffer [[[$term getNet] getFirstOutput] getInst]
+    replace_cell $buffer BUFx6f_ASAP7_75t_L
+    lappend cells $buffer
+  }
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set left [expr {max([$core xMin], $left - $margin)}]
+  set right [expr {min([$core xMax], $right + $margin)}]
   set width [expr {max($right - $left, int(6.0 * $dbu))}]
   set left [expr {max([$core xMin], ($left + $right - $width) / 2)}]
   set right [expr {min([$core xMax], $left + $width)}]
@@ -80,11 +95,12 @@ foreach notch $notches {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $left [$core yMin] $right [expr {[$core yMin] + $height}]
   set group [odb::dbGroup_create $region $name]
-  foreach inst $flops {
+  foreach inst $cells {
     $group addInst $inst
+    $inst setDoNotTouch 1
   }
   lappend notch_boxes [list $left $right [expr {[$core yMin] + $height}]]
-  puts [format "%s: %d flops in %.2f x %.2f um" $name [llength $flops] \
+  puts [format "%s: %d flops and their port buffers in %.2f x %.2f um" $name $flops \
     [expr {double($right - $left) / $dbu}] [expr {double($height) / $dbu}]]
 }
 set notch_boxes [lsort -integer -index 0 $notch_boxes]
@@ -157,9 +173,6 @@ foreach inst $arbiter_cells {
   $group addInst $inst
 }
 puts "arbiter: [llength $arbiter_cells] cells in [expr {double($arbiter_width) / $dbu}] um"
-
-# Port buffers, so that every switching port sees one cell
-buffer_ports -inputs -outputs
 
 # Repair places repeaters along their nets, also those that synthesis put
 # in a fenced unit, such as the arbiter's inverters on the instruction bits.

@@ -53,7 +53,7 @@ module tile
   logic [LANES-1:0][4:0] read_dst;
   logic [SLOTS-1:0] slot_read;
   logic [SLOTS-1:0] slot_bypass;
-  logic [SLOTS-1:0] slot_import;
+  logic [SLOTS-1:0][1:0] slot_import;
   logic [SLOTS-1:0][BANKS-1:0] slot_bank;
   logic [SLOTS-1:0][3:0] slot_entry;
   logic [BANKS-1:0][ENTRIES-1:0] present;
@@ -125,24 +125,16 @@ module tile
     .slot_port(slot_port)
   );
 
-  // operand crossbar
-  logic [SLOTS-1:0] import_select;
+  // operand crossbar, without the import words
   logic [SLOTS-1:0][31:0] crossbar_data;
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_import
-    assign import_select[s] = slot_entry[s][0];
-  end
 
   tile_crossbar u_crossbar (
     .slot_read(slot_read),
     .slot_bypass(slot_bypass),
-    .slot_import(slot_import),
     .slot_bank(slot_bank),
     .slot_port(slot_port),
-    .import_select(import_select),
     .port_data(port_data),
     .lane_result(lane_result),
-    .import_word(import_word),
     .crossbar_data(crossbar_data)
   );
 
@@ -166,7 +158,9 @@ module tile
     .early_pass(early_pass),
     .slot_read(slot_read),
     .slot_now(slot_now),
+    .slot_import(slot_import),
     .crossbar_data(crossbar_data),
+    .import_word(import_word),
     .operand(operand)
   );
 

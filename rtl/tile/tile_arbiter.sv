@@ -25,7 +25,7 @@ module tile_arbiter
   output logic [LANES-1:0][4:0] read_dst,
   output logic [SLOTS-1:0] slot_read,
   output logic [SLOTS-1:0] slot_bypass,
-  output logic [SLOTS-1:0] slot_import,
+  output logic [SLOTS-1:0][1:0] slot_import,
   output logic [SLOTS-1:0][BANKS-1:0] slot_bank,
   output logic [SLOTS-1:0][3:0] slot_entry,
   output logic [BANKS-1:0][ENTRIES-1:0] present,
@@ -62,7 +62,7 @@ module tile_arbiter
   logic [SLOTS-1:0][3:0] fetch_entry;
   logic [SLOTS-1:0][ENTRIES-1:0] fetch_entry_line;
   logic [SLOTS-1:0] reads_bank;
-  logic [SLOTS-1:0] reads_import;
+  logic [SLOTS-1:0][1:0] reads_import;
 
   for (genvar k = 0; k < LANES; k++) begin : g_fetch_lane
     assign fetch_op[k] = instr[64*k+OP_LO +: 2];
@@ -77,7 +77,10 @@ module tile_arbiter
     assign fetch_entry[s] = specifier[s][3:0];
     assign fetch_entry_line[s] = ENTRIES'(1) << specifier[s][3:0];
     assign reads_bank[s] = fetch_eval[s/4] & (specifier[s][7:4] < 4'(BANKS));
-    assign reads_import[s] = fetch_eval[s/4] & ((specifier[s] == SRC_IMPORT0) | (specifier[s] == SRC_IMPORT1));
+    // Each import word has its own select flop, so the late import words meet
+    // a decoded select at the operand registers.
+    assign reads_import[s][0] = fetch_eval[s/4] & (specifier[s] == SRC_IMPORT0);
+    assign reads_import[s][1] = fetch_eval[s/4] & (specifier[s] == SRC_IMPORT1);
   end
 
   // present bits, one per bank entry that some evaluating slot names

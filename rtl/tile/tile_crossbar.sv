@@ -1,25 +1,22 @@
-// Operand crossbar from the bank ports, the bypass and the import words to the operand slots
+// Operand crossbar from the bank ports and the bypass to the operand slots
 module tile_crossbar
   import husavik_pkg::*;
 (
   input  logic [SLOTS-1:0] slot_read,
   input  logic [SLOTS-1:0] slot_bypass,
-  input  logic [SLOTS-1:0] slot_import,
   input  logic [SLOTS-1:0][BANKS-1:0] slot_bank,
   input  logic [SLOTS-1:0] slot_port,
-  input  logic [SLOTS-1:0] import_select,
   input  logic [2*BANKS-1:0][31:0] port_data,
   input  logic [LANES-1:0][31:0] lane_result,
-  input  logic [63:0] import_word,
   output logic [SLOTS-1:0][31:0] crossbar_data
 );
 
-  localparam int SOURCES = 2 * BANKS + LANES + 2;
+  localparam int SOURCES = 2 * BANKS + LANES;
 
-  // sources: bank ports, bypass, import words
+  // sources: bank ports, bypass
   logic [SOURCES-1:0][31:0] source;
 
-  assign source = {import_word, lane_result, port_data};
+  assign source = {lane_result, port_data};
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic [SOURCES-1:0] select;
@@ -33,11 +30,7 @@ module tile_crossbar
       assign select[2*BANKS+k] = slot_bypass[s] & (slot_bank[s][2*k] | slot_bank[s][2*k+1]);
     end
 
-    for (genvar w = 0; w < 2; w++) begin : g_import
-      assign select[2*BANKS+LANES+w] = slot_import[s] & (import_select[s] == 1'(w));
-    end
-
-    // An unused or unknown specifier selects nothing and reads zero.
+    // An import, unused or unknown specifier selects nothing here and reads zero.
     always_comb begin
       crossbar_data[s] = '0;
       for (int i = 0; i < SOURCES; i++) begin

@@ -1,8 +1,9 @@
 // Staging and operand registers of the operand slots. A bank read made in a
 // pass before the last is kept in its slot's staging register, which loads
 // during the hold. The operand registers that feed X load only in an issue
-// cycle, every slot at once, from staging or from the crossbar, so X's operands
-// never change while its word waits.
+// cycle, every slot at once, so X's operands never change while its word
+// waits. The import words arrive late from the exchange, so they join at the
+// last gate before each operand register rather than in the crossbar.
 module tile_operands
   import husavik_pkg::*;
 (
@@ -12,13 +13,17 @@ module tile_operands
   input  logic early_pass,
   input  logic [SLOTS-1:0] slot_read,
   input  logic [SLOTS-1:0] slot_now,
+  input  logic [SLOTS-1:0][1:0] slot_import,
   input  logic [SLOTS-1:0][31:0] crossbar_data,
+  input  logic [63:0] import_word,
   output logic [SLOTS-1:0][31:0] operand
 );
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic stage_clk;
     logic [31:0] staged;
+    logic [31:0] local_data;
+    logic [31:0] imported;
     logic [31:0] held;
 
     // staging register
@@ -35,12 +40,15 @@ module tile_operands
 
     // Bypass, import and zero operands cannot change during the hold, so only
     // bank reads of earlier passes come from staging.
+    assign local_data = (slot_read[s] & ~slot_now[s]) ? staged : crossbar_data[s];
+
+    // A slot reads an import word only when it reads no bank, so the OR adds
+    // nothing to a bank or bypass operand.
+    assign imported = ({32{slot_import[s][0]}} & import_word[31:0])
+                    | ({32{slot_import[s][1]}} & import_word[63:32]);
+
     always_ff @(posedge operand_clk[s/4]) begin
-      if (slot_read[s] & ~slot_now[s]) begin
-        held <= staged;
-      end else begin
-        held <= crossbar_data[s];
-      end
+      held <= local_data | imported;
     end
 
     assign operand[s] = held;
