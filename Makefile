@@ -65,8 +65,67 @@ $(TILE_BUILD)/%.odb: $(TILE_BUILD)/%.sum
 	  $(TILE_PNR) -log $(TILE_BUILD)/$*.log $$script > /dev/null 2>&1 || { tail -30 $(TILE_BUILD)/$*.log; exit 1; }; \
 	  echo "$* done in $$(( $$(date +%s) - start )) s"
 
-# Abstract of the placed tile for the cluster: LEF and one timing view a corner
+# Late stages: scan stitch, clock tree, routing and the final database. The
+# flow's own constraints leave the scan enable and test mode free, so that
+# repair sees the shift paths beside the functional ones.
+TILE_SDC_FLOW := $(TILE_BUILD)/tile_flow.sdc
+TILE_LATE_STAGES := 6_stitch 7_cts 8_route 9_final
+
+.PHONY: tile-stitch tile-cts tile-route tile-final tile-gds
+tile-stitch: $(TILE_BUILD)/6_stitch.odb
+tile-cts: $(TILE_BUILD)/7_cts.odb
+tile-route: $(TILE_BUILD)/8_route.odb
+tile-final: $(TILE_BUILD)/9_final.odb $(TILE_BUILD)/9_final.summary
+tile-gds: $(TILE_BUILD)/tile.gds
+
+$(TILE_SDC_FLOW): $(TILE_SDC_FUNC)
+	@mkdir -p $(@D)
+	@grep -v '^set_case_analysis' $< > $@
+
+$(TILE_BUILD)/6_stitch.sum: $(TILE_BUILD)/5_place.odb $(TILE_SDC_FUNC) tools/place_settings.tcl tools/tile_stitch.tcl \
+    flow/tile/repair_cells.tcl flow/tile/stitch.tcl FORCE
+	$(call hash-inputs,$^)
+$(TILE_BUILD)/7_cts.sum: $(TILE_BUILD)/6_stitch.odb $(TILE_SDC_FLOW) tools/place_settings.tcl tools/tile_cts.tcl \
+    flow/tile/corners.tcl flow/tile/repair_cells.tcl flow/tile/cts.tcl FORCE
+	$(call hash-inputs,$^)
+$(TILE_BUILD)/8_route.sum: $(TILE_BUILD)/7_cts.odb $(TILE_SDC_FLOW) tools/place_settings.tcl tools/tile_route.tcl \
+    flow/tile/corners.tcl flow/tile/repair_cells.tcl flow/tile/route.tcl FORCE
+	$(call hash-inputs,$^)
+$(TILE_BUILD)/9_final.sum: $(TILE_BUILD)/8_route.odb tools/tile_final.tcl flow/tile/corners.tcl flow/tile/final.tcl FORCE
+	$(call hash-inputs,$^)
+
+$(foreach stage,$(TILE_LATE_STAGES),$(TILE_BUILD)/$(stage).odb): $(TILE_BUILD)/%.odb: $(TILE_BUILD)/%.sum
+	@stage=$*; step=$${stage#*_}; echo "flow/tile/$$step.tcl -> $@"; \
+	  start=$$(date +%s); \
+	  env STAGE_SETTINGS=tools/tile_$$step.tcl SDC_FLOW=$(TILE_SDC_FLOW) $(TILE_PNR) -log $(TILE_BUILD)/$*.log \
+	    flow/tile/$$step.tcl > /dev/null 2>&1 || { tail -30 $(TILE_BUILD)/$*.log; exit 1; }; \
+	  echo "$* done in $$(( $$(date +%s) - start )) s"
+
+# Worst slack of the final tile in each mode at SS and FF, and its cell count
+$(TILE_BUILD)/9_final.%.timing: $(TILE_BUILD)/9_final.odb constraints/tile_%.sdc tools/tile_timing.tcl flow/tile/timing.tcl
+	@env MODE=$* SDC=constraints/tile_$*.sdc OUT=$@ STAGE_SETTINGS=tools/tile_timing.tcl $(TILE_PNR) \
+	  -log $(TILE_BUILD)/9_final.$*.log flow/tile/timing.tcl > /dev/null 2>&1 || { tail -20 $(TILE_BUILD)/9_final.$*.log; exit 1; }
+
+$(TILE_BUILD)/9_final.summary: $(TILE_BUILD)/9_final.func.timing $(TILE_BUILD)/9_final.shift.timing
+	@cat $(TILE_BUILD)/9_final.cells $^ > $@
+	@cat $@
+
+# GDS: the final DEF merged with the kit's cell layouts
+PYTHON_EXE ?= python3
+TILE_GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TILE_BUILD)/tile.gds: $(TILE_BUILD)/9_final.odb flow/tile/gds.py
+	@$(PYTHON_EXE) flow/tile/gds.py --def $(TILE_BUILD)/9_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --gds $(TILE_GDS_CELLS) --out $@ > $(TILE_BUILD)/tile_gds.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/tile_gds.log; exit 1; }
+	@tail -1 $(TILE_BUILD)/tile_gds.log
+
+# Abstract of the routed tile for the cluster: LEF and one timing view a
+# corner, each in a session of its own. TILE_ABSTRACT_SOURCE=7_cts takes it
+# from the tile with its clock tree instead, for a cluster run before the
+# tile routes; its clock latency is then an estimate.
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
+TILE_ABSTRACT_SOURCE ?= 9_final
 TILE_CORNERS := slow typical fast
 tile-abstract: $(TILE_ABSTRACT)/tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_ABSTRACT)/tile_$(corner).lib)
 
@@ -74,14 +133,17 @@ $(TILE_ABSTRACT)/tile_func.sdc: $(TILE_SDC_FUNC)
 	@mkdir -p $(@D)
 	@grep -v '^set_driving_cell' $< > $@
 
-$(TILE_ABSTRACT)/tile.lef: $(TILE_BUILD)/5_place.odb flow/tile/abstract.tcl
+$(TILE_ABSTRACT)/tile.lef: $(TILE_BUILD)/$(TILE_ABSTRACT_SOURCE).odb flow/tile/abstract.tcl
 	@mkdir -p $(@D)
-	@$(TILE_PNR) -log $(@D)/tile_lef.log flow/tile/abstract.tcl > /dev/null 2>&1 || { tail -20 $(@D)/tile_lef.log; exit 1; }
+	@env SOURCE=$(TILE_ABSTRACT_SOURCE) $(TILE_PNR) -log $(@D)/tile_lef.log flow/tile/abstract.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(@D)/tile_lef.log; exit 1; }
 	@echo "wrote $@"
 
-$(TILE_ABSTRACT)/tile_%.lib: $(TILE_BUILD)/5_place.odb $(TILE_ABSTRACT)/tile_func.sdc flow/tile/abstract.tcl
-	@env CORNER=$* SDC_ABSTRACT=$(TILE_ABSTRACT)/tile_func.sdc $(TILE_PNR) -log $(@D)/tile_$*.log \
-	  flow/tile/abstract.tcl > /dev/null 2>&1 || { tail -20 $(@D)/tile_$*.log; exit 1; }
+$(TILE_ABSTRACT)/tile_%.lib: $(TILE_BUILD)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_ABSTRACT)/tile_func.sdc tools/tile_timing.tcl \
+    flow/tile/abstract.tcl
+	@env SOURCE=$(TILE_ABSTRACT_SOURCE) CORNER=$* SDC_ABSTRACT=$(TILE_ABSTRACT)/tile_func.sdc \
+	  STAGE_SETTINGS=tools/tile_timing.tcl $(TILE_PNR) -log $(@D)/tile_$*.log flow/tile/abstract.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(@D)/tile_$*.log; exit 1; }
 	@echo "wrote $@"
 
 # Early sign-off of the constraints and taps on the placed tile
@@ -96,9 +158,9 @@ tile-ir: $(TILE_BUILD)/5_place.odb
 # The tile's part of CI: placement from RTL, early sign-off and the floorplan check
 tile-ci: tile-place tile-early tile-check
 
-# Picture of the placed tile
-tile-picture: $(TILE_BUILD)/5_place.odb
-	@taskset -c $(TILE_CPUS) env DEF=$(TILE_BUILD)/5_place.def IMAGE=doc/tile_placed.png $(PICTURE) flow/tile/picture.tcl
+# Picture of the routed tile
+tile-picture: $(TILE_BUILD)/9_final.odb
+	@taskset -c $(TILE_CPUS) env DEF=$(TILE_BUILD)/9_final.def IMAGE=$(TILE_BUILD)/tile_routed.png $(PICTURE) flow/tile/picture.tcl
 
 -include flow/cluster/cluster.mk
 

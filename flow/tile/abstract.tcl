@@ -1,7 +1,7 @@
 # Tile abstract for the cluster: the LEF, or the timing view at one corner
 
 source flow/platform.tcl
-read_db $::env(BUILD)/5_place.odb
+read_db $::env(BUILD)/$::env(SOURCE).odb
 set out $::env(BUILD)/abstract
 
 # Outline, spine and scan pins, and the M6 straps as supply pins. Every
@@ -11,9 +11,22 @@ if {![info exists ::env(CORNER)]} {
   exit
 }
 
-# Timing view of this corner alone. The constraints leave out the port
-# drivers, which would be counted into every arc of the view.
+# Timing view of this corner alone, in a session with only its library, on
+# the built tree. The constraints leave out the port drivers, which would be
+# counted into every arc of the view.
+source $::env(STAGE_SETTINGS)
+{*}$plain_timing
+set ::clock_tree_built 1
 read_sdc $::env(SDC_ABSTRACT)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Extracted wires of the routed tile, or estimates where the view is taken
+# from an earlier stage
+set spef $::env(BUILD)/$::env(SOURCE)_$::env(CORNER).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 write_timing_model -library_name tile_$::env(CORNER) -cell_name tile $out/tile_$::env(CORNER).lib
