@@ -52,11 +52,11 @@ name = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 input_pct = [0.0, 25.0]
 
-# Hardened tile, placed eight times
+# Hardened tile, placed eight times: the routed tile's views and layout
 [[macro]]
 name = "tile"
 lef = "$tile_views/tile.lef"
-gds = "build/tile/8_final.gds"
+gds = "build/tile/tile.gds"
 lib = { slow = "$tile_views/tile_slow.lib", typical = "$tile_views/tile_typical.lib", fast = "$tile_views/tile_fast.lib" }
 
 # The kit's model ORs writes; ours replaces the word
@@ -99,5 +99,5 @@ top_supply_layer = "M9"
 
 [files]
 synth = "build/cluster/synth/cluster.v"
-def = "build/cluster/8_final.def"
-gds = "build/cluster/8_final.gds"
+def = "build/cluster/9_final.def"
+gds = "build/cluster/9_final.gds"

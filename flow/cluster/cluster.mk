@@ -23,14 +23,22 @@ CLUSTER_TILE_LEF := $(CLUSTER_BUILD)/stub/tile.lef
 CLUSTER_TILE_LIB := $(CLUSTER_BUILD)/stub/tile_slow.lib
 endif
 CLUSTER_MACRO_LIBS = $(CLUSTER_TILE_LIB) $(LIB_DIR)/fakeram_256x64.lib
+CLUSTER_TILE_CORNER_LIBS := $(foreach corner,slow typical fast,$(dir $(CLUSTER_TILE_LIB))tile_$(corner).lib)
 CLUSTER_MACRO_LEFS = $(CLUSTER_TILE_LEF) $(LEF_DIR)/fakeram_256x64.lef
 
 CLUSTER_PNR = taskset -c $(CLUSTER_CPUS) env BUILD=$(CLUSTER_BUILD) NETLIST=$(CLUSTER_NETLIST) \
   SDC_FUNC=$(CLUSTER_SDC_FUNC) SDC_SHIFT=$(CLUSTER_SDC_SHIFT) SPINE_ORDER=$(SPINE_ORDER) \
   TILE_LEF=$(CLUSTER_TILE_LEF) TILE_LIB=$(CLUSTER_TILE_LIB) DONT_USE="$(DONT_USE)" \
-  CLUSTER_SETTINGS=$(CLUSTER_PLACE_SETTINGS) $(PNR)
+  CLUSTER_SETTINGS=$(CLUSTER_PLACE_SETTINGS) CLUSTER_CTS_SETTINGS=$(CLUSTER_CTS_SETTINGS) \
+  CLUSTER_ROUTE_SETTINGS=$(CLUSTER_ROUTE_SETTINGS) CLUSTER_FINAL_SETTINGS=$(CLUSTER_FINAL_SETTINGS) $(PNR)
+
+# The layout tool's own settings for the stages after placement
+CLUSTER_CTS_SETTINGS := tools/cluster_cts.tcl
+CLUSTER_ROUTE_SETTINGS := tools/cluster_route.tcl
+CLUSTER_FINAL_SETTINGS := tools/cluster_final.tcl
 
 .PHONY: cluster cluster-synth cluster-floorplan cluster-srams cluster-pins cluster-pdn cluster-place \
+  cluster-stitch cluster-cts cluster-route cluster-final cluster-gds \
   cluster-check cluster-check-bad tile-check check-floorplan cluster-early cluster-picture
 cluster: cluster-place
 cluster-synth: $(CLUSTER_NETLIST)
@@ -39,6 +47,11 @@ cluster-srams: $(CLUSTER_BUILD)/2_srams.odb
 cluster-pins: $(CLUSTER_BUILD)/3_pins.odb
 cluster-pdn: $(CLUSTER_BUILD)/4_pdn.odb
 cluster-place: $(CLUSTER_BUILD)/5_place.odb
+cluster-stitch: $(CLUSTER_BUILD)/6_stitch.odb
+cluster-cts: $(CLUSTER_BUILD)/7_cts.odb
+cluster-route: $(CLUSTER_BUILD)/8_route.odb $(CLUSTER_BUILD)/8_route.congestion.png
+cluster-final: $(CLUSTER_BUILD)/9_final.summary
+cluster-gds: $(CLUSTER_BUILD)/9_final.gds
 
 # Tile stand-in
 $(CLUSTER_BUILD)/stub/inputs.sum: $(SPINE_ORDER) flow/cluster/tile_stub.tcl FORCE
@@ -86,11 +99,54 @@ $(CLUSTER_BUILD)/5_place.sum: $(CLUSTER_BUILD)/4_pdn.odb $(CLUSTER_SDC_FUNC) flo
     $(CLUSTER_PLACE_SETTINGS) tools/place_settings.tcl FORCE
 	$(call hash-inputs,$^,$(DONT_USE))
 
+$(CLUSTER_BUILD)/6_stitch.sum: $(CLUSTER_BUILD)/5_place.odb $(CLUSTER_SDC_FUNC) flow/cluster/views.tcl flow/cluster/stitch.tcl FORCE
+	$(call hash-inputs,$^)
+$(CLUSTER_BUILD)/7_cts.sum: $(CLUSTER_BUILD)/6_stitch.odb $(CLUSTER_SDC_FUNC) $(CLUSTER_TILE_CORNER_LIBS) \
+    flow/cluster/corners.tcl flow/cluster/cts.tcl $(CLUSTER_CTS_SETTINGS) tools/place_settings.tcl FORCE
+	$(call hash-inputs,$^,$(DONT_USE))
+$(CLUSTER_BUILD)/8_route.sum: $(CLUSTER_BUILD)/7_cts.odb $(CLUSTER_SDC_FUNC) $(CLUSTER_TILE_CORNER_LIBS) \
+    flow/cluster/corners.tcl flow/cluster/route.tcl $(CLUSTER_ROUTE_SETTINGS) tools/place_settings.tcl FORCE
+	$(call hash-inputs,$^,$(DONT_USE))
+$(CLUSTER_BUILD)/9_final.sum: $(CLUSTER_BUILD)/8_route.odb flow/cluster/corners.tcl flow/cluster/final.tcl $(CLUSTER_FINAL_SETTINGS) FORCE
+	$(call hash-inputs,$^)
+
 $(CLUSTER_BUILD)/%.odb: $(CLUSTER_BUILD)/%.sum
 	@stage=$*; script=flow/cluster/$${stage#*_}.tcl; echo "$$script -> $@"; \
 	  start=$$(date +%s); \
 	  $(CLUSTER_PNR) -log $(CLUSTER_BUILD)/$*.log $$script > /dev/null 2>&1 || { tail -30 $(CLUSTER_BUILD)/$*.log; exit 1; }; \
 	  echo "$* done in $$(( $$(date +%s) - start )) s"
+
+# Congestion map of the global route, over the macro outlines
+$(CLUSTER_BUILD)/8_route.congestion.png: $(CLUSTER_BUILD)/8_route.odb flow/cluster/congestion_map.py
+	python3 flow/cluster/congestion_map.py $(CLUSTER_BUILD)/8_route.congestion.rpt $(CLUSTER_BUILD)/7_cts.def \
+	  $(CLUSTER_TILE_LEF) $(LEF_DIR)/fakeram_256x64.lef $@
+
+# Timing of the routed cluster, one session for each mode and corner:
+# worst setup at the slow corner and worst hold at the fast one
+CLUSTER_TIMING_RUNS := func:slow func:fast shift:slow shift:fast
+
+$(CLUSTER_BUILD)/9_final.summary: $(CLUSTER_BUILD)/9_final.odb flow/cluster/timing.tcl $(CLUSTER_SDC_FUNC) $(CLUSTER_SDC_SHIFT) \
+    $(CLUSTER_TILE_CORNER_LIBS)
+	@rm -f $@.new
+	@for run in $(CLUSTER_TIMING_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
+	  env MODE=$$mode CORNER=$$corner SDC=constraints/cluster_$$mode.sdc SUMMARY=$@.new $(CLUSTER_PNR) \
+	    -log $(CLUSTER_BUILD)/9_final.$$mode.$$corner.log flow/cluster/timing.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(CLUSTER_BUILD)/9_final.$$mode.$$corner.log; exit 1; }; \
+	done
+	@mv $@.new $@
+	@cat $@
+
+# Layout of the whole cluster: the kit's cells, the tile's own GDS and the
+# SRAMs. The platform has no GDS for fakeram_256x64, so, as in the stock
+# flow, it stays an empty cell of that name.
+CLUSTER_TILE_GDS ?= $(TILE_BUILD)/tile.gds
+CLUSTER_CELL_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(CLUSTER_BUILD)/9_final.gds: $(CLUSTER_BUILD)/9_final.odb flow/cluster/gds.py $(wildcard $(CLUSTER_TILE_GDS))
+	taskset -c $(CLUSTER_CPUS) klayout -zz -rd design=$(CLUSTER_BUILD)/9_final.def -rd out=$@ \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_TILE_LEF) $(LEF_DIR)/fakeram_256x64.lef)" \
+	  -rd gds="$(abspath $(CLUSTER_CELL_GDS) $(wildcard $(CLUSTER_TILE_GDS)))" -rd empty="fakeram_256x64 $(if $(wildcard $(CLUSTER_TILE_GDS)),,tile)" \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -r flow/cluster/gds.py
 
 # Floorplan targets of each placed level
 CHECK_FLOORPLAN = taskset -c $(CLUSTER_CPUS) env SPINE_ORDER=$(SPINE_ORDER) $(PNR) scripts/check_floorplan.tcl

@@ -1,0 +1,200 @@
+# Clock trees, then setup and hold repair on propagated clocks
+
+read_db $::env(BUILD)/6_stitch.odb
+source flow/cluster/corners.tcl
+read_sdc $::env(SDC_FUNC)
+set_dont_use $::env(DONT_USE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# spine centre
+set die_width [expr {[[$block getDieArea] xMax] / $dbu}]
+set spine_bottom inf
+set spine_top 0
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend srams $inst
+    set box [$inst getBBox]
+    set spine_bottom [expr {min($spine_bottom, [$box yMin] / $dbu)}]
+    set spine_top [expr {max($spine_top, [$box yMax] / $dbu)}]
+  }
+}
+set spine_x [expr {$die_width / 2}]
+set spine_y [expr {($spine_bottom + $spine_top) / 2}]
+
+# SRAM clock pins
+# The tree builder would give the 40 SRAMs a tree of their own, clocked well
+# ahead of the flops beside them. Their pins come off the clock now and go
+# onto the nearest register branches once the tree stands.
+set clock_net [[$block findBTerm clk] getNet]
+foreach sram $srams {
+  [$sram findITerm clk] disconnect
+}
+
+# clk trunk
+# clk enters on the west edge at the spine's height and runs as one trunk
+# to the spine centre, where the tree branches to the tiles, SRAM rows and
+# spine logic. Two repeaters split the 376 um, and the root buffer at the
+# centre drives every sink.
+set clock_sinks [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set trunk_nets {}
+set previous $clock_net
+set stops [list [expr {$spine_x / 3}] [expr {2 * $spine_x / 3}] $spine_x]
+set names {clock_trunk_0 clock_trunk_1 clock_root}
+set root_net ""
+foreach stop $stops name $names {
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] $name]
+  $buffer setLocation [expr {round($stop * $dbu)}] [expr {round($spine_y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "net_$name"]
+  $net setSigType CLOCK
+  if {$name eq "clock_root"} {
+    set root_net $net
+    foreach iterm $clock_sinks {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $net
+  lappend trunk_nets $previous
+  set previous $net
+}
+detailed_placement
+foreach name $names {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# the layout tool's own settings for this step
+source $::env(CLUSTER_CTS_SETTINGS)
+
+# trees
+# The tiles' clock pins are sinks that carry their own insertion delay from
+# the tile view, so the tree balances their registers against the spine's.
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [list [$root_net getName] [[[$block findBTerm reg_clk] getNet] getName]] \
+  {*}$clock_tree_limits
+set_propagated_clock [all_clocks]
+
+# SRAM clock pins on the register branches
+# Each SRAM gets a buffer of its own beside its clock pin, a copy of the
+# nearest leaf buffer that reaches flops, driven from that leaf's own input.
+# The SRAM then sees the flops' clock, and its 25 fF pin loads no leaf.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves [list [$driver getInst] [[$driver getInst] getLocation]]
+      break
+    }
+  }
+}
+set index 0
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign [lindex $leaf 1] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best [lindex $leaf 0]
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_$index"]
+  set net [odb::dbNet_create $block "net_sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {[$box xMin] - round(2 * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+puts "SRAM clock buffers: $index, from [llength $leaves] register leaves"
+estimate_parasitics -placement
+balance_clock_trees
+detailed_placement
+
+# constraints on the built tree
+# Port delays count from the mean clock arrival, which exists only now.
+# Scan enable and test mode are left free here, so that the shift paths
+# along the chains and the test-mode paths get hold repair as well.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+report_clock_skew
+report_clock_latency
+
+# repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+
+# port buffers
+# Setup repair can take out the buffer that placement gave an input port
+# and rebuild the logic behind it on the bare port. Every such port gets a
+# buffer again, at its pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk reg_clk}} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+  }]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set name "input_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+  set buffered [odb::dbNet_create $block "net_$name"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "input ports buffered again: $port_buffers"
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max
+report_checks -path_delay min
+report_clock_skew
+report_clock_latency
+report_design_area
+
+global_connect
+
+write_db $::env(BUILD)/7_cts.odb
+write_def $::env(BUILD)/7_cts.def

@@ -1,0 +1,61 @@
+# Global route, antenna repair and detailed route
+
+read_db $::env(BUILD)/7_cts.odb
+source flow/cluster/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE)
+
+# layers
+# Signals and clocks route on M2 to M7, with M1 left to the cells' own pins
+# and M8 and M9 to the supply.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# long nets on the upper layers
+# The tile branches of hold and reset, the hold requests, the configuration
+# bus and the link inputs that reach the hold cross half the die and keep to
+# M6 and M7, as in placement. The clock trunk runs on M6.
+set upper_nets {}
+foreach pin [get_pins {u_tile_*/hold u_tile_*/rst_n u_tile_*/hold_req u_tile_*/cfg_*}] {
+  lappend upper_nets [get_full_name [get_nets -of_objects $pin]]
+}
+foreach port [get_ports {east_rx_valid east_tx_ready west_rx_valid west_tx_ready}] {
+  lappend upper_nets [get_full_name [get_nets -of_objects $port]]
+}
+set upper_nets [get_nets [lsort -unique $upper_nets]]
+set trunk_nets [get_nets {clk net_clock_trunk_0 net_clock_trunk_1}]
+
+# the layout tool's own settings for this step
+source $::env(CLUSTER_ROUTE_SETTINGS)
+
+# global route
+global_route -allow_congestion -verbose -congestion_report_file $::env(BUILD)/8_route.congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# antennas
+# The kit's LEF states no antenna rules, so this is expected to find
+# nothing.
+set antenna_nets [check_antennas]
+puts "antenna violations on global routes: $antenna_nets"
+if {$antenna_nets > 0} {
+  repair_antennas
+}
+
+write_db $::env(BUILD)/8_route_global.odb
+
+# detailed route
+# The placement overflows its global route, so routing is given 30 minutes
+# and stops there with whatever violations remain.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 {*}$detailed_route_limits \
+  -output_drc $::env(BUILD)/8_route.drc.rpt -verbose 1
+check_antennas -report_file $::env(BUILD)/8_route.antenna.rpt
+
+global_connect
+
+write_db $::env(BUILD)/8_route.odb
+write_def $::env(BUILD)/8_route.def
