@@ -62,6 +62,13 @@ proc snake {flops top_down band} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# The placement keeps the output flops from repair. They take their chain
+# connections too, and are kept again before the scan enable's repair.
+set kept [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+
 set band [expr {int(5 * 0.27 * $dbu)}]
 set flops [lsort -integer -index 0 $flops]
 set total [llength $flops]
@@ -107,6 +114,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $chain $chain [llength $members] $chain [expr {double($length) / $dbu}] [$first getName] [$last getName]]
 }
 close $order
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 set report [open $::env(BUILD)/6_stitch.chains w]
 puts $report [join $summary \n]
 close $report
