@@ -491,8 +491,10 @@ package cluster_bench_pkg;
       load_address = address;
     endtask
 
+    // A pointer write costs about as much as 30 beats, so a program of up to
+    // 200 words loads faster pair by pair than as a whole image.
     task load_program(input program_builder image, input int length);
-      if (length > 64) begin
+      if (length > 200) begin
         set_load_pointer(1'b0, 0, 0);
         for (int p = 0; p < GLOBAL_LANES / 2; p++)
           for (int a = 0; a < IMEM_DEPTH; a++)

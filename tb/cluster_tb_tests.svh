@@ -552,6 +552,69 @@
     vif.loopback = 1'b0;
     flush_core();
     expect_register(REG_STATUS, 32'h1FF, 32'h080, "a core reset ends the deadlock");
+
+    probe_empty_queues();
+  endtask
+
+  // Every destination selects the head of each queue (east, west, vector) in
+  // a word of its own while that queue is empty, and the next word pops it.
+  // The hold of the selecting word then comes from that one select alone.
+  // Beat j carries bit j in every word, which keeps the observe masks exact
+  // and differs from the stale entry that a read without the hold would find.
+  // An import word is passed on through a lane of its tile to the west link.
+  localparam int PROBE_SPACING = 10;
+
+  function program_builder queue_probe_program();
+    program_builder image = new();
+    logic [7:0] source [4];
+    for (int j = 0; j < 3*DESTS; j++) begin
+      int destination = j / 3;
+      int queue = j % 3;
+      int address = 1 + j;
+      int code = (queue == 2) ? XSEL_VECTOR_BASE + destination % 4 : XSEL_LINK_BASE + 2*queue + destination % 2;
+      int tile = destination / 2;
+      int lane = LANES*tile + j % 3;
+
+      if (destination < DEST_LINK_BASE) begin
+        image.set_select(destination, address, code);
+        source = '{SRC_IMPORT0 + 8'(destination % 2), SRC_UNUSED, SRC_UNUSED, SRC_UNUSED};
+        image.place(lane, address + 3, program_builder::eval_word(OP_EVAL, 16'hAAAA, source, 5'd0, 1'b0));
+        image.send(WEST, address + 4, lane, XSEL_NONE);
+      end else if (destination < DEST_OBSERVE_BASE) begin
+        image.set_select(destination, address, code);
+      end else begin
+        int pair = (destination - DEST_OBSERVE_BASE) / 2;
+        if (destination % 2 == 0) image.observe(pair, address, code, XSEL_NONE);
+        else image.observe(pair, address, GLOBAL_LANES - 1, code);
+      end
+
+      if (queue == 2) image.pop_vector(address + 1);
+      else image.pop_receive(queue, address + 1);
+    end
+    image.finish(3*DESTS + 3);
+    return image;
+  endfunction
+
+  task probe_empty_queues();
+    program_builder image = queue_probe_program();
+    logic [31:0] hold_cycles;
+
+    load_program(image, image.end_address + 1);
+    idle_streams();
+    vector_mode();
+    start_run(1);
+    repeat (30) @(core_rise);
+    for (int j = 0; j < 3*DESTS; j++) begin
+      logic [31:0] value = 32'h1 << (j % 32);
+      if (j % 3 == 2) load_pending.push_back({4{value}});
+      else receive_pending[j % 3].push_back({2{value}});
+      repeat (PROBE_SPACING) @(core_rise);
+    end
+    finish_run("each destination alone selects an empty queue");
+    expect_error(1'b0, "each destination alone selects an empty queue");
+    read_register(REG_HOLD_CYCLES, hold_cycles);
+    note_check(hold_cycles >= 3*DESTS*(PROBE_SPACING - 4),
+               $sformatf("the selects waited for their beats (HOLD_CYCLES %0d)", hold_cycles));
   endtask
 
   // observe pairs and the dump
