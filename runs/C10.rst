@@ -1,5 +1,5 @@
-C10: current state
-==================
+C10: the state before the exchange moved
+========================================
 
 C10 is the cluster from a clean build with C6's settings. Make rebuilt the tile
 through the abstract first, and the tile views it read were 180.0 x 81.0 um

@@ -7,14 +7,16 @@ carries that run's name and a letter. Runs that decided something, or failed
 in a way that taught something, have a record of their own in this folder,
 named after the run.
 
-All figures are at SS (LVT and SLVT cells) after placement and repair, on an
-ideal clock with placement parasitics, 5% OCV derates and 30 ps of setup
-uncertainty. They are estimates of the routed design, not sign-off figures.
-No run has built a clock tree or routed in detail, so hold slack has not been
-timed and no DRC count exists for any run, and those columns stay empty. Overflow
-is the cluster's global route after placement: the share of the die above
-what detailed routing can fill, gcell edges short of tracks, and peak use.
-The tile runs have no global route.
+Unless a row says otherwise, figures are at SS (LVT and SLVT cells) after
+placement and repair, on an ideal clock with placement parasitics, 5% OCV
+derates and 30 ps of setup uncertainty. They are estimates of the routed
+design, not sign-off figures. From T17b and C11b on, runs go on through the
+scan stitch, the clock tree and routing, and the row names the stage that
+its figures come from: setup at SS and hold at FF with propagated clocks
+after the tree, and the flow's own extraction after routing. Overflow is the
+global route's: the share of the die above what detailed routing can fill,
+gcell edges short of tracks, and peak use. DRC is the router's count of
+violations left.
 
 Tile
 ----
@@ -218,6 +220,62 @@ Tile
      - 
      - 180.0 x 71.82, 63.2%
 
+   * - T17b
+     - the flow of 3f7d2b4 on through the scan stitch (four chains of
+       2,012 and 2,013 flops), the clock tree and global routing
+     - global route, stopped on overflow
+     - -252.5 after the tree
+     - -208.4
+     - -4.5
+     - 60%, 14,024, 257%
+     - 
+     - 180.0 x 71.82, 65.4%
+   * - T17c
+     - trial: T17b with the core at 50% and no arbiter region
+     - GDS, abstract, sign-off groups
+     - -152.8 (sign-off)
+     - 
+     - +2.0
+     - none
+     - 0
+     - 180.0 x 91.26, 50.6%
+   * - T18
+     - banks rank their reads by entry number and register their own port
+       selects; the arbiter only marks the entries read (4,957 cells, was
+       13,102); four-row port strip; stray repeaters released from fences
+       before legalizing; LVT inverters; 36,476 cells synthesized, 48,592
+       placed, SLVT 17.3%
+     - placement
+     - -18.0
+     - -0.098
+     - 
+     - 
+     - 
+     - 180.0 x 67.5, 63.5%
+   * - T18a to T18i
+     - steps and trials towards T18 (record T18): new RTL on T17's flow
+       -44.0, port strip -31.5, without the arbiter fence -115.1, repeaters
+       released -5.5 (SLVT 26.4%), a grouped threshold RTL -60.0
+     - placement
+     - -5.5 to -115.1
+     - 
+     - 
+     - 
+     - 
+     - 61.2 to 63.8%
+   * - T19
+     - import words out of the crossbar, joined at the operand registers;
+       import_word budget 65% and hold 80%; output flops and port buffers
+       sized and kept in the notches; 36,898 cells synthesized, 47,164
+       placed, SLVT 13.9%
+     - placement
+     - -41.6
+     - -1.57
+     - 
+     - 
+     - 
+     - 180.0 x 67.5, 62.0%
+
 Cluster
 -------
 
@@ -357,6 +415,52 @@ parasitics.
      - 12%, 8,700, 206%
      - 
      - 
+   * - C11b
+     - abstract of the placed tile of 3f7d2b4, as C11
+     - C11's placement on through the cluster's own scan chains, the clock
+       trees, routing and the GDS; routed
+     - -670.8 routed (-754)
+     - -1,607
+     - 87,315, 53.9%
+     - -7.2
+     - 13%, 11,454, 215%
+     - 105,860
+     - 
+   * - C11c
+     - as C11b
+     - C11b from a clean build with the flow's fixes (ports re-buffered, net
+       names, hold repair with scan_en and test_mode free)
+     - -571.7 routed (-677)
+     - -1,729
+     - 87,312, 53.8%
+     - -11.3
+     - 13%, 12,133, 211%
+     - 108,176
+     - 
+   * - C12
+     - abstract of T17, 751.9 x 267.8
+     - exchange registers fixed near the spine centre through global
+       placement, multiplexer padding, late hold through clock gates, MBIST
+       compare per SRAM group, split counters, register payload bound
+     - -191.7 (-750)
+     - -136.1
+     - 73,086, 51.7%
+     - 
+     - 10%, 7,783, 194%
+     - 
+     - 
+   * - C12a to C12i
+     - as C12
+     - steps and trials towards C12 (record C12); five of them diverged in
+       global placement (C12a, C12e to C12h); results and import words held
+       to M6 and M7 (C12i) -213.3 (-761)
+     - -153.3 to -213.3
+     - 
+     - 
+     - 
+     - 9 to 12%
+     - 
+     - 
 
 Records
 -------
@@ -391,4 +495,14 @@ Records
    * - ``C07.rst``
      - exchange and reset fences, reverted
    * - ``C10.rst``
-     - the current state
+     - the state before the exchange moved to the centre
+   * - ``T17b.rst``
+     - the tile's first global route, and a routed trial at 50%
+   * - ``T18.rst``
+     - bank reads scheduled in the banks
+   * - ``T19.rst``
+     - import words at the operand registers
+   * - ``C11b.rst``
+     - the cluster's first routed layout
+   * - ``C12.rst``
+     - exchange registers at the spine centre
