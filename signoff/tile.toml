@@ -63,6 +63,17 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 against = "mean"
 
+# Bits 7:0 of each lane's word are the exchange select and the queue pops,
+# which the cluster's copy of the fields acts on; the tile has no use for them
+[[allow]]
+what = "unread_input"
+names = ["instr[0]", "instr[1]", "instr[2]", "instr[3]", "instr[4]", "instr[5]", "instr[6]", "instr[7]",
+  "instr[64]", "instr[65]", "instr[66]", "instr[67]", "instr[68]", "instr[69]", "instr[70]", "instr[71]",
+  "instr[128]", "instr[129]", "instr[130]", "instr[131]", "instr[132]", "instr[133]", "instr[134]", "instr[135]",
+  "instr[192]", "instr[193]", "instr[194]", "instr[195]", "instr[196]", "instr[197]", "instr[198]", "instr[199]",
+  "instr[256]", "instr[257]", "instr[258]", "instr[259]", "instr[260]", "instr[261]", "instr[262]", "instr[263]"]
+reason = "the exchange select and queue pop fields of each lane's word act in the cluster, which reads its own copy of the SRAM word"
+
 # Scan flops and chains come in the layout
 [[inserted]]
 hold = { scan_en = 0 }
