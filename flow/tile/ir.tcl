@@ -7,12 +7,9 @@ read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Peak workload: every lane issues every cycle on random vectors, so half of
-# the data bits toggle in each cycle. Every net is taken at that rate, bank
-# storage too, which bounds the peak from above until the bench's peak run
-# gives the activity.
-set_power_activity -input -activity 0.5
-set_power_activity -global -activity 0.5
+# Activity of one tile in the bench's peak run (ACTIVITY_SAIF, ACTIVITY_SCOPE
+# and ACTIVITY_TABLE, from make grid-activity)
+source scripts/signoff/peak_activity.tcl
 report_power
 
 # Fed where the cluster's M7 straps cross the M6 straps, as the grid step found

@@ -12,28 +12,34 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.1
 set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.1
 
-# Wire loads from the placement are close enough at this activity
+# Wire loads from the placement are close enough for static drop
 estimate_parasitics -placement
 
-# Peak workload: every lane issues each cycle on random vectors, so half of
-# the data bits toggle in each cycle. Every net is taken at that rate, which
-# bounds the peak from above until the bench's peak run gives the activity.
-set_power_activity -input -activity 0.5
-set_power_activity -global -activity 0.5
+# Activity of the bench's peak run, propagated from the ports and registers
+source scripts/signoff/peak_activity.tcl
 
-# Macros whose Liberty carries no power take it as given (name pattern, watts)
+# Parts whose Liberty carries no power take it as given: macros by cell name
+# (pattern, watts), and single instances by name
+set given [open $::env(OUT_DIR)/given_power.txt w]
 foreach {pattern watts} $::env(MACRO_POWER) {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match $pattern [[$inst getMaster] getName]]} {
       set_pdnsim_inst_power -inst [$inst getName] -power $watts
+      puts $given "[$inst getName] $watts"
     }
   }
 }
+foreach {name watts} $::env(INSTANCE_POWER) {
+  set_pdnsim_inst_power -inst $name -power $watts
+  puts $given "$name $watts"
+}
+close $given
 
 report_power
-set power [lindex [sta::design_power [sta::cmd_corner]] 3]
+report_power > $::env(OUT_DIR)/power.rpt
+set power [sta::design_power [sta::cmd_corner]]
 set out [open $::env(OUT_DIR)/power.txt w]
-puts $out $power
+puts $out [lindex $power 3]
 close $out
 
 foreach net {VDD VSS} {

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Worst static drop per rail for each tile placement: the cluster's drop at
-the tile's supply pins plus the tile's own drop, scaled from peak power."""
+the tile's supply pins plus the tile's own drop with that placement's
+activity, scaled from peak power."""
 
 import argparse
 import csv
+import os
 import re
 import sys
 
@@ -17,6 +19,13 @@ def voltages(path):
 
 def drop(rail, voltage, supply):
     return supply - voltage if rail == "VDD" else voltage
+
+
+def tile_folder(tile_dir, instance, rail):
+    """The tile's own analysis for this placement, or one analysis for all of them."""
+    if os.path.exists(f"{tile_dir}/{instance}/voltage_{rail}.csv"):
+        return f"{tile_dir}/{instance}"
+    return tile_dir
 
 
 def main():
@@ -34,9 +43,7 @@ def main():
     rows = []
     try:
         for rail in RAILS:
-            tile = voltages(f"{arguments.tile_dir}/voltage_{rail}.csv")
             cluster = voltages(f"{arguments.cluster_dir}/voltage_{rail}.csv")
-            tile_drop = max(drop(rail, voltage, arguments.supply) for _, voltage in tile)
             placements = {}
             for instance, voltage in cluster:
                 if re.match(arguments.tile_pattern, instance):
@@ -45,6 +52,9 @@ def main():
             if not placements:
                 raise ValueError(f"no tile pins in the cluster's {rail} voltages")
             for instance in sorted(placements, key=lambda name: int(re.sub(r"\D", "", name) or 0)):
+                tile_dir = tile_folder(arguments.tile_dir, instance, rail)
+                tile_drop = max(drop(rail, voltage, arguments.supply)
+                                for _, voltage in voltages(f"{tile_dir}/voltage_{rail}.csv"))
                 total = arguments.scale * (placements[instance] + tile_drop)
                 rows.append((instance, rail, placements[instance], tile_drop, total, 100.0 * total / arguments.supply))
     except (OSError, ValueError, KeyError) as error:

@@ -229,10 +229,51 @@ flat-timing-bad:
 	    || { echo "flat_timing did not time the constraints with added uncertainty"; exit 1; }; \
 	  echo "flat_timing failed on the constraints with added uncertainty, as it must"
 
+# Peak activity: the bench's peak run, traced over a window of steady issue
+# that starts once every pipeline is full and ends inside the second pass.
+# The window's SAIF and a table of each tile's and the cluster's bits are
+# made from the run's SAIF.
+PEAK_ACTIVITY := $(SIGNOFF_BUILD)/peak_activity
+PEAK_RUN_SAIF := $(PEAK_ACTIVITY)/peak_run.saif
+PEAK_SAIF := $(PEAK_ACTIVITY)/peak.saif
+PEAK_SCOPE := peak_activity/bench/dut
+PEAK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/cluster.json"))["clocks"][0]["period_ns"])')
+PEAK_SKIP_CYCLES := 32
+PEAK_WINDOW_CYCLES := 384
+PEAK_SOURCES := $(SIGNOFF_BUILD)/models/L/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_MODEL) \
+  $(shell python3 -c 'import json; design = json.load(open("designs/cluster.json")); \
+    print(" ".join(design["files"] + design["bench"]["files"]))') scripts/signoff/peak_activity.sv
+GRID_PLACEMENTS := 0 1 2 3 4 5 6 7
+
+.PHONY: grid-activity
+
+grid-activity: $(PEAK_SAIF)
+
+$(PEAK_RUN_SAIF): $(PEAK_SOURCES) tb/cluster_tb_tests.svh tests/cases/peak_program.hex
+	@rm -rf $(PEAK_ACTIVITY) && mkdir -p $(PEAK_ACTIVITY)
+	@$(SIGNOFF_RUN) $(call peak_activity_build,$(PEAK_ACTIVITY)/obj,$(PEAK_SOURCES)) > $(PEAK_ACTIVITY)/build.log 2>&1 \
+	  || { echo "FAIL grid_activity: the bench did not build, see $(PEAK_ACTIVITY)/build.log"; exit 1; }
+	@$(SIGNOFF_RUN) $(call peak_activity_run,$(PEAK_ACTIVITY)/obj,$@.part,$(PEAK_PERIOD_NS)) \
+	  +activity_skip=$(PEAK_SKIP_CYCLES) +activity_cycles=$(PEAK_WINDOW_CYCLES) > $(PEAK_ACTIVITY)/run.log 2>&1; \
+	  grep '^ACTIVITY' $(PEAK_ACTIVITY)/run.log; \
+	  grep -q '^ACTIVITY window to .* 0 of them held or idle' $(PEAK_ACTIVITY)/run.log \
+	    || { echo "FAIL grid_activity: the window is not all issue cycles, see $(PEAK_ACTIVITY)/run.log"; exit 1; }
+	@mv $@.part $@
+
+$(PEAK_SAIF): $(PEAK_RUN_SAIF) scripts/signoff/peak_activity.py
+	@python3 scripts/signoff/peak_activity.py $< --period-ns $(PEAK_PERIOD_NS) --window-cycles $(PEAK_WINDOW_CYCLES) \
+	  --out-saif $@.part --out-dir $(PEAK_ACTIVITY) --scope cluster=$(PEAK_SCOPE) \
+	  $(foreach tile,$(GRID_PLACEMENTS),--scope u_tile_$(tile)=$(PEAK_SCOPE)/u_tile_$(tile))
+	@mv $@.part $@
+
 # Grid note: each tile placement's drop per rail at 1.25 times peak power,
-# the cluster's drop at the tile's supply pins plus the tile's own drop. Both
-# analyses run at the peak and are scaled, since static drop is linear in
-# current. The analysis runs at SS, whose supply is 0.63 V.
+# the cluster's drop at the tile's supply pins plus the tile's own drop with
+# that placement's activity. Both analyses run at the peak and are scaled,
+# since static drop is linear in current. The analysis runs at SS, whose
+# supply is 0.63 V. The databases default to the final ones.
+GRID_TILE_DB ?= $(TILE_SIGNOFF_DB)
+GRID_CLUSTER_DB ?= $(CLUSTER_SIGNOFF_DB)
+GRID_TILE_LIB ?= $(CLUSTER_TILE_LIB)
 TILE_GRID_SOURCES ?= $(TILE_BUILD)/ir_sources
 CLUSTER_GRID_BUMPS ?= $(CLUSTER_BUILD)/power_sources.toml
 GRID_NOTE := $(SIGNOFF_BUILD)/grid_note
@@ -240,30 +281,39 @@ GRID_SUPPLY_V := 0.63
 GRID_SCALE := 1.25
 GRID_LIMIT_PCT := 3
 SRAM_PEAK_W := 0.0015
+GRID_MIN_FLOP_PCT := 90
 
 .PHONY: grid-note grid-note-bad
 
-grid-note:
-	$(call need-file,$(TILE_SIGNOFF_DB),grid_note)
-	$(call need-file,$(CLUSTER_SIGNOFF_DB),grid_note)
+grid-note: $(PEAK_SAIF)
+	$(call need-file,$(GRID_TILE_DB),grid_note)
+	$(call need-file,$(GRID_CLUSTER_DB),grid_note)
+	$(call need-file,$(GRID_TILE_LIB),grid_note)
 	$(call need-file,$(TILE_GRID_SOURCES)_VDD.csv,grid_note)
 	$(call need-file,$(TILE_GRID_SOURCES)_VSS.csv,grid_note)
 	$(call need-file,$(CLUSTER_GRID_BUMPS),grid_note)
-	@rm -rf $(GRID_NOTE) && mkdir -p $(GRID_NOTE)/tile $(GRID_NOTE)/cluster
-	@cp $(TILE_GRID_SOURCES)_VDD.csv $(GRID_NOTE)/tile/sources_VDD.csv
-	@cp $(TILE_GRID_SOURCES)_VSS.csv $(GRID_NOTE)/tile/sources_VSS.csv
+	@rm -rf $(GRID_NOTE) && mkdir -p $(GRID_NOTE)/cluster
 	@python3 scripts/signoff/bump_sources.py $(CLUSTER_GRID_BUMPS) $(GRID_NOTE)/cluster $(GRID_SUPPLY_V)
-	@$(SIGNOFF_RUN) env DB=$(TILE_SIGNOFF_DB) SDC=$(TILE_SDC_FUNC) EXTRA_LIBS= MACRO_POWER= OUT_DIR=$(GRID_NOTE)/tile \
-	  $(PNR) -log $(GRID_NOTE)/tile/grid.log scripts/signoff/grid_drop.tcl > /dev/null 2>&1 \
-	  || { echo "FAIL grid_note: the tile's analysis did not finish"; exit 1; }
-	@$(SIGNOFF_RUN) env DB=$(CLUSTER_SIGNOFF_DB) SDC=$(CLUSTER_SDC_FUNC) \
-	  EXTRA_LIBS="$(CLUSTER_TILE_LIB) $(LIB_DIR)/fakeram_256x64.lib" \
-	  MACRO_POWER="tile $$(cat $(GRID_NOTE)/tile/power.txt) fakeram_256x64 $(SRAM_PEAK_W)" OUT_DIR=$(GRID_NOTE)/cluster \
-	  $(PNR) -log $(GRID_NOTE)/cluster/grid.log scripts/signoff/grid_drop.tcl > /dev/null 2>&1 \
+	@for tile in $(GRID_PLACEMENTS); do out=$(GRID_NOTE)/tile/u_tile_$$tile; mkdir -p $$out; \
+	  cp $(TILE_GRID_SOURCES)_VDD.csv $$out/sources_VDD.csv; cp $(TILE_GRID_SOURCES)_VSS.csv $$out/sources_VSS.csv; \
+	  $(SIGNOFF_RUN) env DB=$(GRID_TILE_DB) SDC=$(TILE_SDC_FUNC) EXTRA_LIBS= MACRO_POWER= INSTANCE_POWER= \
+	    ACTIVITY_SAIF=$(PEAK_SAIF) ACTIVITY_SCOPE=$(PEAK_SCOPE)/u_tile_$$tile \
+	    ACTIVITY_TABLE=$(PEAK_ACTIVITY)/u_tile_$$tile.activity ACTIVITY_MIN_PCT=$(GRID_MIN_FLOP_PCT) OUT_DIR=$$out \
+	    $(PNR) -log $$out/grid.log scripts/signoff/grid_drop.tcl > /dev/null 2>&1 \
+	    || { echo "FAIL grid_note: the analysis of tile u_tile_$$tile did not finish"; exit 1; }; \
+	done
+	@$(SIGNOFF_RUN) env DB=$(GRID_CLUSTER_DB) SDC=$(CLUSTER_SDC_FUNC) \
+	  EXTRA_LIBS="$(GRID_TILE_LIB) $(LIB_DIR)/fakeram_256x64.lib" MACRO_POWER="fakeram_256x64 $(SRAM_PEAK_W)" \
+	  INSTANCE_POWER="$(foreach tile,$(GRID_PLACEMENTS),u_tile_$(tile) $$(cat $(GRID_NOTE)/tile/u_tile_$(tile)/power.txt))" \
+	  ACTIVITY_SAIF=$(PEAK_SAIF) ACTIVITY_SCOPE=$(PEAK_SCOPE) ACTIVITY_TABLE=$(PEAK_ACTIVITY)/cluster.activity \
+	  ACTIVITY_MIN_PCT=$(GRID_MIN_FLOP_PCT) \
+	  OUT_DIR=$(GRID_NOTE)/cluster $(PNR) -log $(GRID_NOTE)/cluster/grid.log scripts/signoff/grid_drop.tcl > /dev/null 2>&1 \
 	  || { echo "FAIL grid_note: the cluster's analysis did not finish"; exit 1; }
+	@python3 scripts/signoff/grid_power.py --tile-dir $(GRID_NOTE)/tile --cluster-dir $(GRID_NOTE)/cluster \
+	  --scale $(GRID_SCALE) > $(GRID_NOTE)/power.txt; status=$$?; cat $(GRID_NOTE)/power.txt; exit $$status
 	@python3 scripts/signoff/grid_note.py --tile-dir $(GRID_NOTE)/tile --cluster-dir $(GRID_NOTE)/cluster \
 	  --supply $(GRID_SUPPLY_V) --scale $(GRID_SCALE) --limit-pct $(GRID_LIMIT_PCT) --note $(GRID_NOTE)/grid_note.csv \
-	  --source "$(TILE_SIGNOFF_DB) and $(CLUSTER_SIGNOFF_DB)"
+	  --source "$(GRID_TILE_DB) and $(GRID_CLUSTER_DB), activity $(PEAK_SAIF)"
 
 # Voltages in which the cluster drops 15 mV at the third placement's pins
 grid-note-bad:
