@@ -150,11 +150,6 @@ $(TILE_ABSTRACT)/tile_%.lib: $(TILE_BUILD)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_AB
 tile-early: $(TILE_BUILD)/5_place.odb
 	taskset -c $(TILE_CPUS) $(SIGNOFF) run signoff/tile.toml --early $(TILE_BUILD)/5_place.def --out build/signoff/tile.early -j $(THREADS)
 
-# Static drop of the tile grid at the peak workload
-tile-ir: $(TILE_BUILD)/5_place.odb
-	@env STAGE=5_place $(TILE_PNR) -log $(TILE_BUILD)/ir.log flow/tile/ir.tcl > /dev/null 2>&1 || { tail -20 $(TILE_BUILD)/ir.log; exit 1; }
-	@grep -aE 'Total|Worstcase|Average|IR drop|PSM' $(TILE_BUILD)/ir.log
-
 # The tile's part of CI: placement from RTL, early sign-off and the floorplan check
 tile-ci: tile-place tile-early tile-check
 
@@ -163,6 +158,31 @@ tile-picture: $(TILE_BUILD)/9_final.odb
 	@taskset -c $(TILE_CPUS) env DEF=$(TILE_BUILD)/9_final.def IMAGE=$(TILE_BUILD)/tile_routed.png $(PICTURE) flow/tile/picture.tcl
 
 -include flow/cluster/cluster.mk
+include scripts/signoff/signoff.mk
+
+# Static drop of the tile grid at the peak run's activity
+tile-ir: $(TILE_BUILD)/5_place.odb $(PEAK_SAIF)
+	@env STAGE=5_place ACTIVITY_SAIF=$(PEAK_SAIF) ACTIVITY_SCOPE=$(PEAK_SCOPE)/u_tile_1 \
+	  ACTIVITY_TABLE=$(PEAK_ACTIVITY)/u_tile_1.activity $(TILE_PNR) -log $(TILE_BUILD)/ir.log flow/tile/ir.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/ir.log; exit 1; }
+	@grep -aE 'Total|Worstcase|Average|IR drop|PSM' $(TILE_BUILD)/ir.log
+
+# Sign-off: both levels built to GDS, the sign-off command at each level and
+# the project's own checks. Every part runs, and the target fails if any did.
+SIGNOFF_THREADS ?= $(THREADS)
+
+.PHONY: signoff signoff-levels
+signoff:
+	@failed=0; \
+	  $(MAKE) --no-print-directory signoff-levels || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory signoff-scripts || failed=$$((failed + 1)); \
+	  echo "signoff: $$failed of 2 parts failed"; test $$failed -eq 0
+
+signoff-levels: tile-gds tile-abstract cluster-gds
+	@failed=0; \
+	  $(SIGNOFF) run signoff/tile.toml --out build/signoff/tile -j $(SIGNOFF_THREADS) || failed=1; \
+	  $(SIGNOFF) run signoff/cluster.toml --out build/signoff/cluster -j $(SIGNOFF_THREADS) || failed=1; \
+	  test $$failed -eq 0
 
 # Continuous integration: the function checks of both levels run beside the
 # layout of both levels, then the early sign-off and the floorplan checks

@@ -22,7 +22,6 @@ SIGNOFF_CHECKS := scan-shift reset-four-state flat-timing grid-note slvt-share
 SIGNOFF_BAD_CHECKS := scan-shift-bad reset-four-state-bad flat-timing-bad grid-note-bad slvt-share-bad route-check-bad \
   equivalence-bad
 
-signoff: signoff-scripts
 
 # Every check runs even when another fails, and the target fails if any did
 signoff-scripts:
