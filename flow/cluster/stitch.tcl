@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # clock domains
 # A flop's clock is the port that its clock net leads back to, through
-# buffers and gates by their first input.
+# clock gates by their CLK pin and buffers by their input.
 proc clock_port {net} {
   for {set depth 0} {$depth < 20} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -23,10 +23,13 @@ proc clock_port {net} {
       return ""
     }
     set next ""
+    set gate_clock [[$driver getInst] findITerm CLK]
+    if {$gate_clock ne "NULL" && [$gate_clock getNet] ne "NULL"} {
+      set next [$gate_clock getNet]
+    }
     foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      if {$next eq "" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         set next [$iterm getNet]
-        break
       }
     }
     if {$next eq ""} {
