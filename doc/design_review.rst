@@ -93,9 +93,10 @@ now part of the specification and the plan. Bench runs are named by their
      - With ``instr`` arriving at 45%, the conflict count and the full read
        schedule in F miss the cycle by 50 to 150 ps at SS.
      - serious
-     - ``instr`` input budget of 35%. F registers only the per-bank read flags
-       and the pass count, and the port addresses and crossbar selects are
-       derived at the start of R.
+     - ``instr`` input budget of 35%. F registers the entries each bank reads
+       and whether any bank has three or more, each bank registers its own
+       port selects, and each slot finds its port by comparing the banks'
+       registered port addresses at the start of R (T18).
      - Placed timing of the tile at SS, in the tile's run record.
    * - R9
      - With ``hold_req`` out at 85% and ``hold`` in at 55%, the cluster has
@@ -273,10 +274,8 @@ geometry of the placed tile and the cluster floorplan.
      - At 88% the tile keeps 114 ps for the ``result`` path, 84 ps after the
        setup uncertainty, less than the path takes.
      - minor
-     - None yet. The result path measures about 99 ps with the flops at their
-       pins driving the port buffer from QN (T16a), so it is listed as a tile
-       timing miss. The cluster side has no time to give back, since it
-       misses on the exchange (C10).
+     - The result flops and their port buffers are sized and kept in the
+       notches at the pins, and the worst result pin meets by 17.7 ps (T19).
      - Tile placed timing, runs T15 and T16a.
    * - R24
      - The reset text predated the handshake change. The 25 ns register reset

@@ -23,37 +23,38 @@ Tile outline
 
 The tile is placed at 64% utilization because the operand crossbar is bound by
 wires, and at about 2.5:1 so that one long edge can carry all wide ports. We
-fix the width at 180.0 um and derive the height from the synthesized area and
-the growth that placement adds (port buffers, repair and taps), which T12
-measured as 1.19 (8,133 um² placed over the scan netlist's area below, the
-same netlist as T15's).
+fix the width at 180.0 um, which sets the column pitch below, and derive the
+height from the synthesized area and the growth that placement adds (port
+buffers, repair and taps), which T12 measured as 1.19.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step, run T15
+   * - Step, run T18
      - Cells
      - Area (um²)
    * - Synthesis
-     - 40,832
-     - 6,212
+     - 36,476
+     - 5,770
    * - Scan flops at their own size
      - 
-     - 6,799
-   * - Core needed, times 1.19 over 64%
+     - 6,357
+   * - Core, 3,313 sites x 246 rows
      - 
-     - 12,642
-   * - Core, 3,313 sites x 262 rows
-     - 
-     - 12,656
+     - 11,883
    * - Placed
-     - 53,423
-     - 64.4% of the core
+     - 48,592
+     - 63.5% of the core
 
-With a border of 0.54 um the core of 178.902 x 70.740 um gives an outline of
-180.000 x 71.820 um (2.51:1). SLVT cells are 25.6% of the placed cells, under
-the limit of 28%. The width was chosen so that 2.5:1 holds at the grown area,
-and it also sets the column pitch below.
+With a border of 0.54 um the core gives an outline of 180.000 x 67.500 um
+(2.67:1). T19 places 47,164 cells at 62.0% in the same outline. The
+bank-scheduled reads of T18 made the arbiter 8,000 cells smaller, so the outline lost 4.3 um of height at the same width and moved
+from 2.51:1 to 2.67:1. SLVT cells are 13.9% of the placed cells.
+
+This outline does not route. On the tile of 3f7d2b4 (T17b, 63.2%) the global
+route overflowed on 60% of the die, all over the arbiter region, and a trial
+at 50.6% without that region (T17c) routed cleanly. Making the tile route at
+64% is the open point of the tile's floorplan (see Open points).
 
 Tile pins and the spine port order
 ----------------------------------
@@ -180,9 +181,9 @@ subtracts a setup uncertainty of 30 ps.
    * - ``hold``
      - in
      - 1
-     - input delay 72%
-     - 543 ps after ``hold_req``
-     - 267 ps
+     - input delay 80%
+     - 619 ps after ``hold_req``
+     - 190 ps
    * - ``result``
      - out
      - 160
@@ -192,9 +193,9 @@ subtracts a setup uncertainty of 30 ps.
    * - ``import_word``
      - in
      - 64
-     - input delay 50%
-     - 476 ps
-     - 476 ps
+     - input delay 65%
+     - 619 ps
+     - 333 ps
    * - ``cfg_*``, ``rst_n``
      - in
      - 38, 1
@@ -202,11 +203,14 @@ subtracts a setup uncertainty of 30 ps.
      - 476 ps
      - 476 ps
 
-The first split gave ``hold`` 65% and ``result`` 80%. The cluster's placed
-timing of the hold loop and of the exchange moved them to 72% and 88%, and
-the tile's bank write gates no longer wait for ``hold`` (bank writes of the
-held X word repeat during a hold, which changes nothing visible), which is
-what lets the tile accept the later ``hold``.
+The first split gave ``hold`` 65%, ``result`` 80% and ``import_word`` 50%. The
+cluster's placed timing moved ``hold`` to 72% and ``result`` to 88%, and run
+C12 moved ``hold`` to 80% and ``import_word`` to 65%. The tile's bank write
+gates do not wait for ``hold`` (bank writes of the held X word repeat during
+a hold, which changes nothing visible), which is what lets the tile accept
+the later ``hold``. In T19 ``hold`` reaches the last of its 17 clock gate
+enables with 1.4 ps to spare at placement, and ``hold_req`` leaves from an x2
+flop and an x6 port buffer at its pin at 79 ps.
 
 ``instr``. The SRAM's clock-to-output is 218 ps in the kit's model, which is
 typical only, so we add 10% (240 ps). The read data then needs a buffer and
@@ -224,12 +228,12 @@ gate enables of the pipeline. The OR is placed midway between the outer tiles'
 ``hold`` pins, so the longest request and the longest branch are each half the
 span of those pins, 3 x 182.4 / 2 = 273.6 um along x, and about 330 um with
 the way to the spine centre (C4). ``hold_req`` leaves the tile at 15% of the
-period and ``hold`` must arrive at 72%.
+period and ``hold`` must arrive at 80% (72% until C12).
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the cluster's 543 ps (*estimate*)
+   * - Part of the cluster's 543 ps at 72% (*estimate*)
      - ps
    * - 660 um of wire on M6 and M7 with repeaters, 50 ps per 100 um
      - 330
@@ -246,46 +250,66 @@ The estimate leaves 114 ps, but placement reads the buffered M6 wire at about
 0.95 ps per um with coupling, nearly twice the estimate. In C4 the far tile's
 ``hold_req`` leaves at 126 ps and the loop needs about 880 ps against the
 691 ps required, so it misses by 188 ps. Every 9.6 um of tile width adds
-28.8 um of loop, about 27 ps. The 72% budget alone does not close the loop at
-a 180 um tile, so this is an open point of the plan. Inside the tile the
-267 ps carry ``hold`` to 17 clock gate enables, which meet in T15.
+28.8 um of loop, about 27 ps. In C12, still at 72%, tile 7's ``hold_req``
+leaves at 147 ps, reaches the OR at 381 ps after about 330 um on M6 and M7,
+leaves the OR and its buffers at 510 ps and reaches tile 3 at 811 ps against
+712 ps required, and the loop misses by 91 to 137 ps. The tile now takes
+``hold`` at 80% (T19), which gives the cluster 76 ps more, and ``hold_req``
+leaves 12 ps earlier. Whether that closes the loop is open until the cluster
+is placed with the T19 tile.
 
 ``result``. The tile keeps 114 ps, 84 ps after the uncertainty. The result
-flops sit in notches at their pins and hold the result as its complement, so
-each pin is driven by the flop's QN through the port buffer, and the path
-still takes about 99 ps (T16a), so the tile misses by about 15 ps. The
-cluster's 838 ps carry the exchange. In C10 a far tile's result crosses up to
-about 660 um of wire to the destination multiplexer next to its consumer,
-about 600 ps after the 115 ps from the tile, and the 48:1 multiplexer adds
-about 250 ps. There the results miss at the import registers by 300 to 321 ps
-(477 ends). Drawing the multiplexers to the spine centre (C7) overfilled the
-routing tenfold. What would close the exchange is a register stage for the
-lane results at the spine, which changes the architecture, so this is also
-open.
+flops sit in notches at their pins, sized with their port buffers, and hold the
+result as its complement, so each pin is driven by the flop's QN through the
+port buffer. In T19 the worst result pin meets by 17.7 ps. The cluster's 838 ps
+carry the exchange. The import and observe registers, the E-stage selects and
+the cycle counters are set down in the band between the SRAM rows within
+100 um of the spine centre, each tile's import registers in the quarter on
+its own side, so a lane result crosses at most about half the spine, and the
+multiplexers gather between x = 250 and 500 um. Each import word and observe
+pair loads through a clock gate opened by the owner's load outside a hold, so
+the late hold reaches 20 gate enables. In C12 the results still miss at the
+exchange registers by up to 154 ps (352 ends), because placement reads the
+repeated wire at 1.0 to 1.4 ps per um, and the global route reads them at
+-750 ps through the detours of its overflow around the exchange. Holding the
+results and import words to M6 and M7 made placement 22 ps worse (C12i).
+Result, import word and operand span two cycles over up to 740 um, which
+closes only at about 0.8 ps per um of wire. The remaining fix is a register
+stage in the exchange, which changes the architecture.
 
-``import_word``. The import registers sit next to their tile, so the cluster
-needs little of its half. The tile's half carries the operand crossbar, as for
-a bank read port.
+``import_word``. The import registers stand at the spine centre (C12), so the
+words reach the tile at 65%. Each bit feeds all 20 operand registers, so the
+import words skip the operand crossbar and join at the last gate before each
+operand register, where a registered select per word and slot waits for them.
+In T19 the fan-out across the tile takes about 160 ps and the last two gates
+about 115 ps, and the worst bit meets by 7.0 ps.
 
 Clocks
 ------
 
 ``clk`` enters on the west edge at the height of the spine. Its trunk runs on
-M7 to the spine centre (about 375 um), and the tree branches there to the
+M6 to the spine centre (about 375 um), since M7 runs vertically, and the tree branches there to the
 eight tiles, the two SRAM rows and the spine logic. The hold loop, the
 exchange and the SRAM-to-tile paths all start and end below that branch
 point, which keeps their uncommon clock paths short. Each tile's ``clk`` pin
 is driven early by the tile's own insertion delay, taken from its timing view,
 so that the tile's registers and the spine's registers see the clock at the
 same mean time. Clock gating is per tile, with ``test_mode`` as the test
-enable of every gate. No run has built a clock tree yet.
+enable of every gate. In C11b the trunk takes 215 ps, the branches 170 to
+188 ps with 18.5 ps of skew, and the SRAMs, whose clock pins come off the
+tree while it is built and hang on a register branch after it, bring the
+skew to 98.8 ps. The tile's own tree (T17b) has 238.6 to 280.6 ps of
+insertion and 42 ps of skew.
 
 ``reg_clk`` enters on the north edge and drives only the register side, about
 80 flops in the north strip. The request and acknowledge levels cross to the
 core through two-flop synchronizers in the receiving domain. The captured
 payload and the read data are held stable by the handshake while they are
-read, so those paths get a maximum delay of one period of the receiving clock
-instead of a false path.
+read, so those paths get a maximum delay instead of a false path. The request
+and the read data get one period of the receiving clock. The payload into the
+core gets two core periods less 104 ps, because the core reads it only at the
+second edge after its request synchronizer's first flop has taken the
+request, and the 104 ps cover the skew between the two trees.
 
 In the shift mode ``clk`` and ``reg_clk`` both run at 100 MHz through the same
 pins and trees. Every chain stays in one clock domain, so no shift path crosses
@@ -306,33 +330,37 @@ Peak power
 ~~~~~~~~~~
 
 The peak workload has every lane issuing every cycle on random vectors and
-every SRAM reading each cycle. For logic we take 0.64 uW per cell at peak, the
-figure first estimated for the exchange, and apply it to the placed cell
-counts.
+every SRAM reading each cycle. Its activity comes from the bench's
+``+test=peak`` run, traced to SAIF over 384 cycles of steady issue, from 32
+cycles after the run starts and with no hold. The ports and registers of each
+tile and of the cluster take the traced activity, and the power analysis
+propagates it through the rest of the netlist. Registers toggle 0.23 times
+per bit and cycle in the tiles and 0.34 in the cluster.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
+   * - Part, on the clock-tree stages of 3f7d2b4
      - Basis
      - mW at peak
    * - Tiles
-     - 8 x 53,423 cells (T15) x 0.64 uW (*estimate*)
-     - 273.5
+     - 8 tiles, 53.3 to 54.4 mW each
+     - 431.6
    * - Cluster logic
-     - 74,927 cells (C10) x 0.64 uW (*estimate*)
-     - 48.0
+     - 3,792 flops
+     - 61.0
    * - SRAMs
      - 40 x 1.5 mW
      - 60.0
    * - Total
      - 
-     - 381.5
+     - 552.6
 
-At 1.25 times peak this is 477 mW, or 681 mA at 0.7 V. Over a tile the current
-density is 4.7 uA/um², so a VDD bump over the tiles carries about 25 mA. The
-bench's ``+test=peak`` run gives the activity that will replace the 0.64 uW,
-and no power analysis has used it yet.
+At 1.25 times peak this is 691 mW, or 1.10 A at 0.63 V. Propagation treats the
+inputs of each gate as independent and gives about 16% of the tile's gate
+outputs more than one transition a cycle, which a cycle-based workload never
+shows, so these figures are high. The sign-off command's power check, which
+simulates the final netlist, will replace them.
 
 Drop budget
 ~~~~~~~~~~~
@@ -345,12 +373,22 @@ cluster's drop is taken at the tile's supply pins, and the grid note adds the
 tile's own drop for each placement.
 
 The tile's analysis feeds its grid where the cluster's M7 columns (19 VDD and
-18 VSS) cross its M6 straps, 482 points, and takes every net toggling at half
-the clock rate, 56.5 mW, as an upper bound until the peak activity is in. On
-T15 the worst drop is 8.52 mV (1.35%) on VDD and 6.02 mV (0.96%) on VSS. The
-VDD figure is one spot, two abutting clock gates of the arbiter taken at full
-clock power, and the rest of the tile stays under 4.2 mV. The cluster's drop
-has not been analysed yet, although its grid and bump feeds are built.
+18 VSS) cross its M6 straps, 482 points, and takes the peak run's activity.
+On the tile's clock-tree stage of 3f7d2b4 the worst drop is 6.6 mV (1.05%) on
+VDD and 6.5 mV on VSS, over 0.8% only at two local spots (145 of 53,791 pins
+over 5.04 mV on VDD, 18 on VSS). Halving the M5 strap pitch to 2.7 um took
+36 to 45% off the drop in a trial, for twice the M5 tracks.
+
+The cluster drops 11.6 to 18.4 mV at the tile pins against its 10.08 mV,
+worst at the centre M6 strap of the upper tiles. On a die 267.8 um tall the
+upper tiles (y = 189.5 to 261.4 um) have one bump row across them (y = 225),
+while the lower tiles have the rows at 25 and 75 um, and a row at 275 um does
+not fit. Doubling the M7 straps' width and halving their pitch took 30% off in
+a trial, which is not enough alone. The worst placement in the grid note is
+``u_tile_1`` on VDD at 30.8 mV (4.89%) at 1.25 times peak, and all 16
+placement rails are over 3% (own grid note on the clock-tree stages of
+3f7d2b4). A die at least 283 um tall puts the row at 275 um over the upper
+tiles, which also gives the spine's exchange band about 24 um more height.
 
 Grid
 ~~~~
@@ -471,11 +509,16 @@ issue cycle, half of the 16 import words.
 Open points
 -----------
 
-* The hold loop misses at the cluster level (section Timing across the tile
-  boundary), and the budget alone cannot close it at this die width.
-* The exchange misses at the cluster level, and the structural fix changes the
-  architecture.
-* The tile misses on its F path and on its result pins.
-* The tile's drop exceeds 0.8% at one spot under the upper-bound activity.
-* Clock tree, routing, scan stitching and the cluster's drop analysis have not
-  been run.
+* The tile does not route at 64% (T17b): the arbiter region gathers the
+  specifier bits of all five lanes, and only M2 to M5 carry signals.
+* The exchange misses by up to 154 ps at placement and 750 ps on global
+  routes (C12), with its registers at the spine centre. Closing it needs
+  faster long wires than placement reads, or a register stage in the
+  exchange, which changes the architecture.
+* The hold loop misses by 91 to 137 ps at 72% (C12); the tile now takes
+  ``hold`` at 80%.
+* The tile misses on its F path by up to 41.6 ps at placement (T19).
+* Static drop is over 3% in every placement at the peak run's activity, and
+  the upper tiles have only one bump row across them.
+* The cluster's detailed route stops with about 108,000 violations (C11c),
+  since the placement overflows.
