@@ -27,13 +27,17 @@ set outside [at_mean_arrival clk]
 
 # Instruction fetch from the spine SRAMs
 set_input_delay {*}$outside -max [expr {0.35 * $period}] [get_ports {instr[*] instr_valid}]
-set_input_delay {*}$outside -min 0 [get_ports {instr[*] instr_valid}]
+# The earliest word is the SRAM's clock-to-output at FF from a clock that may
+# lead the mean by the SRAM branch's skew, still at least 5% of the period.
+set_input_delay {*}$outside -min [expr {0.05 * $period}] [get_ports {instr[*] instr_valid}]
 
 # Cluster hold, the OR of all hold requests at the spine center. The input
 # budget is 80%, not the first split's 65%, corrected from the cluster's placed
 # timing of run C12.
 set_input_delay {*}$outside -max [expr {0.80 * $period}] [get_ports hold]
-set_input_delay {*}$outside -min 0 [get_ports hold]
+# The earliest hold is a hold_req flop's clock-to-output and the OR, at
+# least 4% of the period at FF.
+set_input_delay {*}$outside -min [expr {0.04 * $period}] [get_ports hold]
 set_output_delay {*}$outside -max [expr {0.85 * $period}] [get_ports hold_req]
 set_output_delay {*}$outside -min 0 [get_ports hold_req]
 
@@ -42,7 +46,10 @@ set_output_delay {*}$outside -min 0 [get_ports hold_req]
 # of run C12. The results leave at 88%, not 80%, corrected by the cluster's
 # placed timing of the exchange.
 set_input_delay {*}$outside -max [expr {0.65 * $period}] [get_ports {import_word[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {import_word[*]}]
+# The earliest import word is the centre register's clock-to-output and the
+# wire to the nearest tile, at least 3% of the period at FF. With no minimum
+# the tile's hold repair padded these setup-critical inputs.
+set_input_delay {*}$outside -min [expr {0.03 * $period}] [get_ports {import_word[*]}]
 set_output_delay {*}$outside -max [expr {0.88 * $period}] [get_ports {result[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {result[*]}]
 

@@ -15,19 +15,19 @@ sdc = ["constraints/tile_shift.sdc"]
 [[timing.port]]
 name = ["instr*", "instr_valid"]
 modes = ["func"]
-input_pct = [0.0, 35.0]
+input_pct = [5.0, 35.0]
 
 # Corrected from the cluster's placed timing of run C12
 [[timing.port]]
 name = ["hold"]
 modes = ["func"]
-input_pct = [0.0, 80.0]
+input_pct = [4.0, 80.0]
 
 # Corrected from the cluster's placed timing of run C12
 [[timing.port]]
 name = ["import_word*"]
 modes = ["func"]
-input_pct = [0.0, 65.0]
+input_pct = [3.0, 65.0]
 
 [[timing.port]]
 name = ["cfg_*", "rst_n"]
