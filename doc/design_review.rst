@@ -172,7 +172,7 @@ pipeline and the protocols through their corner cases.
        frozen in X change under it, and so do its outputs and the bypass.
      - serious
      - A staging register per operand slot keeps the reads of the earlier
-       passes. All 16 operand registers load together in the issue cycle that
+       passes. All 20 operand registers load together in the issue cycle that
        ends the hold.
      - ``+test=conflict``.
    * - R16
@@ -317,3 +317,92 @@ geometry of the placed tile and the cluster floorplan.
      - The plan sizes the workload at 6,000 gates over 40 lanes, as the
        workload generator does, about 205 words per lane.
      - ``+test=throughput``, whose smallest lane issue share is 89.1%.
+
+Changes after the first routes
+------------------------------
+
+A fourth pass checked the bank-scheduled reads, the import words joined at
+the operand registers with the later ``hold`` and ``import_word`` budgets, the
+exchange registers at the spine centre behind clock gates, the MBIST compare
+per SRAM group, the split cycle counters, the register payload bound, and a
+taller die for the bump rows. It used the tile after its clock tree (built
+from T19) and a cluster placement with the 67.5 um tile. The counter read at
+``0x0000FFFF`` to ``0x00010000``, the rank rule against the pass count, the
+slot-to-port match, the import OR, the observe dump with the clock gates, a
+hold arriving while a gate's enable changes, MBIST fail bits after a start,
+the payload bound's proof and the ``rst_n`` false path were worked through and
+found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - ``hold`` at 80% cannot be met after the tile's clock tree. The 17
+       ``hold`` loads are clock gate enables, and the gates' clock arrives
+       about 129 ps before the registers' mean (133.2 against 262.0 ps), so
+       even with no logic in the tile the enable misses by 19.4 ps, and with
+       the real fan-out by 163.3 ps. At 72% the cluster missed instead (C12),
+       so no split of the budget closes the loop: it needs about 143 ps out of
+       the tile, 660 ps in the cluster and 210 ps in the tile.
+     - serious
+     - None yet. Deciding the passes one stage earlier (a ``hold_req`` registered
+       a cycle before the word reaches R) and registering the OR at the spine
+       centre would close it, but it changes the architecture and needs its
+       own review. Until then the tile's and the cluster's timing list it.
+     - Tile timing after the tree at SS, flat timing of the loop. Open.
+   * - R29
+     - ``import_word`` at 65% and ``instr`` at 35% meet at placement but miss by
+       159 and 163 ps after the tree, because every tile input had a minimum
+       delay of 0 and hold repair padded them (131 ps and 92 ps of buffers).
+     - serious
+     - The tile's SDC gives ``instr`` at least 5%, ``hold`` 4% and
+       ``import_word`` 3% as earliest arrival, which the cluster delivers by
+       construction, and hold on these paths is repaired on the cluster side.
+     - Tile setup at SS and hold at FF after the tree, flat hold at FF. Not
+       yet run with the new minimums.
+   * - R30
+     - The link transmit queues still sit at the die's ends. A far result
+       crosses at least 575 um through the central multiplexers into the
+       east queue in one cycle, and a cluster placement reads -189 ps on 186
+       ends into ``u_east_transmit``.
+     - serious
+     - None yet. A centre register for the transmit words, loaded like the
+       import words, with the push into the edge queue a cycle later, needs
+       one more queue entry and a new full-rate argument for R22, and adds a
+       cycle of link latency at the ports.
+     - ``+test=link`` with random ``ready`` and a measured streaming rate;
+       flat timing of the transmit paths. Open.
+   * - R31
+     - The MBIST compares are local, but the clear of the fail bits, the fail
+       bits into MBIST_PASS and the fail bits into the read data still span
+       the spine in one cycle; a cluster placement reads -23, -169 and
+       -39 ps on them, and nothing tests that MBIST_PASS includes the last
+       compare.
+     - minor
+     - None yet. A clear per SRAM group, a registered any-fail bit per group
+       and a registered copy for register reads, with the cycle counts that
+       follow in the specification.
+     - ``+test=mbist`` with a fault armed only for the last read. Open.
+   * - R32
+     - The taller die proposed for the bump rows puts all its growth in the
+       spine, so the lower tiles keep one bump row inside and each tile to
+       centre leg grows by 11.9 um (about 23 ps on the hold loop).
+     - minor
+     - Put about 9.2 um of the growth under the lower tiles and 14.6 um in the
+       band, so that rows 25 and 75 lie over the lower tiles and rows 225 and
+       275 over the upper ones. The die is not changed yet.
+     - The grid note per placement on the new outline. Open.
+   * - R33
+     - The plan gave the read data one receiving period while the SDC bounds
+       it at 952 ps, still said the design had no SLVT share left, and R15
+       counted 16 operand registers at five lanes.
+     - minor
+     - The plan now states one core period for the request and read data and
+       about 20% SLVT from T19 and C12, and R15 says 20 operand registers.
+     - The sign-off sdc check, the SLVT share script.

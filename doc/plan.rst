@@ -141,11 +141,10 @@ came to 286.2 um. The SRAMs of the upper row are mirrored (MX) and those of
 the lower row are placed R0, so the read-data end of every SRAM faces its
 tile. Each row holds 20 SRAMs, 83.6 um of every tile's 180 um.
 
-The cluster's own logic came to 74,927 cells after repair in C10, 14.7% of the
-rows left between the macros (60,325 um²). The spine is bound by wires and by
-the SRAM rows, not by cell area. Its cells are 46% SLVT in C10, and with the
-eight tiles the whole design is at about 27.8%, just under the 28% limit, so the
-cluster has no SLVT share left to spend. The load and result ports on the
+The cluster's own logic came to 73,086 cells after repair in C12, 51.7% of
+them SLVT. The spine is bound by wires and by the SRAM rows, not by cell area.
+With eight tiles of T19 (13.9% of 47,164) the whole design is at about 20.0%
+SLVT, under the 28% limit. The load and result ports on the
 south edge reach the spine over the lower tiles on M7, and the links enter at
 the spine's east and west ends.
 
@@ -306,7 +305,8 @@ insertion and 42 ps of skew.
 core through two-flop synchronizers in the receiving domain. The captured
 payload and the read data are held stable by the handshake while they are
 read, so those paths get a maximum delay instead of a false path. The request
-and the read data get one period of the receiving clock. The payload into the
+and the read data get one core period (952 ps), which is tighter than either
+receiving clock needs. The payload into the
 core gets two core periods less 104 ps, because the core reads it only at the
 second edge after its request synchronizer's first flop has taken the
 request, and the 104 ps cover the skew between the two trees.
