@@ -69,9 +69,11 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # The core synchronizer's test-mode bypass is a multiplexer built of gates,
 # through which the timer still traces rst_n with test_mode at 0. In this
 # mode the pin reaches only the synchronizer's first flop, so its paths to
-# the tiles' reset pins and to every other register are false.
+# the tiles' reset pins, to every other register and to the clock gate
+# enables, which open during reset, are false.
 set_false_path -from [get_ports rst_n] -to [get_pins u_tile_*/rst_n]
 set_false_path -from [get_ports rst_n] -to [get_cells -filter "full_name !~ u_core_reset.meta_q*" [all_registers]]
+set_false_path -from [get_ports rst_n] -to [get_pins *u_icg/ENA]
 
 # clock crossings
 # clk and reg_clk are asynchronous. The register port passes a request level

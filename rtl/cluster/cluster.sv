@@ -67,6 +67,7 @@ module cluster
   logic pattern_select;
   logic pattern;
   logic [TILES-1:0] instr_valid;
+  logic [TILES-1:0] tile_valid;
 
   // tiles
   logic [TILES-1:0] hold_req;
@@ -169,7 +170,7 @@ module cluster
   logic link_wait;
 
   // observe and result
-  logic [1:0] beat_push;
+  logic [1:0] beat_offer;
   logic [1:0][48:0] beat;
   logic [2:0] result_free;
 
@@ -202,7 +203,7 @@ module cluster
     .clk(clk),
     .rst_n(core_rst_n),
     .instr(tile_instr[0]),
-    .instr_valid(instr_valid[0]),
+    .instr_valid(tile_valid[0]),
     .hold_req(hold_req[0]),
     .hold(hold),
     .result(tile_result[0]),
@@ -220,7 +221,7 @@ module cluster
     .clk(clk),
     .rst_n(core_rst_n),
     .instr(tile_instr[1]),
-    .instr_valid(instr_valid[1]),
+    .instr_valid(tile_valid[1]),
     .hold_req(hold_req[1]),
     .hold(hold),
     .result(tile_result[1]),
@@ -238,7 +239,7 @@ module cluster
     .clk(clk),
     .rst_n(core_rst_n),
     .instr(tile_instr[2]),
-    .instr_valid(instr_valid[2]),
+    .instr_valid(tile_valid[2]),
     .hold_req(hold_req[2]),
     .hold(hold),
     .result(tile_result[2]),
@@ -256,7 +257,7 @@ module cluster
     .clk(clk),
     .rst_n(core_rst_n),
     .instr(tile_instr[3]),
-    .instr_valid(instr_valid[3]),
+    .instr_valid(tile_valid[3]),
     .hold_req(hold_req[3]),
     .hold(hold),
     .result(tile_result[3]),
@@ -274,7 +275,7 @@ module cluster
     .clk(clk),
     .rst_n(core_rst_n),
     .instr(tile_instr[4]),
-    .instr_valid(instr_valid[4]),
+    .instr_valid(tile_valid[4]),
     .hold_req(hold_req[4]),
     .hold(hold),
     .result(tile_result[4]),
@@ -292,7 +293,7 @@ module cluster
     .clk(clk),
     .rst_n(core_rst_n),
     .instr(tile_instr[5]),
-    .instr_valid(instr_valid[5]),
+    .instr_valid(tile_valid[5]),
     .hold_req(hold_req[5]),
     .hold(hold),
     .result(tile_result[5]),
@@ -310,7 +311,7 @@ module cluster
     .clk(clk),
     .rst_n(core_rst_n),
     .instr(tile_instr[6]),
-    .instr_valid(instr_valid[6]),
+    .instr_valid(tile_valid[6]),
     .hold_req(hold_req[6]),
     .hold(hold),
     .result(tile_result[6]),
@@ -328,7 +329,7 @@ module cluster
     .clk(clk),
     .rst_n(core_rst_n),
     .instr(tile_instr[7]),
-    .instr_valid(instr_valid[7]),
+    .instr_valid(tile_valid[7]),
     .hold_req(hold_req[7]),
     .hold(hold),
     .result(tile_result[7]),
@@ -363,6 +364,7 @@ module cluster
     .clk(clk),
     .rst_n(core_rst_n),
     .hold(hold),
+    .test_mode(test_mode),
     .run_start(run_start),
     .stop_request(stop_request),
     .passes(passes),
@@ -380,6 +382,7 @@ module cluster
     .pattern_select(pattern_select),
     .pattern(pattern),
     .instr_valid(instr_valid),
+    .tile_valid(tile_valid),
     .end_observe(end_observe),
     .dump_pending(dump_pending),
     .pass_done(pass_done),
@@ -591,15 +594,17 @@ module cluster
     .pair_enable(pair_enable),
     .dump_pending(dump_pending),
     .pass_number(pass_number),
-    .beat_push(beat_push),
+    .beat_offer(beat_offer),
     .beat(beat)
   );
 
   result_queue u_result_queue (
     .clk(clk),
     .rst_n(core_rst_n),
+    .hold(hold),
+    .test_mode(test_mode),
     .port_enable(core_port_enable),
-    .push(beat_push),
+    .offer(beat_offer),
     .beat(beat),
     .free_after_pop(result_free),
     .result_valid(result_valid),
@@ -629,6 +634,7 @@ module cluster
   control_registers u_control_registers (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .request(request),
     .request_write(request_write),
     .request_address(request_address),

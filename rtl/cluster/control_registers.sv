@@ -8,6 +8,7 @@ module control_registers
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   // register port bridge
   input  logic request,
@@ -58,6 +59,7 @@ module control_registers
   logic write_access;
   logic ctrl_write;
   logic force_write;
+  logic force_load_q;
   logic command_allowed;
   logic command_refused;
   logic error_q;
@@ -138,22 +140,31 @@ module control_registers
   // run counters
   // Each cycle counter is two halves. The upper half steps on a flag that
   // tells, from the last edge, that the lower half is all ones, so that no
-  // carry runs through all 32 bits in one cycle. The count is exact.
+  // carry runs through all 32 bits in one cycle. The count is exact. Each
+  // counter has a clock gate that its count condition opens, so the late
+  // hold and conflict reach one enable each.
   assign count_up = {running && conflict, running && hold, running};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || run_start) begin
-      count_low_q <= '0;
-      count_high_q <= '0;
-      low_full_q <= '0;
-    end else begin
-      for (int c = 0; c < 3; c++) begin
-        if (count_up[c]) begin
-          count_low_q[c] <= count_low_q[c] + 16'd1;
-          low_full_q[c] <= (count_low_q[c] == 16'hFFFE);
-          if (low_full_q[c]) begin
-            count_high_q[c] <= count_high_q[c] + 16'd1;
-          end
+  for (genvar c = 0; c < 3; c++) begin : g_count
+    logic count_clk;
+
+    clock_gate u_count_gate (
+      .clk(clk),
+      .enable(count_up[c] || run_start || !rst_n),
+      .test_enable(test_mode),
+      .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n || run_start) begin
+        count_low_q[c] <= '0;
+        count_high_q[c] <= '0;
+        low_full_q[c] <= 1'b0;
+      end else begin
+        count_low_q[c] <= count_low_q[c] + 16'd1;
+        low_full_q[c] <= (count_low_q[c] == 16'hFFFE);
+        if (low_full_q[c]) begin
+          count_high_q[c] <= count_high_q[c] + 16'd1;
         end
       end
     end
@@ -170,6 +181,18 @@ module control_registers
   // FORCE writes to the tiles
   // Each tile has its own copy of the bus registers, placed beside its pins,
   // since one set could not reach all eight tiles within their input budget.
+  // The copies load one cycle after the access, from a registered strobe, so
+  // that the access decode does not have to reach across the die. The
+  // address and data are still held then, because the register side keeps
+  // them until it has seen the acknowledge through its synchronizer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      force_load_q <= 1'b0;
+    end else begin
+      force_load_q <= force_write && !running;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_valid_q <= '0;
@@ -177,8 +200,8 @@ module control_registers
       cfg_data_q <= '0;
     end else begin
       for (int t = 0; t < TILES; t++) begin
-        cfg_valid_q[t] <= force_write && !running && (request_address[7:5] == 3'(t));
-        if (force_write && !running) begin
+        cfg_valid_q[t] <= force_load_q && (request_address[7:5] == 3'(t));
+        if (force_load_q) begin
           cfg_addr_q[t] <= request_address[4:0];
           cfg_data_q[t] <= request_data;
         end

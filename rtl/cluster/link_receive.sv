@@ -32,8 +32,8 @@ module link_receive
   logic push;
   logic pop_now;
   logic [2:0] count_popped;
-  logic room_pushed;
-  logic room_kept;
+  logic ready_held;
+  logic ready_advanced;
 
   // occupancy
   assign rx_ready = ready_q;
@@ -48,10 +48,11 @@ module link_receive
   assign empty_held = (count_q == 3'd0);
   assign empty_advanced = (count_q <= {2'd0, pop});
 
-  // ready with and without this cycle's push, since rx_valid arrives late
-  assign count_popped = count_q - {2'd0, pop_now};
-  assign room_pushed = (count_popped + 3'd1 <= 3'(RX_DEPTH - 2));
-  assign room_kept = (count_popped <= 3'(RX_DEPTH - 2));
+  // ready with and without this cycle's push, since rx_valid arrives late,
+  // and with and without the E-stage pop, which the late hold decides
+  assign count_popped = count_q - {2'd0, pop};
+  assign ready_held = push ? (count_q + 3'd1 <= 3'(RX_DEPTH - 2)) : (count_q <= 3'(RX_DEPTH - 2));
+  assign ready_advanced = push ? (count_popped + 3'd1 <= 3'(RX_DEPTH - 2)) : (count_popped <= 3'(RX_DEPTH - 2));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,7 +69,7 @@ module link_receive
 
       // rx_ready is this flop, and port_enable in its next value drops it one
       // cycle before the synchronized reset clears the queue.
-      ready_q <= port_enable && (push ? room_pushed : room_kept);
+      ready_q <= port_enable && (hold ? ready_held : ready_advanced);
     end
   end
 

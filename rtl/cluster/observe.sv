@@ -19,8 +19,8 @@ module observe
   input  logic dump_pending,
   input  logic [15:0] pass_number,
 
-  // beats to the result queue
-  output logic [1:0] beat_push,
+  // beats offered to the result queue, which takes them outside a hold
+  output logic [1:0] beat_offer,
   output logic [1:0][48:0] beat
 );
 
@@ -73,7 +73,7 @@ module observe
 
   // dump beats
   for (genvar p = 0; p < 2; p++) begin : g_beat
-    assign beat_push[p] = dump_pending && !hold && pair_enable[p];
+    assign beat_offer[p] = dump_pending && pair_enable[p];
     assign beat[p] = {1'(p), pass_number, accumulator_q[p]};
   end
 

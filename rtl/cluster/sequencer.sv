@@ -3,13 +3,18 @@
 // While hold is high the address pins carry the address of the word in F, so
 // that word is read again. After END leaves F nothing valid is fetched until
 // the pass has been dumped, and the next pass starts at address 0 unless the
-// run ends.
+// run ends. Each group keeps the address of the word in F and the fetch-valid
+// flags behind a clock gate that the hold closes. Its next address is kept
+// twice, as the hold at the last edge would leave it and as an issue cycle
+// would, and a flop that samples the hold picks one after the edge. So the
+// late hold reaches the gate, that flop and the select at the SRAM pins.
 module sequencer
   import husavik_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic hold,
+  input  logic test_mode,
 
   // commands
   input  logic run_start,
@@ -35,6 +40,7 @@ module sequencer
   output logic pattern_select,
   output logic pattern,
   output logic [TILES-1:0] instr_valid,
+  output logic [TILES-1:0] tile_valid,
 
   // drain and run status
   output logic end_observe,
@@ -65,9 +71,17 @@ module sequencer
   logic dump_q;
   logic stop_pending_q;
   logic [15:0] pass_q;
-  logic [TILES-1:0][7:0] next_address_q;
+  logic [TILES-1:0][7:0] next_address;
+  logic [TILES-1:0][7:0] next_held_q;
+  logic [TILES-1:0][7:0] next_advanced_q;
+  logic [TILES-1:0] held_q;
   logic [TILES-1:0][7:0] read_address_q;
   logic [TILES-1:0] fetch_valid_q;
+  logic [TILES-1:0] tile_valid_q;
+  logic address_step;
+  logic address_load;
+  logic [TILES-1:0][7:0] address_held;
+  logic [TILES-1:0][7:0] address_advanced;
   logic [TILES-1:0] enable_q;
   logic [GLOBAL_LANES-1:0] write_q;
   logic pattern_select_q;
@@ -141,41 +155,77 @@ module sequencer
   end
 
   // Address registers per tile group. While stopped, the memory test and the
-  // load port use them as well.
+  // load port use them as well. Outside a hold pass_done equals dump_q, so
+  // the advanced address needs no hold.
+  assign address_step = (state_q == FETCH) || dump_q;
+  assign address_load = test_request || load_write || run_start;
+
   for (genvar t = 0; t < TILES; t++) begin : g_group
+    logic group_clk;
+
+    assign next_address[t] = held_q[t] ? next_held_q[t] : next_advanced_q[t];
+
+    always_comb begin
+      if (test_request) begin
+        address_held[t] = test_address;
+      end else if (load_write) begin
+        address_held[t] = load_address;
+      end else if (run_start) begin
+        address_held[t] = '0;
+      end else begin
+        address_held[t] = next_address[t];
+      end
+    end
+
+    always_comb begin
+      if (address_load) begin
+        address_advanced[t] = address_held[t];
+      end else if (end_in_fetch) begin
+        address_advanced[t] = '0;
+      end else if (address_step) begin
+        address_advanced[t] = next_address[t] + 8'd1;
+      end else begin
+        address_advanced[t] = next_address[t];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        next_address_q[t] <= '0;
-        read_address_q[t] <= '0;
-        fetch_valid_q[t] <= 1'b0;
+        held_q[t] <= 1'b0;
+        next_held_q[t] <= '0;
+        next_advanced_q[t] <= '0;
         enable_q[t] <= 1'b0;
       end else begin
+        held_q[t] <= hold;
+        next_held_q[t] <= address_held[t];
+        next_advanced_q[t] <= address_advanced[t];
         enable_q[t] <= (state_d != IDLE) || test_request || load_write;
+      end
+    end
 
-        if (!hold) begin
-          read_address_q[t] <= next_address_q[t];
-          fetch_valid_q[t] <= fetch_next;
-        end
+    // word in F, and its valid flag for the exchange and for the tile
+    clock_gate u_hold_gate (
+      .clk(clk),
+      .enable(!hold || !rst_n),
+      .test_enable(test_mode),
+      .gated_clk(group_clk)
+    );
 
-        if (test_request) begin
-          next_address_q[t] <= test_address;
-        end else if (load_write) begin
-          next_address_q[t] <= load_address;
-        end else if (run_start) begin
-          next_address_q[t] <= '0;
-        end else if (!hold) begin
-          if (end_in_fetch) begin
-            next_address_q[t] <= '0;
-          end else if ((state_q == FETCH) || pass_done) begin
-            next_address_q[t] <= next_address_q[t] + 8'd1;
-          end
-        end
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        read_address_q[t] <= '0;
+        fetch_valid_q[t] <= 1'b0;
+        tile_valid_q[t] <= 1'b0;
+      end else begin
+        read_address_q[t] <= next_address[t];
+        fetch_valid_q[t] <= fetch_next;
+        tile_valid_q[t] <= fetch_next;
       end
     end
 
     // The SRAM registers its address, so the hold has to reach the pins in the
     // cycle it is raised.
-    assign sram_address[t] = hold ? read_address_q[t] : next_address_q[t];
+    assign sram_address[t] = hold ? read_address_q[t] : next_address[t];
   end
 
   // write strobes and pattern
@@ -198,6 +248,7 @@ module sequencer
   assign pattern_select = pattern_select_q;
   assign pattern = pattern_q;
   assign instr_valid = fetch_valid_q;
+  assign tile_valid = tile_valid_q;
   assign end_observe = end_in_observe_q;
   assign dump_pending = dump_q;
   assign running = (state_q != IDLE);
