@@ -461,6 +461,41 @@ parasitics.
      - 9 to 12%
      - 
      - 
+   * - C13a
+     - T18 placed, 751.9 x 259.2
+     - C12's code on the shorter tile
+     - -163.4 (-1,120)
+     - -111.1
+     - 74,719, 49.6%
+     - 
+     - 11%, 6,110, 221%
+     - 
+     - 
+   * - C13b to C13n
+     - T18 placed
+     - steps towards C13o (record C13): hold copies per tile, SRAM group and
+       unit, held addresses beside the SRAMs, placer buffering off (C13b,
+       C13d to C13j) or below an overflow of 0.2 (C13k to C13n); C13c
+       diverged with the old settings; seeds 1 to 3 moved WNS by 127 ps
+       without placer buffering and by 15 ps with it
+     - -133.4 to -730.6
+     - 
+     - 
+     - 
+     - 10 to 14%
+     - 
+     - 
+   * - C13o
+     - T18 placed
+     - the late hold in few places, placer buffering below 0.2, slack
+       weights capped at 2
+     - -213.4 (-602)
+     - -157.6
+     - 74,582, 44.9%
+     - 
+     - 12%, 36,251, 250%
+     - 
+     - 
 
 Records
 -------
@@ -506,3 +541,5 @@ Records
      - the cluster's first routed layout
    * - ``C12.rst``
      - exchange registers at the spine centre
+   * - ``C13.rst``
+     - the late hold in few places, and a placer that buffers late
