@@ -74,9 +74,20 @@ source $::env(CLUSTER_CTS_SETTINGS)
 # trees
 # The tiles' clock pins are sinks that carry their own insertion delay from
 # the tile view, so the tree balances their registers against the spine's.
+# The nets behind the cluster's clock gates are listed too, since a listed
+# trunk leaves every unlisted net below it without a tree.
+set tree_nets [list [$root_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+puts "clock nets given to the tree builder: [llength $tree_nets]"
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [list [$root_net getName] [[[$block findBTerm reg_clk] getNet] getName]] \
-  {*}$clock_tree_limits
+clock_tree_synthesis -clk_nets $tree_nets {*}$clock_tree_limits
 set_propagated_clock [all_clocks]
 
 # SRAM clock pins on the register branches
