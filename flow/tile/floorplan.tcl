@@ -23,11 +23,13 @@ foreach inst [$block getInsts] {
 # cluster's tile column pitch of 182.4 um (19 of its M7 strap pitches) leaves
 # a 2.4 um channel. The height follows the synthesized area, grown by what
 # port buffers, repair and taps added from synthesis to placement in the
-# last measured run (8,133 over 6,799 um2), so that the placed tile lands
-# at 64%.
+# last measured run (7,373 over 6,389 um2). The tile is set at 53%, not the
+# specified 64%, because its crossbar and arbiter wires did not fit the
+# tracks of a smaller outline. From 57% up, global routing overflowed or
+# detailed routing was left with over 150,000 violations (runs T20a to T20r).
 set die_width 180.0
-set utilization 0.64
-set placement_growth 1.19
+set utilization 0.53
+set placement_growth 1.15
 set site_width 0.054
 set row_height 0.27
 set border 0.54

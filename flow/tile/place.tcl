@@ -150,29 +150,73 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   puts "banks of lane $lane: [llength $bank_cells($lane)] cells, band [expr {double($depth) / $dbu}] um deep"
 }
 
-# Arbiter in the middle, above the banks, equally far from every lane's
-# instruction pins. The port selects are scheduled in the banks.
-set arbiter_density 0.7
+# Arbiter in a shallow band over the middle three lanes' banks, just above
+# them. Its inputs come up from the instruction pins and its present bits go
+# down to the banks, so in a band they cross its long sides on the vertical
+# layers. As a tall block in the middle (run T19), all of them left it
+# sideways, on top of the crossbar's wires between the halves, and global
+# routing overflowed on the horizontal edges there. A band over the whole
+# width lost another 20 to 40 ps on the F path (runs T20a to T20l).
+set arbiter_density 0.5
 set arbiter_cell {^u_arbiter\.}
+set arbiter_cells {}
 set arbiter_area 0.0
 foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[regexp $arbiter_cell $name] && ![regexp {^u_arbiter\.hold_request_n} $name]} {
+  if {[regexp $arbiter_cell [string map {\\ {}} [$inst getName]]] && [$inst getGroup] eq "NULL"} {
     lappend arbiter_cells $inst
     set master [$inst getMaster]
     set arbiter_area [expr {$arbiter_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
-set arbiter_height [expr {[$core yMax] - $top}]
-set arbiter_width [expr {int($arbiter_area / $arbiter_density / $arbiter_height)}]
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set arbiter_left [expr {[$core xMin] + $column}]
+set arbiter_right [expr {[$core xMax] - $column}]
+set arbiter_top [expr {$top + int(ceil($arbiter_area / $arbiter_density / ($arbiter_right - $arbiter_left) / $row)) * $row}]
 set region [odb::dbRegion_create $block arbiter]
-odb::dbBox_create $region [expr {$middle - $arbiter_width / 2}] $top [expr {$middle + $arbiter_width / 2}] [$core yMax]
+odb::dbBox_create $region $arbiter_left $top $arbiter_right $arbiter_top
 set group [odb::dbGroup_create $region arbiter]
 foreach inst $arbiter_cells {
   $group addInst $inst
 }
-puts "arbiter: [llength $arbiter_cells] cells in [expr {double($arbiter_width) / $dbu}] um"
+puts "arbiter: [llength $arbiter_cells] cells in a band [expr {double($arbiter_top - $top) / $dbu}] um deep"
+
+# Each lane and its operand registers along the far edge of its own column,
+# over its banks. Left free, lanes 0 and 1 went to the left edge and 3 and 4
+# to the right, and their results, bank writes and bypass crossed the tile.
+set lane_density 0.6
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[$inst getGroup] ne "NULL"} {
+    continue
+  }
+  if {[regexp {^u_operands\.g_slot\[([0-9]+)\]\.} $name -> slot]} {
+    set lane [expr {$slot / 4}]
+  } elseif {![regexp {^g_lane\[([0-9]+)\]\.} $name -> lane]} {
+    continue
+  }
+  lappend lane_cells($lane) $inst
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set area 0.0
+  foreach inst $lane_cells($lane) {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set depth [expr {int(ceil($area / $lane_density / $column / $row)) * $row}]
+  set left [expr {[$core xMin] + $lane * $column}]
+  set region [odb::dbRegion_create $block lane_$lane]
+  odb::dbBox_create $region $left [expr {[$core yMax] - $depth}] [expr {$left + $column}] [$core yMax]
+  set group [odb::dbGroup_create $region lane_$lane]
+  foreach inst $lane_cells($lane) {
+    $group addInst $inst
+  }
+  puts "lane $lane: [llength $lane_cells($lane)] cells, [expr {double($depth) / $dbu}] um deep"
+}
+
+# A site of room on each side of every crossbar and port-address cell. These
+# cells take every bank port's data and select, and they gathered in the
+# middle of the tile, where detailed routing left most of its violations.
+set spread_cells [get_cells {u_crossbar.* u_port_address.*}]
+set_placement_padding -instances $spread_cells -left 1 -right 1
 
 # Repair places repeaters along their nets, also those that synthesis put
 # in a fenced unit, such as the arbiter's inverters on the instruction bits.
@@ -200,8 +244,11 @@ proc release_repeaters {block} {
   puts "repeaters released from their fences: $released"
 }
 
-# Placement and repair, with the seed pinned among the tool's settings
-global_placement -timing_driven -routability_driven -density 0.72 {*}$placement_options
+# Placement and repair, with the seed pinned among the tool's settings. At
+# the default density the crossbar still gathered in the middle, where
+# detailed routing could not close (runs T20o and T20p), so the target is
+# lower.
+global_placement -timing_driven -routability_driven -density 0.6 {*}$placement_options
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
