@@ -16,12 +16,30 @@ set die_width [expr {[$die xMax] / $dbu}]
 set die_height [expr {[$die yMax] / $dbu}]
 set passed 0
 set failed 0
+set listed 0
+
+# A miss that signoff/pending lists under floorplan_LEVEL_CHECK is reported
+# but does not fail the run
+set pending_keys {}
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $file
+}
 
 proc result {name ok detail} {
-  global passed failed
+  global passed failed listed level pending_keys
   if {$ok} {
     puts "PASS $name: $detail"
     incr passed
+  } elseif {"floorplan_${level}_$name" in $pending_keys} {
+    puts "FAIL $name (pending as floorplan_${level}_$name): $detail"
+    incr listed
   } else {
     puts "FAIL $name: $detail"
     incr failed
@@ -431,7 +449,7 @@ if {$level eq "cluster"} {
   result supply_mesh [expr {[llength $mesh] == 0}] "VDD and VSS on M8 and M9 [join $mesh {, }]"
 }
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $listed failed as pending"
 if {$failed} {
   exit 1
 }
