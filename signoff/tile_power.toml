@@ -15,6 +15,7 @@ sources.VDD = [
   ["M6", 2.448, 58.590],
   ["M6", 2.448, 63.990],
   ["M6", 2.448, 69.390],
+  ["M6", 2.448, 74.790],
   ["M6", 12.048, 4.590],
   ["M6", 12.048, 9.990],
   ["M6", 12.048, 15.390],
@@ -28,6 +29,7 @@ sources.VDD = [
   ["M6", 12.048, 58.590],
   ["M6", 12.048, 63.990],
   ["M6", 12.048, 69.390],
+  ["M6", 12.048, 74.790],
   ["M6", 21.648, 4.590],
   ["M6", 21.648, 9.990],
   ["M6", 21.648, 15.390],
@@ -41,6 +43,7 @@ sources.VDD = [
   ["M6", 21.648, 58.590],
   ["M6", 21.648, 63.990],
   ["M6", 21.648, 69.390],
+  ["M6", 21.648, 74.790],
   ["M6", 31.248, 4.590],
   ["M6", 31.248, 9.990],
   ["M6", 31.248, 15.390],
@@ -54,6 +57,7 @@ sources.VDD = [
   ["M6", 31.248, 58.590],
   ["M6", 31.248, 63.990],
   ["M6", 31.248, 69.390],
+  ["M6", 31.248, 74.790],
   ["M6", 40.848, 4.590],
   ["M6", 40.848, 9.990],
   ["M6", 40.848, 15.390],
@@ -67,6 +71,7 @@ sources.VDD = [
   ["M6", 40.848, 58.590],
   ["M6", 40.848, 63.990],
   ["M6", 40.848, 69.390],
+  ["M6", 40.848, 74.790],
   ["M6", 50.448, 4.590],
   ["M6", 50.448, 9.990],
   ["M6", 50.448, 15.390],
@@ -80,6 +85,7 @@ sources.VDD = [
   ["M6", 50.448, 58.590],
   ["M6", 50.448, 63.990],
   ["M6", 50.448, 69.390],
+  ["M6", 50.448, 74.790],
   ["M6", 60.048, 4.590],
   ["M6", 60.048, 9.990],
   ["M6", 60.048, 15.390],
@@ -93,6 +99,7 @@ sources.VDD = [
   ["M6", 60.048, 58.590],
   ["M6", 60.048, 63.990],
   ["M6", 60.048, 69.390],
+  ["M6", 60.048, 74.790],
   ["M6", 69.648, 4.590],
   ["M6", 69.648, 9.990],
   ["M6", 69.648, 15.390],
@@ -106,6 +113,7 @@ sources.VDD = [
   ["M6", 69.648, 58.590],
   ["M6", 69.648, 63.990],
   ["M6", 69.648, 69.390],
+  ["M6", 69.648, 74.790],
   ["M6", 79.248, 4.590],
   ["M6", 79.248, 9.990],
   ["M6", 79.248, 15.390],
@@ -119,6 +127,7 @@ sources.VDD = [
   ["M6", 79.248, 58.590],
   ["M6", 79.248, 63.990],
   ["M6", 79.248, 69.390],
+  ["M6", 79.248, 74.790],
   ["M6", 88.848, 4.590],
   ["M6", 88.848, 9.990],
   ["M6", 88.848, 15.390],
@@ -132,6 +141,7 @@ sources.VDD = [
   ["M6", 88.848, 58.590],
   ["M6", 88.848, 63.990],
   ["M6", 88.848, 69.390],
+  ["M6", 88.848, 74.790],
   ["M6", 98.448, 4.590],
   ["M6", 98.448, 9.990],
   ["M6", 98.448, 15.390],
@@ -145,6 +155,7 @@ sources.VDD = [
   ["M6", 98.448, 58.590],
   ["M6", 98.448, 63.990],
   ["M6", 98.448, 69.390],
+  ["M6", 98.448, 74.790],
   ["M6", 108.048, 4.590],
   ["M6", 108.048, 9.990],
   ["M6", 108.048, 15.390],
@@ -158,6 +169,7 @@ sources.VDD = [
   ["M6", 108.048, 58.590],
   ["M6", 108.048, 63.990],
   ["M6", 108.048, 69.390],
+  ["M6", 108.048, 74.790],
   ["M6", 117.648, 4.590],
   ["M6", 117.648, 9.990],
   ["M6", 117.648, 15.390],
@@ -171,6 +183,7 @@ sources.VDD = [
   ["M6", 117.648, 58.590],
   ["M6", 117.648, 63.990],
   ["M6", 117.648, 69.390],
+  ["M6", 117.648, 74.790],
   ["M6", 127.248, 4.590],
   ["M6", 127.248, 9.990],
   ["M6", 127.248, 15.390],
@@ -184,6 +197,7 @@ sources.VDD = [
   ["M6", 127.248, 58.590],
   ["M6", 127.248, 63.990],
   ["M6", 127.248, 69.390],
+  ["M6", 127.248, 74.790],
   ["M6", 136.848, 4.590],
   ["M6", 136.848, 9.990],
   ["M6", 136.848, 15.390],
@@ -197,6 +211,7 @@ sources.VDD = [
   ["M6", 136.848, 58.590],
   ["M6", 136.848, 63.990],
   ["M6", 136.848, 69.390],
+  ["M6", 136.848, 74.790],
   ["M6", 146.448, 4.590],
   ["M6", 146.448, 9.990],
   ["M6", 146.448, 15.390],
@@ -210,6 +225,7 @@ sources.VDD = [
   ["M6", 146.448, 58.590],
   ["M6", 146.448, 63.990],
   ["M6", 146.448, 69.390],
+  ["M6", 146.448, 74.790],
   ["M6", 156.048, 4.590],
   ["M6", 156.048, 9.990],
   ["M6", 156.048, 15.390],
@@ -223,6 +239,7 @@ sources.VDD = [
   ["M6", 156.048, 58.590],
   ["M6", 156.048, 63.990],
   ["M6", 156.048, 69.390],
+  ["M6", 156.048, 74.790],
   ["M6", 165.648, 4.590],
   ["M6", 165.648, 9.990],
   ["M6", 165.648, 15.390],
@@ -236,6 +253,7 @@ sources.VDD = [
   ["M6", 165.648, 58.590],
   ["M6", 165.648, 63.990],
   ["M6", 165.648, 69.390],
+  ["M6", 165.648, 74.790],
   ["M6", 175.248, 4.590],
   ["M6", 175.248, 9.990],
   ["M6", 175.248, 15.390],
@@ -249,6 +267,7 @@ sources.VDD = [
   ["M6", 175.248, 58.590],
   ["M6", 175.248, 63.990],
   ["M6", 175.248, 69.390],
+  ["M6", 175.248, 74.790],
 ]
 sources.VSS = [
   ["M6", 7.248, 1.890],
@@ -264,6 +283,8 @@ sources.VSS = [
   ["M6", 7.248, 55.890],
   ["M6", 7.248, 61.290],
   ["M6", 7.248, 66.690],
+  ["M6", 7.248, 72.090],
+  ["M6", 7.248, 77.490],
   ["M6", 16.848, 1.890],
   ["M6", 16.848, 7.290],
   ["M6", 16.848, 12.690],
@@ -277,6 +298,8 @@ sources.VSS = [
   ["M6", 16.848, 55.890],
   ["M6", 16.848, 61.290],
   ["M6", 16.848, 66.690],
+  ["M6", 16.848, 72.090],
+  ["M6", 16.848, 77.490],
   ["M6", 26.448, 1.890],
   ["M6", 26.448, 7.290],
   ["M6", 26.448, 12.690],
@@ -290,6 +313,8 @@ sources.VSS = [
   ["M6", 26.448, 55.890],
   ["M6", 26.448, 61.290],
   ["M6", 26.448, 66.690],
+  ["M6", 26.448, 72.090],
+  ["M6", 26.448, 77.490],
   ["M6", 36.048, 1.890],
   ["M6", 36.048, 7.290],
   ["M6", 36.048, 12.690],
@@ -303,6 +328,8 @@ sources.VSS = [
   ["M6", 36.048, 55.890],
   ["M6", 36.048, 61.290],
   ["M6", 36.048, 66.690],
+  ["M6", 36.048, 72.090],
+  ["M6", 36.048, 77.490],
   ["M6", 45.648, 1.890],
   ["M6", 45.648, 7.290],
   ["M6", 45.648, 12.690],
@@ -316,6 +343,8 @@ sources.VSS = [
   ["M6", 45.648, 55.890],
   ["M6", 45.648, 61.290],
   ["M6", 45.648, 66.690],
+  ["M6", 45.648, 72.090],
+  ["M6", 45.648, 77.490],
   ["M6", 55.248, 1.890],
   ["M6", 55.248, 7.290],
   ["M6", 55.248, 12.690],
@@ -329,6 +358,8 @@ sources.VSS = [
   ["M6", 55.248, 55.890],
   ["M6", 55.248, 61.290],
   ["M6", 55.248, 66.690],
+  ["M6", 55.248, 72.090],
+  ["M6", 55.248, 77.490],
   ["M6", 64.848, 1.890],
   ["M6", 64.848, 7.290],
   ["M6", 64.848, 12.690],
@@ -342,6 +373,8 @@ sources.VSS = [
   ["M6", 64.848, 55.890],
   ["M6", 64.848, 61.290],
   ["M6", 64.848, 66.690],
+  ["M6", 64.848, 72.090],
+  ["M6", 64.848, 77.490],
   ["M6", 74.448, 1.890],
   ["M6", 74.448, 7.290],
   ["M6", 74.448, 12.690],
@@ -355,6 +388,8 @@ sources.VSS = [
   ["M6", 74.448, 55.890],
   ["M6", 74.448, 61.290],
   ["M6", 74.448, 66.690],
+  ["M6", 74.448, 72.090],
+  ["M6", 74.448, 77.490],
   ["M6", 84.048, 1.890],
   ["M6", 84.048, 7.290],
   ["M6", 84.048, 12.690],
@@ -368,6 +403,8 @@ sources.VSS = [
   ["M6", 84.048, 55.890],
   ["M6", 84.048, 61.290],
   ["M6", 84.048, 66.690],
+  ["M6", 84.048, 72.090],
+  ["M6", 84.048, 77.490],
   ["M6", 93.648, 1.890],
   ["M6", 93.648, 7.290],
   ["M6", 93.648, 12.690],
@@ -381,6 +418,8 @@ sources.VSS = [
   ["M6", 93.648, 55.890],
   ["M6", 93.648, 61.290],
   ["M6", 93.648, 66.690],
+  ["M6", 93.648, 72.090],
+  ["M6", 93.648, 77.490],
   ["M6", 103.248, 1.890],
   ["M6", 103.248, 7.290],
   ["M6", 103.248, 12.690],
@@ -394,6 +433,8 @@ sources.VSS = [
   ["M6", 103.248, 55.890],
   ["M6", 103.248, 61.290],
   ["M6", 103.248, 66.690],
+  ["M6", 103.248, 72.090],
+  ["M6", 103.248, 77.490],
   ["M6", 112.848, 1.890],
   ["M6", 112.848, 7.290],
   ["M6", 112.848, 12.690],
@@ -407,6 +448,8 @@ sources.VSS = [
   ["M6", 112.848, 55.890],
   ["M6", 112.848, 61.290],
   ["M6", 112.848, 66.690],
+  ["M6", 112.848, 72.090],
+  ["M6", 112.848, 77.490],
   ["M6", 122.448, 1.890],
   ["M6", 122.448, 7.290],
   ["M6", 122.448, 12.690],
@@ -420,6 +463,8 @@ sources.VSS = [
   ["M6", 122.448, 55.890],
   ["M6", 122.448, 61.290],
   ["M6", 122.448, 66.690],
+  ["M6", 122.448, 72.090],
+  ["M6", 122.448, 77.490],
   ["M6", 132.048, 1.890],
   ["M6", 132.048, 7.290],
   ["M6", 132.048, 12.690],
@@ -433,6 +478,8 @@ sources.VSS = [
   ["M6", 132.048, 55.890],
   ["M6", 132.048, 61.290],
   ["M6", 132.048, 66.690],
+  ["M6", 132.048, 72.090],
+  ["M6", 132.048, 77.490],
   ["M6", 141.648, 1.890],
   ["M6", 141.648, 7.290],
   ["M6", 141.648, 12.690],
@@ -446,6 +493,8 @@ sources.VSS = [
   ["M6", 141.648, 55.890],
   ["M6", 141.648, 61.290],
   ["M6", 141.648, 66.690],
+  ["M6", 141.648, 72.090],
+  ["M6", 141.648, 77.490],
   ["M6", 151.248, 1.890],
   ["M6", 151.248, 7.290],
   ["M6", 151.248, 12.690],
@@ -459,6 +508,8 @@ sources.VSS = [
   ["M6", 151.248, 55.890],
   ["M6", 151.248, 61.290],
   ["M6", 151.248, 66.690],
+  ["M6", 151.248, 72.090],
+  ["M6", 151.248, 77.490],
   ["M6", 160.848, 1.890],
   ["M6", 160.848, 7.290],
   ["M6", 160.848, 12.690],
@@ -472,6 +523,8 @@ sources.VSS = [
   ["M6", 160.848, 55.890],
   ["M6", 160.848, 61.290],
   ["M6", 160.848, 66.690],
+  ["M6", 160.848, 72.090],
+  ["M6", 160.848, 77.490],
   ["M6", 170.448, 1.890],
   ["M6", 170.448, 7.290],
   ["M6", 170.448, 12.690],
@@ -485,4 +538,6 @@ sources.VSS = [
   ["M6", 170.448, 55.890],
   ["M6", 170.448, 61.290],
   ["M6", 170.448, 66.690],
+  ["M6", 170.448, 72.090],
+  ["M6", 170.448, 77.490],
 ]
