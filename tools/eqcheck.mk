@@ -5,9 +5,9 @@ EQUIVALENCE_BUILD ?= build/scripts/equivalence
 EQUIVALENCE_CPUS ?= 14
 EQUIVALENCE_WALL_S ?= 1800
 
-# The last database of the CI flow at each level. Set 9_final once CI routes.
-TILE_EQUIV_STAGE ?= 5_place
-CLUSTER_EQUIV_STAGE ?= 5_place
+# The last database of the CI flow at each level
+TILE_EQUIV_STAGE ?= 9_final
+CLUSTER_EQUIV_STAGE ?= 9_final
 TILE_EQUIV_DB ?= $(TILE_BUILD)/$(TILE_EQUIV_STAGE).odb
 CLUSTER_EQUIV_DB ?= $(CLUSTER_BUILD)/$(CLUSTER_EQUIV_STAGE).odb
 
