@@ -185,11 +185,16 @@ signoff-levels: tile-gds tile-abstract cluster-gds
 	  test $$failed -eq 0
 
 # Continuous integration: the function checks of both levels run beside the
-# layout of both levels, then the early sign-off and the floorplan checks
+# layout of both levels through detailed routing. Once the tile has its clock
+# tree, the tile routes on its CPUs while the cluster runs on its own, from
+# the tile's clock-tree abstract; make signoff takes the routed tile's. Each
+# branch then runs its early sign-off, floorplan check and equivalence
+# proof, and the routed slack and router violations of both levels are held
+# against the pending list.
 CI_CORES ?= 6
 CI_FUNCTION_CPUS ?= 8-14
 
-.PHONY: ci ci-function ci-layout
+.PHONY: ci ci-function ci-layout ci-tile ci-cluster
 ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function_job=$$!; \
@@ -203,4 +208,22 @@ ci-function:
 	taskset -c $(CI_FUNCTION_CPUS) $(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,mutants --out build/signoff/cluster.function -j $(CI_CORES)
 	taskset -c $(CI_FUNCTION_CPUS) $(SIGNOFF) run signoff/tile.toml --only lock,design,bench,mutants --out build/signoff/tile.function -j $(CI_CORES)
 
-ci-layout: tile-place cluster-place tile-early cluster-early tile-check cluster-check cluster-check-bad
+ci-layout:
+	@$(MAKE) --no-print-directory tile-cts
+	@$(MAKE) --no-print-directory tile-abstract TILE_ABSTRACT_SOURCE=7_cts -o $(TILE_BUILD)/7_cts.odb
+	@$(MAKE) --no-print-directory ci-tile > build/ci-tile.log 2>&1 & tile_job=$$!; \
+	  $(MAKE) --no-print-directory ci-cluster TILE_ABSTRACT_SOURCE=7_cts -o $(TILE_BUILD)/7_cts.odb \
+	    > build/ci-cluster.log 2>&1; cluster_status=$$?; \
+	  wait $$tile_job; tile_status=$$?; \
+	  cat build/ci-tile.log build/ci-cluster.log; \
+	  echo "ci-layout: tile exit $$tile_status, cluster exit $$cluster_status"; \
+	  test $$tile_status -eq 0 && test $$cluster_status -eq 0
+	@$(MAKE) --no-print-directory route-check
+
+ci-tile:
+	@$(MAKE) --no-print-directory tile-final tile-early tile-check
+	@$(MAKE) --no-print-directory tile-equivalence EQUIVALENCE_CPUS=$(firstword $(subst -, ,$(TILE_CPUS)))
+
+ci-cluster:
+	@$(MAKE) --no-print-directory cluster-final cluster-early cluster-check cluster-check-bad
+	@$(MAKE) --no-print-directory cluster-equivalence EQUIVALENCE_CPUS=$(firstword $(subst -, ,$(CLUSTER_CPUS)))
