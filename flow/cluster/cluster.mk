@@ -190,6 +190,6 @@ cluster-early: $(CLUSTER_BUILD)/5_place.odb $(CLUSTER_TILE_VIEW_FILES)
 	  -D tile_views=$(patsubst %/,%,$(dir $(CLUSTER_TILE_LEF))) --out build/signoff/cluster.early -j $(THREADS)
 
 # Picture of the placed cluster
-cluster-picture: $(CLUSTER_BUILD)/5_place.odb
-	taskset -c $(CLUSTER_CPUS) env PICTURE_DEF=$(CLUSTER_BUILD)/5_place.def PICTURE_PNG=doc/cluster_placed.png \
+cluster-picture: $(CLUSTER_BUILD)/9_final.odb
+	taskset -c $(CLUSTER_CPUS) env PICTURE_DEF=$(CLUSTER_BUILD)/9_final.def PICTURE_PNG=$(CLUSTER_BUILD)/cluster_routed.png \
 	  TILE_LEF=$(CLUSTER_TILE_LEF) $(PICTURE) flow/cluster/picture.tcl
