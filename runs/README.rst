@@ -275,6 +275,35 @@ Tile
      - 
      - 
      - 180.0 x 67.5, 62.0%
+   * - T20
+     - T19 on through the clock tree to global routing
+     - global route, stopped on overflow
+     - -163.3 after the tree
+     - -119.8
+     - 
+     - 1,745 edges, 209%
+     - 
+     - 180.0 x 67.5, 62.0%
+   * - T20a to T20r
+     - arbiter band shapes, lane fences, padding, density and outlines from
+       57.3% to 66.5% (record T20); none routed cleanly
+     - global or detailed route
+     - -23.6 to -78.7 placed
+     - 
+     - 
+     - 0 to 7,321 edges
+     - 156,641 to 194,843
+     - 65.34 to 78.84 high
+   * - T20q
+     - shallow arbiter band over three lanes, lane columns, padded crossbar,
+       density 0.6, outline at 53%
+     - routed, GDS, abstract, sign-off groups
+     - -233.2 routed (-223.8 sign-off)
+     - -48.2
+     - +4.1
+     - none
+     - 0
+     - 180.0 x 78.84, 53.0%
 
 Cluster
 -------
@@ -541,5 +570,7 @@ Records
      - the cluster's first routed layout
    * - ``C12.rst``
      - exchange registers at the spine centre
+   * - ``T20.rst``
+     - the tile routed at 53%
    * - ``C13.rst``
      - the late hold in few places, and a placer that buffers late
