@@ -80,6 +80,12 @@ scheme = "qualified"
 from = ["u_register_port.write_q*", "u_register_port.address_q*", "u_register_port.write_data_q*", "u_control_registers.read_data_q*"]
 reason = "payload and read data held stable around the synchronized request and acknowledge"
 
+# Bits 63:49 of a result beat are zero by the interface's beat format
+[[allow]]
+what = "constant_output"
+names = ["result_data[49]", "result_data[50]", "result_data[51]", "result_data[52]", "result_data[53]", "result_data[54]", "result_data[55]", "result_data[56]", "result_data[57]", "result_data[58]", "result_data[59]", "result_data[60]", "result_data[61]", "result_data[62]", "result_data[63]"]
+reason = "the result beat's bits 63:49 are specified as zero; the pass number takes 16 bits and the pair one"
+
 # Scan flops and the cluster's own chains come in the layout
 [[inserted]]
 hold = { scan_en = 0 }
