@@ -210,9 +210,9 @@ ci-function:
 
 ci-layout:
 	@$(MAKE) --no-print-directory tile-cts
-	@$(MAKE) --no-print-directory tile-abstract TILE_ABSTRACT_SOURCE=7_cts -o $(TILE_BUILD)/7_cts.odb
+	@$(MAKE) --no-print-directory tile-abstract TILE_ABSTRACT_SOURCE=7_cts $(CI_TILE_HELD)
 	@$(MAKE) --no-print-directory ci-tile > build/ci-tile.log 2>&1 & tile_job=$$!; \
-	  $(MAKE) --no-print-directory ci-cluster TILE_ABSTRACT_SOURCE=7_cts -o $(TILE_BUILD)/7_cts.odb \
+	  $(MAKE) --no-print-directory ci-cluster TILE_ABSTRACT_SOURCE=7_cts $(CI_TILE_HELD) \
 	    > build/ci-cluster.log 2>&1; cluster_status=$$?; \
 	  wait $$tile_job; tile_status=$$?; \
 	  cat build/ci-tile.log build/ci-cluster.log; \
@@ -224,6 +224,11 @@ ci-tile:
 	@$(MAKE) --no-print-directory tile-final tile-early tile-check
 	@$(MAKE) --no-print-directory tile-equivalence EQUIVALENCE_CPUS=$(firstword $(subst -, ,$(TILE_CPUS)))
 
+# Make does not hand -o down, so each call names the tile's clock-tree stage
+# as old again; the cluster then never touches the tile's stages, which the
+# tile's branch is building at the same time.
+CI_TILE_HELD := -o $(TILE_BUILD)/7_cts.odb
+
 ci-cluster:
-	@$(MAKE) --no-print-directory cluster-final cluster-early cluster-check cluster-check-bad
-	@$(MAKE) --no-print-directory cluster-equivalence EQUIVALENCE_CPUS=$(firstword $(subst -, ,$(CLUSTER_CPUS)))
+	@$(MAKE) --no-print-directory cluster-final cluster-early cluster-check cluster-check-bad $(CI_TILE_HELD)
+	@$(MAKE) --no-print-directory cluster-equivalence EQUIVALENCE_CPUS=$(firstword $(subst -, ,$(CLUSTER_CPUS))) $(CI_TILE_HELD)
