@@ -667,6 +667,7 @@ package cluster_bench_pkg;
         "observe": test_observe();
         "conflict": test_conflict();
         "force": test_force();
+        "counter_wrap": test_counter_wrap();
         "reset_core": test_reset(1'b1, 1'b0);
         "reset_register": test_reset(1'b0, 1'b1);
         "reset_both": test_reset(1'b1, 1'b1);

@@ -729,6 +729,101 @@
       expect_error(1'b0, "conflicts");
       check_counters($sformatf("conflict round %0d", round));
     end
+
+    // waiting sets of every bank, on the entries that the round left
+    idle_streams();
+    image = schedule_sweep_program();
+    load_program(image, image.end_address + 1);
+    start_run(1);
+    finish_run("waiting sets of every bank");
+    expect_error(1'b0, "waiting sets of every bank");
+    check_counters("waiting sets of every bank");
+  endtask
+
+  // A bank's first pass reads its two lowest entries, and a third pass follows
+  // when at least three are still waiting. Every bank of every tile gets each
+  // waiting pair and triple below in a word of its own, which makes every
+  // waiting bit decide the pass count in some word. Each triple word runs in
+  // four tiles at once, so CONFLICT_CYCLES cannot tell which one ended early.
+  // Lane 0 of each of them therefore passes on the highest entry, which only
+  // the third pass reads, and sends it on a link.
+  function program_builder schedule_sweep_program();
+    program_builder image = new();
+    int pairs [14][2] = '{'{2, 8}, '{4, 6}, '{10, 12}, '{5, 14}, '{3, 7}, '{9, 11}, '{13, 15},
+                          '{2, 3}, '{4, 5}, '{6, 7}, '{8, 9}, '{10, 11}, '{12, 13}, '{14, 15}};
+    int triples [11][3] = '{'{4, 5, 6}, '{2, 4, 8}, '{7, 10, 12}, '{8, 9, 14}, '{2, 3, 5}, '{3, 6, 7},
+                            '{9, 10, 11}, '{11, 12, 13}, '{13, 14, 15}, '{2, 12, 15}, '{4, 6, 12}};
+    logic [7:0] source [4];
+    int address = 0;
+
+    // pairs: five banks of every tile in one word, two passes
+    foreach (pairs[i])
+      for (int half = 0; half < 2; half++) begin
+        for (int t = 0; t < TILES; t++)
+          for (int k = 0; k < LANES; k++) begin
+            int bank = LANES*half + k;
+            source = '{8'(16*bank), 8'(16*bank + 1), 8'(16*bank + pairs[i][0]), 8'(16*bank + pairs[i][1])};
+            image.place(LANES*t + k, address, program_builder::eval_word(OP_EVAL, 16'($urandom), source, 5'd0, 1'b0));
+          end
+        address++;
+      end
+
+    // triples: one bank of four tiles in one word, three passes
+    foreach (triples[i])
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int group = 0; group < 2; group++) begin
+          for (int j = 0; j < 4; j++) begin
+            int lane = LANES*(4*group + j);
+            source = '{8'(16*bank), 8'(16*bank + 1), 8'(16*bank + triples[i][0]), 8'(16*bank + triples[i][1])};
+            image.place(lane + 1, address, program_builder::eval_word(OP_EVAL, 16'($urandom), source, 5'd0, 1'b0));
+            source = '{8'(16*bank + triples[i][2]), SRC_UNUSED, SRC_UNUSED, SRC_UNUSED};
+            image.place(lane, address, program_builder::eval_word(OP_EVAL, 16'hAAAA, source, 5'd0, 1'b0));
+          end
+          image.send(EAST, address, LANES*4*group, LANES*(4*group + 1));
+          image.send(WEST, address, LANES*(4*group + 2), LANES*(4*group + 3));
+          address++;
+        end
+
+    image.finish(address);
+    return image;
+  endfunction
+
+  // cycle counters past the upper half
+
+  // Every word has tile 1 read twelve entries of bank 2, six passes, so the
+  // conflict and hold counts rise by five and pause for a cycle. 65,535 is a
+  // multiple of five, so both counters also rest with the lower half all ones,
+  // where a carry that ignores the pause shows. The run takes about 80,000
+  // cycles and needs a watchdog of 100 us or more.
+  localparam int WRAP_WORDS = 64;
+  localparam int WRAP_PASSES = 205;
+
+  task test_counter_wrap();
+    program_builder image = new();
+    logic [31:0] conflict_cycles;
+
+    image.fill_entries(0);
+    image.finish(2*ENTRIES);
+    load_program(image, 2*ENTRIES + 1);
+    idle_streams();
+    run_program(image, 1, "entries written");
+
+    image = new();
+    for (int a = 0; a < WRAP_WORDS; a++)
+      for (int k = 0; k < 3; k++) begin
+        logic [7:0] source [4];
+        for (int j = 0; j < 4; j++) source[j] = 8'(16*2 + 4*k + j);
+        image.place(LANES + k, a, program_builder::eval_word(OP_EVAL, 16'($urandom), source, 5'd0, 1'b0));
+      end
+    image.finish(WRAP_WORDS - 1);
+    load_program(image, WRAP_WORDS);
+    start_run(WRAP_PASSES);
+    wait_stopped(4000, "counters past the upper half");
+    finish_run("counters past the upper half");
+    expect_error(1'b0, "counters past the upper half");
+    check_counters("counters past the upper half");
+    read_register(REG_CONFLICT_CYCLES, conflict_cycles);
+    note_check(conflict_cycles > 32'h10000, $sformatf("CONFLICT_CYCLES %0d is past 65,536", conflict_cycles));
   endtask
 
   // force registers
