@@ -64,6 +64,15 @@ lib = { slow = "$tile_views/tile_slow.lib", typical = "$tile_views/tile_typical.
 name = "fakeram_256x64"
 model = ["tb/sram_fault_pkg.sv", "tests/models/fakeram_256x64.sv"]
 
+# The cycle counters' upper halves step only past 65,536 counts, which takes
+# about 80,000 cycles, too long for the twelve runs of the design file
+[[extra_bench]]
+top = "cluster_tb"
+files = ["tb/cluster_model_pkg.sv", "tb/netlist_pkg.sv", "tb/program_pkg.sv", "tb/cluster_bus.sv", "tb/cluster_bench_pkg.sv", "tb/cluster_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=counter_wrap +watchdog_ns=120000"]
+
 # Crossings of the register port and the raw resets
 [[crossing]]
 scheme = "reset"
