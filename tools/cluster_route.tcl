@@ -8,5 +8,6 @@ set_opt_config -wide_late_nets 1
 set_net_routing -layers M6-M7 $upper_nets
 set_net_routing -layers M6-M7 $trunk_nets
 
-# Detailed routing stops after 30 minutes of wall time
-set detailed_route_limits {-droute_time_limit 1800}
+# Detailed routing stops after ROUTE_MINUTES of wall time (30 by default)
+set route_minutes [expr {[info exists ::env(ROUTE_MINUTES)] ? $::env(ROUTE_MINUTES) : 30}]
+set detailed_route_limits [list -droute_time_limit [expr {60 * $route_minutes}]]
