@@ -193,6 +193,7 @@ signoff-levels: tile-gds tile-abstract cluster-gds
 # against the pending list.
 CI_CORES ?= 6
 CI_FUNCTION_CPUS ?= 8-14
+CI_ROUTE_MINUTES ?= 12
 
 .PHONY: ci ci-function ci-layout ci-tile ci-cluster
 ci:
@@ -212,7 +213,7 @@ ci-layout:
 	@$(MAKE) --no-print-directory tile-cts
 	@$(MAKE) --no-print-directory tile-abstract TILE_ABSTRACT_SOURCE=7_cts $(CI_TILE_HELD)
 	@$(MAKE) --no-print-directory ci-tile > build/ci-tile.log 2>&1 & tile_job=$$!; \
-	  $(MAKE) --no-print-directory ci-cluster TILE_ABSTRACT_SOURCE=7_cts $(CI_TILE_HELD) \
+	  $(MAKE) --no-print-directory ci-cluster TILE_ABSTRACT_SOURCE=7_cts CLUSTER_ROUTE_MINUTES=$(CI_ROUTE_MINUTES) $(CI_TILE_HELD) \
 	    > build/ci-cluster.log 2>&1; cluster_status=$$?; \
 	  wait $$tile_job; tile_status=$$?; \
 	  cat build/ci-tile.log build/ci-cluster.log; \

@@ -49,8 +49,8 @@ if {$antenna_nets > 0} {
 write_db $::env(BUILD)/8_route_global.odb
 
 # detailed route
-# The placement overflows its global route, so routing is given 30 minutes
-# and stops there with whatever violations remain.
+# The placement overflows its global route, so routing is given a wall time
+# (30 minutes, 12 in CI) and stops there with whatever violations remain.
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 {*}$detailed_route_limits \
   -output_drc $::env(BUILD)/8_route.drc.rpt -verbose 1
 check_antennas -report_file $::env(BUILD)/8_route.antenna.rpt
