@@ -93,7 +93,27 @@ set_propagated_clock [all_clocks]
 # SRAM clock pins on the register branches
 # Each SRAM gets a buffer of its own beside its clock pin, a copy of the
 # nearest leaf buffer that reaches flops, driven from that leaf's own input.
-# The SRAM then sees the flops' clock, and its 25 fF pin loads no leaf.
+# The SRAM then sees the flops' clock, and its 25 fF pin loads no leaf. Only
+# leaves that lead back to clk through buffers alone serve: a leaf behind a
+# clock gate would stop the SRAM's clock with the gate.
+proc free_clk_branch {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk"}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -101,6 +121,9 @@ foreach net [$block getNets] {
   }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  if {![free_clk_branch $net]} {
     continue
   }
   foreach iterm [$net getITerms] {
