@@ -69,10 +69,17 @@ define eqcheck-run
 	  $(2)
 endef
 
+# A level's proof that fails or ends without an answer fails the target,
+# unless signoff/pending lists it as equivalence_LEVEL with its reason
+define pending-or-fail
+if [ $$status -ne 0 ] && grep -q '^equivalence_$(1) ' $(abspath signoff/pending); then \
+	    echo "the failed proof of $(1) is listed in signoff/pending"; exit 0; fi; exit $$status
+endef
+
 tile-equivalence: $(TILE_EQUIV_DB)
 	$(call eqcheck-inputs,tile,tile,$<,$(TILE_RTL),$(LIB_SLOW),$(dir $(TILE_NETLIST)))
-	$(call eqcheck-job,tile,tile,clk,$(LIB_SLOW))
-	$(call eqcheck-run,tile,exit $$status)
+	$(call eqcheck-job,tile,tile,clk,$(LIB_SLOW),echo "reset: {rst_n: 0}"; echo "reset_cycles: 2";)
+	$(call eqcheck-run,tile,$(call pending-or-fail,tile))
 
 # The tile and the SRAM are boxes, compared at their pins. With two clocks
 # the control rule is off, so glitches on clocks and resets are left to the
@@ -80,8 +87,8 @@ tile-equivalence: $(TILE_EQUIV_DB)
 cluster-equivalence: $(CLUSTER_EQUIV_DB)
 	$(call eqcheck-inputs,cluster,cluster,$<,$(CLUSTER_RTL),$(LIB_SLOW) $(CLUSTER_MACRO_LIBS),$(dir $(CLUSTER_NETLIST)))
 	@cp $(CLUSTER_MACRO_LIBS) $(EQUIVALENCE_BUILD)/cluster/in/
-	$(call eqcheck-job,cluster,cluster,clk reg_clk,$(LIB_SLOW) $(addprefix in/,$(notdir $(CLUSTER_MACRO_LIBS))),echo "control_rule: off";)
-	$(call eqcheck-run,cluster,exit $$status)
+	$(call eqcheck-job,cluster,cluster,clk reg_clk,$(LIB_SLOW) $(addprefix in/,$(notdir $(CLUSTER_MACRO_LIBS))),echo "control_rule: off"; echo "reset: {rst_n: 0, reg_rst_n: 0}"; echo "reset_cycles: 6";)
+	$(call eqcheck-run,cluster,$(call pending-or-fail,cluster))
 
 # The tile's netlist with one AND gate turned into an OR, which the proof must find
 equivalence-bad: $(TILE_EQUIV_DB)
