@@ -87,7 +87,7 @@ tile-equivalence: $(TILE_EQUIV_DB)
 cluster-equivalence: $(CLUSTER_EQUIV_DB)
 	$(call eqcheck-inputs,cluster,cluster,$<,$(CLUSTER_RTL),$(LIB_SLOW) $(CLUSTER_MACRO_LIBS),$(dir $(CLUSTER_NETLIST)))
 	@cp $(CLUSTER_MACRO_LIBS) $(EQUIVALENCE_BUILD)/cluster/in/
-	$(call eqcheck-job,cluster,cluster,clk reg_clk,$(LIB_SLOW) $(addprefix in/,$(notdir $(CLUSTER_MACRO_LIBS))),echo "control_rule: off"; echo "reset: {rst_n: 0, reg_rst_n: 0}"; echo "reset_cycles: 6";)
+	$(call eqcheck-job,cluster,cluster,clk reg_clk,$(LIB_SLOW) $(addprefix in/,$(notdir $(CLUSTER_MACRO_LIBS))),echo "control_rule: off"; echo "reset: {rst_n: 0$(comma) reg_rst_n: 0}"; echo "reset_cycles: 6";)
 	$(call eqcheck-run,cluster,$(call pending-or-fail,cluster))
 
 # The tile's netlist with one AND gate turned into an OR, which the proof must find
