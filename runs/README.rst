@@ -304,6 +304,16 @@ Tile
      - none
      - 0
      - 180.0 x 78.84, 53.0%
+   * - T21
+     - the tile of CI at c34fbe7 from a clean checkout, the committed flow
+       of T20q with the tile's earliest input arrivals
+     - routed, abstract, equivalence proved
+     - -247.7 routed
+     - -32.9
+     - +3.2 (shift -25.3)
+     - none
+     - 0
+     - 180.0 x 78.84, 53.0%
 
 Cluster
 -------
@@ -525,6 +535,29 @@ parasitics.
      - 12%, 36,251, 250%
      - 
      - 
+   * - C14
+     - T19's clock-tree view (180 x 67.5), 751.9 x 259.2
+     - the flow of 65c463e from a clean build, routed for 30 minutes; the
+       cluster's first whole sign-off run (record C14)
+     - -257.0 sign-off
+     - -207.9
+     - 
+     - -196.6 sign-off
+     - 15%, 41,377, 241%
+     - 304,414
+     - 
+   * - C15
+     - T21's clock-tree view (180 x 78.84)
+     - the cluster of CI at c34fbe7 from a clean checkout, routed for 12
+       minutes; its rerun with the SRAM clocks on ungated leaves proved
+       equal to the RTL (194,191 router violations)
+     - -1,217.6 routed
+     - -3,689
+     - 76,376, 53.4%
+     - -192.9
+     - 14%, 25,500, 224%
+     - 196,956
+     - 
 
 Records
 -------
@@ -574,3 +607,5 @@ Records
      - the tile routed at 53%
    * - ``C13.rst``
      - the late hold in few places, and a placer that buffers late
+   * - ``C14.rst``
+     - the first whole sign-off runs of both levels
