@@ -297,7 +297,7 @@ Tile
    * - T20q
      - shallow arbiter band over three lanes, lane columns, padded crossbar,
        density 0.6, outline at 53%
-     - routed, GDS, abstract, sign-off groups
+     - routed, GDS, abstract, whole sign-off run (record C14)
      - -233.2 routed (-223.8 sign-off)
      - -48.2
      - +4.1
