@@ -32,6 +32,12 @@ at `65c463e`) and run C15 (the cluster of CI at `c34fbe7`); bench figures from
 is in `runs/README.rst`. Placement figures elsewhere in `runs/` are estimates
 on ideal clocks.
 
+CI of `43af793` passed from a clean checkout with an empty home folder in 26
+minutes (1,573 s). It read the same tile figures, the cluster at setup
+-1,241.7 ps and hold -177.2 ps with 194,191 router violations after 12
+minutes of routing, and proved both routed netlists equal to their RTL (tile
+in 102 s, cluster in 16 s).
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 0.952 ns, setup and hold met at SS and FF in both modes | tile: setup -223.8 ps at SS in sign-off (-247.7 ps in T21's flow summary), hold +0.8 ps, shift hold -25.3 ps in T21; cluster: setup -1,217.6 ps at SS, hold -192.9 ps at FF (flow summary) | T20q, T21, C15 |
