@@ -31,15 +31,17 @@ set_input_delay {*}$outside -max [expr {0.35 * $period}] [get_ports {instr[*] in
 # lead the mean by the SRAM branch's skew, still at least 5% of the period.
 set_input_delay {*}$outside -min [expr {0.05 * $period}] [get_ports {instr[*] instr_valid}]
 
-# Cluster hold, the OR of all hold requests at the spine center. The input
-# budget is 80%, not the first split's 65%, corrected from the cluster's placed
-# timing of run C12.
-set_input_delay {*}$outside -max [expr {0.80 * $period}] [get_ports hold]
-# The earliest hold is a hold_req flop's clock-to-output and the OR, at
-# least 4% of the period at FF.
+# Cluster hold, a register at the spine center whose next value the hold
+# requests of cycle n-1 decide, so it has the cycle's first half to reach the
+# far tiles and the tile has the second half for its clock gate enables.
+set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports hold]
+# The earliest hold is the center register's clock-to-output and the wire to
+# the nearest tile, at least 4% of the period at FF.
 set_input_delay {*}$outside -min [expr {0.04 * $period}] [get_ports hold]
-set_output_delay {*}$outside -max [expr {0.85 * $period}] [get_ports hold_req]
-set_output_delay {*}$outside -min 0 [get_ports hold_req]
+# The hold requests, for an issue cycle and for a held one, leave a flop or
+# one multiplexer of flops, and the center register has the rest of the cycle.
+set_output_delay {*}$outside -max [expr {0.80 * $period}] [get_ports {hold_req[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {hold_req[*]}]
 
 # Exchange: import words in, lane results out. The import words arrive at
 # 65%, not the first split's 50%, corrected from the cluster's placed timing

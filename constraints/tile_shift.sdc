@@ -34,5 +34,5 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set functional_inputs [get_ports {instr[*] instr_valid hold import_word[*] cfg_valid cfg_addr[*] cfg_data[*] rst_n}]
 set_input_delay {*}$outside -max [expr {0.50 * $period}] $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
-set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {hold_req result[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {hold_req result[*]}]
+set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {hold_req[*] result[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {hold_req[*] result[*]}]

@@ -351,11 +351,10 @@ found sound.
        so no split of the budget closes the loop: it needs about 143 ps out of
        the tile, 660 ps in the cluster and 210 ps in the tile.
      - serious
-     - None yet. Deciding the passes one stage earlier (a ``hold_req`` registered
-       a cycle before the word reaches R) and registering the OR at the spine
-       centre would close it, but it changes the architecture and needs its
-       own review. Until then the tile's and the cluster's timing list it.
-     - Tile timing after the tree at SS, flat timing of the loop. Open.
+     - The registered hold below: the tile decides its passes in a D stage
+       and sends two request flags for the next cycle, and ``hold`` is a
+       register at the spine centre, in at 50%.
+     - Tile timing after the tree at SS, flat timing of the loop.
    * - R29
      - ``import_word`` at 65% and ``instr`` at 35% meet at placement but miss by
        159 and 163 ps after the tree, because every tile input had a minimum
@@ -372,12 +371,11 @@ found sound.
        east queue in one cycle, and a cluster placement reads -189 ps on 186
        ends into ``u_east_transmit``.
      - serious
-     - None yet. A centre register for the transmit words, loaded like the
-       import words, with the push into the edge queue a cycle later, needs
-       one more queue entry and a new full-rate argument for R22, and adds a
-       cycle of link latency at the ports.
+     - The T stage below: the exchange multiplexers read only the transfer
+       registers at the centre, so the push into the edge queue starts at a
+       register, and the queue and its full-rate argument stay as they are.
      - ``+test=link`` with random ``ready`` and a measured streaming rate;
-       flat timing of the transmit paths. Open.
+       flat timing of the transmit paths.
    * - R31
      - The MBIST compares are local, but the clear of the fail bits, the fail
        bits into MBIST_PASS and the fail bits into the read data still span
@@ -385,10 +383,9 @@ found sound.
        -39 ps on them, and nothing tests that MBIST_PASS includes the last
        compare.
      - minor
-     - None yet. A clear per SRAM group, a registered any-fail bit per group
-       and a registered copy for register reads, with the cycle counts that
-       follow in the specification.
-     - ``+test=mbist`` with a fault armed only for the last read. Open.
+     - A clear per SRAM group, a registered any-fail bit per group and a
+       registered copy for register reads, with the counts of R37.
+     - ``+test=mbist`` with a fault armed only for the last read.
    * - R32
      - The taller die proposed for the bump rows puts all its growth in the
        spine, so the lower tiles keep one bump row inside and each tile to
@@ -406,3 +403,104 @@ found sound.
      - The plan now states one core period for the request and read data and
        about 20% SLVT from T19 and C12, and R15 says 20 operand registers.
      - The sign-off sdc check, the SLVT share script.
+
+A registered hold and a two-stage exchange
+------------------------------------------
+
+R28, R30 and R31, and the placement misses of the exchange, the fetch-valid
+flag and the core reset, led to a change of the pipeline. The tile gains a D
+stage between F and R, and its ``hold_req`` becomes two flags for the next
+cycle, one for an issue cycle and one for a held cycle. ``hold`` is then a
+register at the spine centre that picks between them. The cluster gains a T
+stage that captures every lane result beside the exchange, so that E reads
+only registers at the centre. A fifth pass read only the requirements, the
+plan, the specification and the proposed change, and worked the request
+flags for every mix of tiles in passes, back-to-back conflicts, a last pass
+meeting a cluster hold, the first cycles of a run, the drain, queue pops and
+arrivals at T and E, resets during a hold, MBIST and the budgets of every
+path that the change moves.
+
+The hold requests against the pass states in every mix of tiles, the pattern
+of back-to-back two-pass words, the run start, the drain of seven cycles with
+``1 + P(a+8)`` issue cycles per run, the dependency distances (bypass ``a+1``,
+bank ``a+2``, import ``a+4``), the transmit queue at full rate, the core reset
+with the tiles one clock late, the register reset, the MBIST clear and the
+scan chain lengths were found sound. The recomputed budgets close with
+margin on the hold requests into the centre register (+341 ps), the
+registered hold to the tiles (+58 ps at 50%), the transfer registers
+(+480 ps), the exchange multiplexers, the import words (+274 ps at 65%) and
+the link transmit words (+133 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R34
+     - The change said that the hold requests never depend on ``instr`` in
+       their own cycle. They do: a word that needs two passes, in F at
+       ``k+1``, must set ``hold_req[0]`` at the end of ``k+1`` so that the
+       centre register raises ``hold`` for its second pass, and with only
+       the D word's flag the word would leave R after one pass. The F cone
+       from ``instr`` to the flag is the tile's old worst path (T18 -18 ps,
+       T19 -41.6 ps), when the fetch-valid flag qualified every slot first.
+     - serious
+     - F computes only the flag (present bits, three or more per bank, OR
+       over the banks) into an internal register, with fetch-valid and the
+       op decode applied last, and ``hold_req[0]`` is that register or one
+       multiplexer of flops, at 80% out. A further stage in front of the flag
+       was weighed and not taken, since it costs an eighth drain cycle per
+       pass.
+     - Tile placement at SS, the F path; ``+test=conflict`` with two-pass
+       words right after one-pass words in every tile.
+   * - R35
+     - Head registers that keep their value under ``hold`` are stale after
+       a hold. The east receive queue is empty, the E word selects its head,
+       a beat arrives in the held cycle and counts a cycle later, and E then
+       reads the head that was loaded before the beat came. A vector beat
+       counts from the cycle after it is accepted, so the vector head must
+       already hold it then.
+     - serious
+     - The head registers load in every cycle, held or not, with the head
+       of the next cycle. An entry stays in storage until it is popped, so
+       queue depths and the ``rx_ready`` rule are unchanged, and the vector
+       head takes an arriving beat directly when its queue is empty or its
+       last entry is popped in that cycle.
+     - ``+test=link`` and ``+test=load`` with beats arriving while the word
+       that needs them waits.
+   * - R36
+     - The change said that link and result beats leave one cycle later. E
+       moves from F+3 to F+5, so they leave two cycles later relative to
+       the word's fetch.
+     - minor
+     - The interface and the model use two.
+     - ``+test=link``, ``+test=observe``.
+   * - R37
+     - The MBIST counts were left to the RTL.
+     - minor
+     - The specification derives them: the last compare at ``c+2562``, the
+       group's any-fail bit at ``c+2563`` and MBIST_PASS at ``c+2564``, so
+       MBIST_BUSY is high for 2,564 cycles.
+     - ``+test=mbist`` with a fault armed only for the last read.
+   * - R38
+     - Fetch-valid copies beside each tile's SRAM group may miss: from lane
+       0's SRAM, whose clock can come 99 ps late, to the near end of tile 3's
+       or tile 7's group is 547 to 640 um, 676 to 954 ps against 922.
+     - minor
+     - Each copy is placed on the way to its tile, about 450 um from lane 0,
+       by the placer's timing weights; the SRAM clocks hang on the register
+       tree (C14).
+     - Cluster placement at SS, the fetch-valid paths.
+   * - R39
+     - Throughput, sizing and power were not derived again. Two more drain
+       cycles alone take the smallest lane share from 89.1% to about 88.3%,
+       before the schedule stretches for the later imports, and the change
+       adds about 1,800 cluster flops.
+     - minor
+     - The generator schedules imports at distance four and counts seven
+       drain cycles; the throughput run measures the share.
+     - ``+test=throughput``; the grid note.

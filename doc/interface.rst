@@ -238,7 +238,10 @@ Result port
 
 In the dump at the end of each pass, every enabled observe pair writes one
 beat into the result queue, pair 0 first (specification, section Observe unit
-and result queue). The port sends the queue head.
+and result queue). The port sends the queue head. The beats enter the queue at
+the edge that ends the dump, whose issue cycle after the pass's END word the
+specification gives in section Sequencer, so with an empty queue
+``result_valid`` rises in the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +269,10 @@ Each direction is a 64-bit valid/ready channel to the neighbor cluster on
 ``clk``. A beat carries word 0 in bits 31:0 and word 1 in bits 63:32. The
 queues behind the ports and their ``rx_ready`` rule are described in the
 specification, section Neighbor links, and the program pushes, reads and pops
-them through the exchange (specification, section Exchange).
+them through the exchange (specification, section Exchange). A beat enters its
+transmit queue at the end of the sending word's E stage, whose issue cycle
+the specification gives in section Pipeline, so with an empty queue
+``tx_valid`` rises in the next cycle.
 
 Clusters are not in lock step, and a receive that waits for a beat holds the
 whole cluster. A pair of programs is free of deadlock when, in each direction:
@@ -420,7 +426,8 @@ core reset.
      - CONFLICT_CYCLES
      - R
      - 0
-     - bits 31:0, of those, cycles in which some tile's ``hold_req`` is high
+     - bits 31:0, of those, cycles in which some tile's R word is in a pass
+       before its last
    * - 0x009
      - PASS_DONE
      - R
@@ -443,7 +450,8 @@ does not list. Writes to read-only registers and to unmapped addresses are
 ignored, and every access is acknowledged.
 
 The four counters wrap. The cycle counters count only while RUNNING is set,
-and PASS_DONE counts each dump. An accepted RUN clears all four at the edge at
+and PASS_DONE counts each dump. The specification gives RUN_CYCLES for a
+whole run in section Sequencer. An accepted RUN clears all four at the edge at
 which RUNNING rises, so they keep the figures of the last run until the next
 RUN or a core reset. The fail bits in MBIST_FAIL and MBIST_FAIL_HIGH behave as
 the specification describes in section Memory BIST.
@@ -637,8 +645,11 @@ register or queue in one cycle or one write, with the outcome.
      - One bank read serves both.
    * - Bank write in X and read of the same entry in R
      - The reader takes the bypass, so it sees the new value.
-   * - Counter or STATUS read during a run
+   * - Counter or STATUS read during a run or MBIST
      - Returns the value in the core cycle in which the access is carried out.
+   * - MBIST_FAIL or MBIST_FAIL_HIGH read during MBIST
+     - Returns the fail bits one cycle late, as the specification describes in
+       section Memory BIST.
    * - END in lane 0 with work in other lanes at that address
      - The other lanes' words execute normally, selects and pops included.
    * - ``reg_req`` raised before the core's acknowledge of the last access has

@@ -68,15 +68,15 @@ scan and test ports have no functional timing and go on the north edge.
    * - Item
      - Count
    * - Pins on the spine edge (``instr`` 320, ``result`` 160,
-       ``import_word`` 64, ``cfg_*`` 38, ``instr_valid``, ``hold_req``,
-       ``hold``, ``clk``, ``rst_n``), placed in T15
-     - 587
+       ``import_word`` 64, ``cfg_*`` 38, ``instr_valid``, ``hold_req`` 2,
+       ``hold``, ``clk``, ``rst_n``)
+     - 588
    * - M5 tracks along 180 um at 0.048 um
      - 3,750
    * - Tracks under the M5 power straps (*estimate*)
      - about 170
    * - Tracks needed at one pin every second track
-     - 1,174 (a third of the free tracks)
+     - 1,176 (a third of the free tracks)
 
 The order of the pins along this edge is written once, in
 ``floorplan/spine_order.tcl``, and the tile's pin placement and the cluster's
@@ -173,16 +173,16 @@ subtracts a setup uncertainty of 30 ps.
      - 619 ps
    * - ``hold_req``
      - out
-     - 1
-     - output delay 85%
-     - 
-     - 143 ps
+     - 2
+     - output delay 80%
+     - 762 ps
+     - 190 ps
    * - ``hold``
      - in
      - 1
-     - input delay 80%
-     - 619 ps after ``hold_req``
-     - 190 ps
+     - input delay 50%
+     - 476 ps
+     - 476 ps
    * - ``result``
      - out
      - 160
@@ -202,95 +202,141 @@ subtracts a setup uncertainty of 30 ps.
      - 476 ps
      - 476 ps
 
-The first split gave ``hold`` 65%, ``result`` 80% and ``import_word`` 50%. The
-cluster's placed timing moved ``hold`` to 72% and ``result`` to 88%, and run
-C12 moved ``hold`` to 80% and ``import_word`` to 65%. The tile's bank write
-gates do not wait for ``hold`` (bank writes of the held X word repeat during
-a hold, which changes nothing visible), which is what lets the tile accept
-the later ``hold``. In T19 ``hold`` reaches the last of its 17 clock gate
-enables with 1.4 ps to spare at placement, and ``hold_req`` leaves from an x2
-flop and an x6 port buffer at its pin at 79 ps.
+The cluster's placed timing set ``result`` at 88%, and C12 set
+``import_word`` at 65%. The two ``hold`` budgets follow from the hold loop
+below. The tile's bank write gates do not wait for ``hold`` (bank writes of
+the held X word repeat during a hold, which changes nothing visible), so in
+the tile ``hold`` reaches only clock gate enables, 52 of them in T20q. Both
+``hold_req`` bits come from flops, which the placer may set beside the
+arbiter rather than at their pins, since F's flag ends at the first of them.
+In T19 such a flop at its pin with an x6 port buffer drove the pin at 79 ps.
 
 ``instr``. The SRAM's clock-to-output is 218 ps in the kit's model, which is
 typical only, so we add 10% (240 ps). The read data then needs a buffer and
 about 20 um of wire to the tile pin, about 60 ps, so the word arrives at about
-300 ps (*estimate*). The tile keeps 589 ps after the uncertainty for the F
-stage. This is the tile's worst path: in T15 ``instr`` to ``hold_req`` misses
-by 64.1 ps, with some 270 ps spent distributing each specifier bit to the
-compares of its bank before the logic starts. C10 sees the SRAM-to-tile paths
-miss by up to 140 ps over the single 20 um wire, because the tile view it read
-carried that tile's own misses to its pins.
+300 ps (*estimate*). The tile keeps 589 ps after the uncertainty for F, which
+only registers the word and flags a bank with three or more distinct reads.
+The rest of the arbiter works in D from the registered word. ``instr_valid``
+comes from a register copy of the fetch-valid flag for each tile, which
+splits the way from lane 0's SRAM to the far tiles (about 620 um in C13o) into
+two cycles, and placement puts each copy where both legs fit.
 
-``hold``. The loop starts at a tile's ``hold_req`` flop, runs to the OR of the
-eight requests, and returns to every tile, where ``hold`` reaches the clock
-gate enables of the pipeline. The OR is placed midway between the outer tiles'
-``hold`` pins, so the longest request and the longest branch are each half the
-span of those pins, 3 x 182.4 / 2 = 273.6 um along x, and about 330 um with
-the way to the spine centre (C4). ``hold_req`` leaves the tile at 15% of the
-period and ``hold`` must arrive at 80% (72% until C12).
+``hold``. The hold is a register at the spine centre, with copies beside it
+that share its next value, one for the tiles and one for each other group of
+loads. Its next value is the OR of the tiles' 16 request bits and the cluster's
+conditions, picked by the register's own output (specification, section
+Register banks, arbiter and hold). The loop therefore takes two cycles. In the
+first, a request leaves its tile by 20% of the period and crosses up to 380 um
+to the centre. In the second, ``hold`` leaves the centre early, reaches every
+tile by 50%, and the tile uses the other half to fan it out to its clock gate
+enables.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the cluster's 543 ps at 72% (*estimate*)
-     - ps
-   * - 660 um of wire on M6 and M7 with repeaters, 50 ps per 100 um
-     - 330
-   * - OR of eight ``hold_req`` and the cluster's hold flop
-     - 40
-   * - OCV of 5% on the clock branches, both sides
-     - 29
-   * - Setup uncertainty
-     - 30
-   * - Total
-     - 429
+   * - Cycle, point on the loop
+     - Arrival (ps)
+     - Required (ps)
+   * - First, the far tile's ``hold_req`` at its pin
+     - 79 (T19)
+     - 190
+   * - First, the far request at the spine centre
+     - 404 (C13o)
+     - 
+   * - First, the next value at the centre registers, after the OR and
+       select
+     - about 465 (*estimate*)
+     - 922
+   * - Second, ``hold`` at the far tile's pin
+     - about 350 (*estimate*)
+     - 476
+   * - Second, ``hold`` at the last of the tile's clock gate enables
+     - 693 (T20q)
+     - 755
 
-The estimate leaves 114 ps, but placement reads the buffered M6 wire at about
-0.95 ps per um with coupling, nearly twice the estimate. In C4 the far tile's
-``hold_req`` leaves at 126 ps and the loop needs about 880 ps against the
-691 ps required, so it misses by 188 ps. Every 9.6 um of tile width adds
-28.8 um of loop, about 27 ps. In C12, still at 72%, tile 7's ``hold_req``
-leaves at 147 ps, reaches the OR at 381 ps after about 330 um on M6 and M7,
-leaves the OR and its buffers at 510 ps and reaches tile 3 at 811 ps against
-712 ps required, and the loop misses by 91 to 137 ps. The tile now takes
-``hold`` at 80% (T19), which gives the cluster 76 ps more, and ``hold_req``
-leaves 12 ps earlier. Whether that closes the loop is open until the cluster
-is placed with the T19 tile.
+The first cycle has more than 400 ps to spare. In the second, the copy for
+the tiles starts at its register's clock-to-output, about 50 ps, and crosses
+up to 380 um at the 0.7 ps per um that C12's request showed (147 to 381 ps
+over about 330 um), which brings ``hold`` to the far tile at about 350 ps. In
+the tile, the gates' clock arrives 167 ps before the registers' mean (T20q),
+so the enables need ``hold`` by 952 - 167 - 30 = 755 ps. T20q takes 217 ps
+from the pin to the last enable, gate setup included, since it missed by
+223.8 ps with ``hold`` at 80%. At 50% the last enable sees ``hold`` at
+693 ps, 62 ps early. The other copies drive
+the SRAM groups' address selects and gates and the spine's units, each a path
+from a register at the centre that has the whole cycle less its gate's early
+clock.
 
-``result``. The tile keeps 114 ps, 84 ps after the uncertainty. The result
+Exchange. A lane result takes two cycles to its destination. In T it leaves
+the tile's result flop, crosses up to 380 um to the spine centre and loads one
+of 40 transfer registers of 32 bits there. In E the owner's select picks it
+from the transfer and head registers through a 48:1 AND-OR into the
+destination. The transfer and head registers, the E-stage selects, the observe
+registers, the hold registers and the cycle counters are set down in the band
+between the SRAM rows within 100 um of the spine centre, next to the
+multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle, path
+     - Needs (ps)
+     - Has (ps)
+   * - T, result flop to the tile pin
+     - 114
+     - 114 (88%)
+   * - T, up to 380 um to the transfer register, at 1.0 to 1.4 ps per um (C12)
+     - 380 to 532
+     - 808 after the uncertainty
+   * - E, transfer register through the AND-OR to a destination at the centre
+     - about 540 to 690 (*estimate*)
+     - 922
+   * - Next cycle, import register to the tile's ``import_word`` pin
+     - 
+     - 619 (65%)
+
+The tile keeps 114 ps for ``result``, 84 ps after the uncertainty. The result
 flops sit in notches at their pins, sized with their port buffers, and hold the
 result as its complement, so each pin is driven by the flop's QN through the
-port buffer. In T19 the worst result pin meets by 17.7 ps. The cluster's 838 ps
-carry the exchange. The import and observe registers, the E-stage selects and
-the cycle counters are set down in the band between the SRAM rows within
-100 um of the spine centre, each tile's import registers in the quarter on
-its own side, so a lane result crosses at most about half the spine, and the
-multiplexers gather between x = 250 and 500 um. Each import word and observe
-pair loads through a clock gate opened by the owner's load outside a hold, so
-the late hold reaches 20 gate enables. In C12 the results still miss at the
-exchange registers by up to 154 ps (352 ends), because placement reads the
-repeated wire at 1.0 to 1.4 ps per um, and the global route reads them at
--750 ps through the detours of its overflow around the exchange. Holding the
-results and import words to M6 and M7 made placement 22 ps worse (C12i).
-Result, import word and operand span two cycles over up to 740 um, which
-closes only at about 0.8 ps per um of wire. The remaining fix is a register
-stage in the exchange, which changes the architecture.
+port buffer. In T19 the worst result pin meets by 17.7 ps. T then has about
+270 ps to spare even at the slowest wire that placement has read. For E, C13o
+read the whole way from the result flops to the exchange registers at the
+centre in one cycle, missing by up to 211 ps (about 1,130 ps from the clock).
+Taking off the tile's 114 ps and the wire to the centre, and adding 50 ps of
+clock-to-output, leaves 540 to 690 ps for E.
 
-``import_word``. The import registers stand at the spine centre (C12), so the
-words reach the tile at 65%. Each bit feeds all 20 operand registers, so the
-import words skip the operand crossbar and join at the last gate before each
-operand register, where a registered select per word and slot waits for them.
-In T19 the fan-out across the tile takes about 160 ps and the last two gates
-about 115 ps, and the worst bit meets by 7.0 ps.
+The import registers are left free for placement to put between the
+multiplexers and their tile, so that the rest of E and the next cycle share
+the way out. With the import registers at the centre, C13o read their paths
+to ``import_word`` at -87 to -151 ps against 50%, which is 56 ps to -8 ps
+against 65%. A short move toward the tile closes that leg from E's spare
+time. Each bit of an import word feeds all 20 operand registers, so the import
+words skip the operand crossbar and join at the last gate before each operand
+register, where a registered select per word and slot waits for them. In T19
+the fan-out across the tile takes about 160 ps and the last two gates about
+115 ps, and the worst bit meets by 7.0 ps. Each import word and observe pair
+loads through a clock gate opened by the owner's load outside a hold.
+
+The link transmit words take the same way. Their push into the edge transmit
+queue in E starts at the transfer registers and carries the AND-OR and up to
+about 375 um to the queue at the die's end, without the way from the tile.
+
+Other spine paths. Each tile takes the core reset from a register beside it,
+and the FORCE copies do the same, so the reset synchronizer's output has a
+whole cycle to reach the eight tiles. MBIST keeps each SRAM group's compares,
+fail bits, their clear and an any-fail bit beside the group, and register
+reads of the fail bits come from a registered copy, so no MBIST path crosses
+the spine in one cycle.
 
 Clocks
 ------
 
 ``clk`` enters on the west edge at the height of the spine. Its trunk runs on
 M6 to the spine centre (about 375 um), since M7 runs vertically, and the tree branches there to the
-eight tiles, the two SRAM rows and the spine logic. The hold loop, the
-exchange and the SRAM-to-tile paths all start and end below that branch
-point, which keeps their uncommon clock paths short. Each tile's ``clk`` pin
+eight tiles, the two SRAM rows and the spine logic. The hold and transfer
+registers sit beside that branch point, and both cycles of the hold loop and
+of the exchange, like the SRAM-to-tile paths, start and end below it, which
+keeps their uncommon clock paths short. Each tile's ``clk`` pin
 is driven early by the tile's own insertion delay, taken from its timing view,
 so that the tile's registers and the spine's registers see the clock at the
 same mean time. Clock gating is per tile, with ``test_mode`` as the test
@@ -451,7 +497,8 @@ The cluster has 40 scan ports, so the tile keeps four chains.
      - about 2,000 (8,050 scan flops in T15)
    * - 7 on the cluster's ``clk`` flops
      - ``scan_in[38:32]``
-     - about 510 (about 3,560 flops, *estimate*)
+     - about 770 (about 5,400 flops with the transfer, head, hold, reset and
+       MBIST registers, *estimate*)
    * - 1 on the ``reg_clk`` flops
      - ``scan_in[39]``
      - about 80
@@ -499,25 +546,23 @@ owner lane's exchange select and costs no slot.
 
 A value with several readers in one tile is copied once. The schedule
 stretches the 195 instructions per lane by the input start-up (a vector word
-is usable four words after its select), the tail of the critical path and the
+is usable five words after its select), the tail of the critical path and the
 slots left idle where no ready gate fits the bank ports. That leaves about 50
-words of margin below 256. With the drain of five cycles per pass a lane
-issues in about 89% of the cycles, and ``+test=throughput`` measures 89.1% for
-the lane that issues least. The copies of seed 1 need about 8 import loads per
-issue cycle, half of the 16 import words.
+words of margin below 256. With the drain of seven cycles per pass a lane
+issues in about 88% of the cycles (*estimate*), and ``+test=throughput``
+reports the share of the lane that issues least. The copies of seed 1 need
+about 8 import loads per issue cycle, half of the 16 import words.
 
 Open points
 -----------
 
 * The tile does not route at 64% (T17b): the arbiter region gathers the
   specifier bits of all five lanes, and only M2 to M5 carry signals.
-* The exchange misses by up to 154 ps at placement and 750 ps on global
-  routes (C12), with its registers at the spine centre. Closing it needs
-  faster long wires than placement reads, or a register stage in the
-  exchange, which changes the architecture.
-* The hold loop misses by 91 to 137 ps at 72% (C12); the tile now takes
-  ``hold`` at 80%.
-* The tile misses on its F path by up to 41.6 ps at placement (T19).
+* The D and T stages and the registered hold have not been placed yet, so
+  the margins of the hold loop and the exchange above are estimates from
+  C12, C13o and T20q.
+* The transfer and head registers add about 1,540 flops to the band around
+  the exchange, where C12's global route already overflowed.
 * Static drop is over 3% in every placement at the peak run's activity, and
   the upper tiles have only one bump row across them.
 * The cluster's detailed route stops with about 108,000 violations (C11c),

@@ -48,45 +48,71 @@ Pipeline
 --------
 
 All lanes of all tiles run in lock step from one program counter. An
-instruction passes through five stages. Latencies are counted in issue cycles,
-which are the clock cycles in which ``hold`` is low.
+instruction passes through seven stages, four of them in the tiles. Latencies
+are counted in issue cycles, which are the clock cycles in which ``hold`` is
+low. The table follows word ``a``, which is in F at issue cycle ``n``.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Issue cycle
      - Where
      - Work
    * - F
+     - ``n``
      - cluster and tile
-     - The SRAM word of each lane arrives with the fetch-valid flag. The tile's
-       arbiter counts the distinct register reads per bank and registers the
-       word (IR), the read schedule and the number of R cycles needed.
+     - The SRAM word of each lane arrives with the fetch-valid flag. The tile
+       registers the word and its valid flag, together with one bit that tells
+       whether the word needs more than one R pass.
+   * - D
+     - ``n+1``
+     - tile
+     - From the registered word, the arbiter finds the entries that each bank
+       reads, the number of R passes, the bypass matches against the word in R
+       and the slot controls, and registers them for R.
    * - R
+     - ``n+2``
      - tile
      - Bank read ports, the bypass and the import words fill the 20 operand
-       registers through the operand crossbar.
+       registers through the operand crossbar, in one or more passes.
    * - X
+     - ``n+3``
      - tile
      - Each lane evaluates its truth table, applies the force mask, writes its
        destination entry at the end of the cycle and loads its result
        register.
-   * - E
+   * - T
+     - ``n+4``
      - cluster
-     - The exchange loads each destination register from the source that its
-       owner lane selects. Queue pops and link pushes take effect at the end
-       of the cycle.
+     - Every lane result is copied into its transfer register beside the
+       exchange, and the queue heads that E will read are loaded into their
+       head registers.
+   * - E
+     - ``n+5``
+     - cluster
+     - The exchange loads each destination register from the transfer or head
+       register that its owner lane selects. Queue pops and link pushes take
+       effect at the end of the cycle.
    * - O
+     - ``n+6``
      - cluster
      - Each observe pair loaded in E is XORed and ORed into its detect
        accumulator.
 
-Word ``a`` in F at issue cycle ``n`` is in R at ``n+1``, X at ``n+2``, E at
-``n+3`` and O at ``n+4``. Its result can be used:
+A result of word ``a`` can be used:
 
 * by word ``a+1`` of any lane of the same tile through the bypass,
 * by word ``a+2`` and later from the register bank,
-* by word ``a+3`` and later of any tile through an import word.
+* by word ``a+4`` and later of any tile through an import word.
+
+For example, lane 2 of tile 1 (global lane 7) evaluates a gate in the word at
+address 20, and tile 6 needs the value. Import word 1 of tile 6 belongs to
+global lane 13, so lane 13's word at address 20 selects code 7. The selects of
+a word act on that word's own results, and the import word takes the value at
+the end of E of word 20. The first word of tile 6 that can read it is at
+address 24, while any lane of tile 1 can use it at address 21 through the
+bypass.
 
 Instruction word
 ----------------
@@ -141,7 +167,12 @@ data through the exchange.
 Exchange
 --------
 
-The exchange picks each source by a 6-bit select code.
+The exchange reads only registers that stand beside it at the spine centre.
+In T, each of the 40 lane results is copied from its tile's result port into a
+32-bit transfer register, and the two receive queues and the vector queue load
+their head registers with the head that E will read in the next cycle, which
+takes that cycle's pops into account. In E, each destination picks its source
+from these registers by a 6-bit select code.
 
 .. list-table::
    :header-rows: 1
@@ -149,13 +180,13 @@ The exchange picks each source by a 6-bit select code.
    * - Code
      - Source
    * - 0 to 39
-     - result register of global lane ``code``
+     - transfer register of global lane ``code``, which holds its result
    * - 40, 41
-     - east receive queue head, word 0 and word 1
+     - east receive head register, word 0 and word 1
    * - 42, 43
-     - west receive queue head, word 0 and word 1
+     - west receive head register, word 0 and word 1
    * - 44 to 47
-     - vector queue head, words 0 to 3
+     - vector head register, words 0 to 3
    * - 63
      - none
    * - 48 to 62
@@ -221,36 +252,71 @@ Each tile has ten banks of 16 entries x 32 bits, each with two read ports and
 one write port. Lane ``k`` writes only banks ``2k`` and ``2k+1``. Every lane
 may read every bank of its tile. Entries have no reset.
 
-The arbiter works on the 20 source specifiers of the word in F. Only the
+The arbiter decides in F only whether a word needs more than one R pass,
+which is the case when some bank has three or more distinct reads. Only the
 lanes whose op is EVAL or EVAL with force, in a word with fetch-valid high,
-read their specifiers, so NOP and END lanes never raise ``hold_req``.
-Specifiers that name the same entry are served by one read. The distinct entries of one
+read their specifiers, so NOP and END lanes never cause a second pass. The
+rest of the schedule is worked out in D from the registered word. Specifiers
+that name the same entry are served by one read. The distinct entries of one
 bank are ranked by entry number, and the entry of rank ``r`` is read in R pass
 ``r div 2`` on port ``r mod 2``. For example, a word that reads entries 9, 2,
 4 and 2 of bank 0 reads entries 2 and 4 in pass 0 and entry 9 in pass 1. An
 instruction whose busiest bank has ``m`` distinct reads needs
 ``P = max(1, ceil(m/2))`` R cycles, at most 8. Reads served by the bypass are
-still counted, since the arbiter does not compare against the instruction
-ahead.
+still counted, since F flags the word from its own specifiers alone.
 
-The tile's ``hold_req`` output is a flop. It is high in each cycle in which
-the tile's R instruction is in a pass before its last, so a word needing ``P``
-passes raises ``hold_req`` for ``P-1`` cycles. The cluster ORs the eight
-``hold_req`` outputs and its own hold conditions into ``hold``, which every
-tile and the sequencer apply in the same cycle.
+We write ``e(n)`` for the condition that a tile's R word is in a pass before
+its last in cycle ``n``, so a word needing ``P`` passes has ``e`` high for
+``P-1`` cycles. The cluster's ``hold`` is high in cycle ``n`` exactly when
+``e(n)`` is high in some tile or a cluster hold condition holds in cycle
+``n``, and every tile and the sequencer apply it in that same cycle.
 
-While ``hold`` is high, every pipeline register of the cluster keeps its value:
-F, R and X keep their words, and no result load, exchange load,
-link push or pop, vector pop, observe accumulation or result dump happens.
-Traffic at the ports goes on. Link receive beats and vector beats are
-accepted, the transmit queues and the result queue send their heads, and
-register accesses are carried out. The only pipeline registers that load
-during a hold are the conflicting tile's pass state and staging registers: the
-operands read in a pass before the last are kept in a staging register per
-slot, and all 20 operand registers load together in the issue cycle that ends
-the hold, from staging or from the crossbar. The operand registers that feed X therefore
-never change while X's word waits, and X's outputs and the bypass stay valid
-through the hold.
+``hold`` is the output of a register at the spine centre. Each tile must
+therefore give ``e(n+1)`` early in cycle ``n``, before the cluster knows
+whether cycle ``n`` will issue. It has two request outputs, one for each
+outcome, both driven from the tile's registers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - High in cycle ``n`` when the R word of cycle ``n+1`` will be in a pass
+       before its last, if
+   * - ``hold_req[0]``
+     - cycle ``n`` is an issue cycle
+   * - ``hold_req[1]``
+     - cycle ``n`` is held
+
+If ``e(n)`` is low, ``hold_req[0]`` is the more-than-one-pass flag of the word
+in D, and ``hold_req[1]`` is low because a held tile repeats its last pass. If
+``e(n)`` is high, the cluster holds in cycle ``n`` anyway, and both bits tell
+whether at least two passes remain after the current one. Neither bit
+depends on the tile's inputs in cycle ``n``. The flag of the word in D is the
+one that F worked out from ``instr`` in the cycle before, so the way from
+``instr`` through the flag into the requests is part of the F stage.
+
+At the end of cycle ``n`` the centre register loads, if ``hold`` is high, the
+OR of every tile's ``hold_req[1]`` and of the cluster conditions prepared for
+a held cycle, and if ``hold`` is low, the OR of every ``hold_req[0]`` and of
+the conditions prepared for an issue cycle (section Cluster hold conditions).
+Copies beside it share its next value, one for each group of loads. A second
+register at the centre follows the same rule with the tiles' bits alone. It
+is high exactly when some tile's ``e`` is high and drives CONFLICT_CYCLES.
+
+While ``hold`` is high, every pipeline register of the cluster keeps its value.
+F, D, R and X keep their words, the transfer registers keep their results,
+and no result load, exchange load, link push or pop, vector pop, observe
+accumulation or result dump happens. Traffic at the ports goes on. Link
+receive beats and vector beats are accepted, the transmit queues and the
+result queue send their heads, and register accesses are carried out. The
+head registers always hold the heads that E will read next, so they take in a
+beat that arrives during a hold. Besides them, only the hold registers, the
+tiles' hold request flops and pass state, and the conflicting tile's staging
+registers load during a hold. The operands read in a pass before the last are
+kept in a staging register per slot, and all 20 operand registers load
+together in the issue cycle that ends the hold, from staging or from the
+crossbar. The operand registers that feed X therefore never change while X's
+word waits, and X's outputs and the bypass stay valid through the hold.
 
 The word in X writes its destination entry in every held cycle as well. The
 value cannot change while X waits, and the only word that reads the entry in
@@ -265,7 +331,8 @@ Bypass
 ------
 
 An operand that names the destination entry of the EVAL in X of the same tile,
-with ``we`` set, takes that lane's X output instead of the bank port. The
+with ``we`` set, takes that lane's X output instead of the bank port. D finds
+these matches against the word in R, which is the word that will be in X. The
 one-cycle loop is operand register, truth table, force mask, bypass, crossbar,
 operand register.
 
@@ -281,11 +348,13 @@ and the pass goes on.
 
 After END, no valid word is fetched until END's observe pairs have been
 accumulated and dumped (the drain). With END in F at issue cycle ``n``, the
-dump is the issue cycle ``n+5``, and word 0 of the next pass is in F at
-``n+6``. Each pass therefore costs five issue cycles on top of its words. As
-an example, a run of ``P`` passes whose END sits at address ``a`` has
-``1 + P(a+6)`` issue cycles with RUNNING set, and RUN_CYCLES ends at that
-number plus HOLD_CYCLES.
+dump is the issue cycle ``n+7``, right after END's O stage, and word 0 of the
+next pass is in F at ``n+8``. Each pass therefore costs seven issue cycles on
+top of its words, and a run of ``P`` passes whose END sits at address ``a``
+has ``1 + P(a+8)`` issue cycles with RUNNING set. RUN_CYCLES ends at that
+number plus HOLD_CYCLES. For example, a program of ten words (END at address
+9) run for three passes without a hold ends with RUN_CYCLES at
+``1 + 3 x 17 = 52``.
 
 During a run the SRAMs are enabled in every cycle, held cycles and the drain
 included. In an issue cycle the address pins carry the next address. During a
@@ -329,9 +398,13 @@ beat that arrives or leaves during the cycle counts from the next cycle.
 * The dump of a pass while the result queue has fewer free entries than the
   enabled observe pairs.
 
-We compute the conditions one cycle ahead into a single cluster flop, so
-``hold`` is an OR of nine flops. The late ``hold`` only chooses between the
-values prepared for a held cycle and for an issue cycle.
+The centre register needs these conditions for the next cycle, so we compute
+them one cycle ahead for both outcomes of the current one. The word that will
+be in E next is the word now in T if the current cycle issues, and the word
+now in E if it is held. In the same way, the dump comes next if END is now in
+O and the cycle issues, or if the dump is now pending and the cycle is held.
+The register's own output picks the candidate, together with the matching
+request bit of every tile (section Register banks, arbiter and hold).
 
 Observe unit and result queue
 -----------------------------
@@ -384,9 +457,9 @@ captures address, write flag and write data into registers without reset and
 raises its internal request. The core takes the request through a two-flop
 synchronizer, carries out the access in one ``clk`` cycle and raises its
 acknowledge at the edge that ends that cycle. A read returns the register
-values of that cycle, and a write takes effect at that edge, so a command acts
-from the next cycle. The core holds its acknowledge until it sees the request
-fall.
+values of that cycle (the fail bits excepted, see Memory BIST), and a write
+takes effect at that edge, so a command acts from the next cycle. The core
+holds its acknowledge until it sees the request fall.
 
 The register side takes the acknowledge through its own two-flop
 synchronizer. At the edge after it sees it, the register side captures the
@@ -406,15 +479,20 @@ one operation per cycle, 2,560 in all (256 addresses, six elements, four of
 them with two operations per address). An operation reaches the SRAM pins one
 cycle after it is issued, and its read data is compared one cycle after that.
 
-MBIST_BUSY is therefore high for 2,563 cycles, from the cycle after the
-accepted MBIST command. MBIST_DONE is set at the edge at which MBIST_BUSY
-falls, and MBIST_PASS with it if no SRAM failed. An accepted MBIST clears
-MBIST_DONE and MBIST_PASS at its start. The fail bits clear one cycle later,
-since they stand beside their SRAMs along the whole spine. That is still
-before the first compare, and no register read can fall in between. A fail bit is set as
-soon as its SRAM miscompares, so while MBIST runs the fail bits show the
-failures found so far. They keep their value until the next accepted MBIST or
-a core reset.
+Each SRAM group (the five SRAMs of one tile) keeps its compares, its fail
+bits, their clear and an any-fail bit in registers beside it, and register
+reads take the fail bits from a registered copy. A fail bit is set as soon as
+its SRAM miscompares, so while MBIST runs the fail bits show the failures
+found so far. They keep their value until the next accepted MBIST or a core
+reset.
+
+MBIST_BUSY is high for 2,564 cycles, from the cycle after the accepted MBIST
+command. MBIST_DONE is set at the edge at which MBIST_BUSY falls, and
+MBIST_PASS with it if no SRAM failed, the last compare included. An accepted
+MBIST clears MBIST_DONE and MBIST_PASS at its start and the fail bits two
+cycles later, long before the first compare and before any register access
+can follow the command. A read of MBIST_FAIL or MBIST_FAIL_HIGH returns the
+fail bits of the cycle before the access.
 
 MBIST leaves every SRAM at zero, so the program must be loaded again
 afterwards. A core reset abandons MBIST and leaves the SRAMs partly
@@ -444,6 +522,16 @@ internal reset is released at the third edge that samples the pin high.
 ``load_ready`` and the two ``rx_ready`` outputs rise one cycle after that, the
 valids rise once their queues hold a beat again, and the register side can
 capture a ``reg_req`` at its first edge after the release.
+
+The tiles take the core reset one clock after the cluster's own registers,
+each through a register beside it, and so do the register groups out on the
+spine that act only behind a valid flag, such as the copies that carry FORCE
+writes to the tiles. This cannot be seen at the ports. On assertion, what a
+tile does in its extra cycle reaches the ports only through the cluster's
+pipeline, whose valid flags and queues are already cleared. On release, the
+tiles are out of reset before anything can reach them, because the earliest
+RUN or FORCE write is carried out at the third edge after the core's release
+(two synchronizer edges, then the access).
 
 * A core reset alone stops the sequencer and abandons MBIST. The queues,
   accumulators, import words, counters, force registers and status bits clear,
@@ -554,6 +642,8 @@ Test
 
 Both domains have full scan. Each tile has four chains, brought to cluster ports
 ``scan_in[4t+c]`` and ``scan_out[4t+c]``. The cluster's own flops form chains
-32 to 38 (``clk``) and chain 39 (``reg_clk``). In the ``shift`` mode
+32 to 38 (``clk``) and chain 39 (``reg_clk``). The D, transfer, head and
+hold registers and the reset registers beside the tiles are scan flops of
+these chains like every other register. In the ``shift`` mode
 ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz.
 Clock gates take ``test_mode`` as their test enable.

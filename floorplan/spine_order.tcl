@@ -34,7 +34,7 @@ proc spine_stretches {} {
     [list sram 1 [spine_bits instr 64 127]] \
     [list gap 2 [concat [spine_bits result 64 95] cfg_valid [spine_bits cfg_addr 0 4] [spine_bits cfg_data 0 15] clk rst_n]] \
     [list sram 2 [spine_bits instr 128 191]] \
-    [list gap 3 [concat instr_valid hold hold_req [spine_bits cfg_data 16 31]]] \
+    [list gap 3 [concat instr_valid hold [spine_bits hold_req 0 1] [spine_bits cfg_data 16 31]]] \
     [list sram 3 [spine_bits instr 192 255]] \
     [list gap 4 [concat [spine_bits import_word 32 63] [spine_bits result 96 127]]] \
     [list sram 4 [spine_bits instr 256 319]] \

@@ -11,11 +11,11 @@
 # 15,000 edges, and a cut of 10 to 12% gives about 1,600 cut edges. A value with
 # several readers in one tile is copied once, so the copies, input copies
 # included, come to about 1,700. That is 7,800 instructions, 195 per lane. The
-# schedule stretches this to about 205 words by the input start-up (a vector
-# word is usable four words after its select), the tail of the critical path and
-# the slots left idle where no ready gate fits the bank ports. That leaves 50
-# words of margin below 256, and with the drain of five cycles per pass every
-# lane issues in about 89% of the cycles. The summary line of each generated
+# schedule stretches this to about 208 words by the input start-up (a vector
+# word is usable five words after its select), the tail of the critical path and
+# the slots left idle where no ready gate fits the bank ports. That leaves 48
+# words of margin below 256, and with the drain of seven cycles per pass every
+# lane issues in about 88% of the cycles. The summary line of each generated
 # file gives the figures of that seed.
 
 import argparse
@@ -37,6 +37,12 @@ XSEL_VECTOR = 44
 SRC_UNUSED = 0xFF
 SRC_IMPORT = 0xF0
 TT_COPY = 0xAAAA
+
+# Pipeline distances in issue cycles: an import word selected in the E stage of
+# word a is read by word a + IMPORT_DISTANCE at the earliest, and END in F is
+# followed by DRAIN_CYCLES issue cycles before word 0 of the next pass.
+IMPORT_DISTANCE = 4
+DRAIN_CYCLES = 7
 
 OWNER_EAST_TX = 16
 OWNER_WEST_TX = 18
@@ -369,7 +375,7 @@ class Scheduler:
     def reserve_import(self, t, w, word, xsel, node):
         self.slot_used.add((t, w, word))
         self.words[word][2 * t + w].xsel = xsel
-        self.copies.setdefault((t, word + 3), []).append((w, node))
+        self.copies.setdefault((t, word + IMPORT_DISTANCE), []).append((w, node))
 
     # one address
 
@@ -403,8 +409,8 @@ class Scheduler:
             reads = {}
             candidates = [g for g in self.pool[t] if self.ready_word[g] <= word]
             candidates.sort(key=lambda g: (-self.height[g] - self.args.age_weight * (word - self.ready_word[g]), g))
-            reserve = len(self.copies.get((t, word + 1), [])) + len(self.copies.get((t, word + 2), [])) \
-                + len(self.copies.get((t, word + 3), [])) + 2
+            reserve = sum(len(self.copies.get((t, word + ahead), []))
+                          for ahead in range(1, IMPORT_DISTANCE + 1)) + 2
             for g in candidates[:64]:
                 if not lanes_free[t]:
                     break
@@ -619,9 +625,7 @@ def throughput(args):
             most = max([len(v) for v in banks.values()] + [0])
             worst = max(worst, (most + 1) // 2)
         conflicts += worst - 1
-    # END drain: the dump comes five issue cycles after END is fetched
-    drain = 5
-    share = min(issued) / (last + 1 + drain + conflicts)
+    share = min(issued) / (last + 1 + DRAIN_CYCLES + conflicts)
     observed = [r for r in scheduler.observed]
     summary = (f"// gates {len(gates)}, inputs {pis}, edges {edges}, cut {cut} "
                f"({100.0 * cut / edges:.1f}%), copies {scheduler.copy_count}, words {last + 1}, "

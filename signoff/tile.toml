@@ -9,19 +9,20 @@ sdc = ["constraints/tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/tile_shift.sdc"]
 
-# Tile port budgets, from the mean clock arrival. hold, import_word and result
-# are corrected from the first split by the cluster's placed timing of the
-# hold loop and of the exchange.
+# Tile port budgets, from the mean clock arrival. import_word and result are
+# corrected from the first split by the cluster's placed timing of the
+# exchange.
 [[timing.port]]
 name = ["instr*", "instr_valid"]
 modes = ["func"]
 input_pct = [5.0, 35.0]
 
-# Corrected from the cluster's placed timing of run C12
+# The hold is a register at the spine center (the registered hold of the
+# cluster specification), so it arrives by half the period.
 [[timing.port]]
 name = ["hold"]
 modes = ["func"]
-input_pct = [4.0, 80.0]
+input_pct = [4.0, 50.0]
 
 # Corrected from the cluster's placed timing of run C12
 [[timing.port]]
@@ -35,9 +36,9 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 
 [[timing.port]]
-name = ["hold_req"]
+name = ["hold_req*"]
 modes = ["func"]
-output_pct = [0.0, 85.0]
+output_pct = [0.0, 80.0]
 
 [[timing.port]]
 name = ["result*"]

@@ -78,12 +78,27 @@ package cluster_bench_pkg;
     bit instruction_beats_dropped = 1'b0;
     bit load_withdraw = 1'b0;
     logic [127:0] vectors_accepted [$];
+    bit stamp_load_beats = 1'b0;
+    longint load_beat_cycles [$];
 
     // result port and links
     int result_ready_percent = 100;
     int transmit_ready_percent [2];
     int receive_gap_percent [2];
     logic [63:0] receive_pending [2][$];
+    bit receive_withdraw = 1'b0;
+
+    // streamed links, followed cycle by cycle from the first beat on
+    bit stream_watch = 1'b0;
+    bit stream_started;
+    int stream_pushes_left;
+    int stream_occupancy [2];
+    bit stream_left_before [2];
+    int stream_holds;
+    int stream_cycles;
+    int stream_beats [2];
+    int stream_ready_cycles [2];
+    int stream_mismatches;
 
     // reset windows
     int quiet_violations = 0;
@@ -92,6 +107,7 @@ package cluster_bench_pkg;
 
     // register host
     real last_ack_time = 0.0;
+    real last_capture_time = 0.0;
     bit register_traffic = 1'b0;
     bit register_traffic_done = 1'b1;
 
@@ -116,6 +132,18 @@ package cluster_bench_pkg;
       checks++;
       if (ok) $display("CHECK ok [%s]: %s", test_name, message);
       else fail(message);
+    endfunction
+
+    // Core cycle n starts at the n-th rising edge of clk, counted from 0. The
+    // clock starts low, so edge n is at (n + 0.5) periods.
+    function longint cycle_at(real time_ns);
+      return longint'($floor(time_ns / clock_period_ns - 0.5));
+    endfunction
+
+    // The core carries out a register access in the cycle that starts at the
+    // second clk edge after the capture edge (two synchronizer edges).
+    function longint access_cycle();
+      return cycle_at(last_capture_time) + 2;
     endfunction
 
     // scoreboard
@@ -161,6 +189,7 @@ package cluster_bench_pkg;
 
     function void load_taken(logic [127:0] data);
       transfer_count[PORT_LOAD]++;
+      if (stamp_load_beats) load_beat_cycles.push_back(cycle_at($realtime) - 1);
       if (load_type_vector) begin
         model.vector_queue.push_back(data);
         vectors_accepted.push_back(data);
@@ -253,7 +282,11 @@ package cluster_bench_pkg;
         if (vif.east_tx_ready_drive != ready) vif.east_tx_ready_drive = ready;
         ready = ($urandom_range(99) < transmit_ready_percent[WEST]);
         if (vif.west_tx_ready != ready) vif.west_tx_ready = ready;
-        if (east_rx || !vif.east_rx_valid) begin
+        if (receive_withdraw) begin
+          vif.east_rx_valid = 1'b0;
+          if (!vif.loopback) vif.west_rx_valid_drive = 1'b0;
+          receive_withdraw = 1'b0;
+        end else if (east_rx || !vif.east_rx_valid) begin
           if (receive_pending[EAST].size() > 0 && $urandom_range(99) >= receive_gap_percent[EAST]) begin
             vif.east_rx_valid = 1'b1;
             vif.east_rx_data = receive_pending[EAST].pop_front();
@@ -272,6 +305,8 @@ package cluster_bench_pkg;
 
         east_tx = vif.east_tx_valid && (vif.loopback ? vif.west_rx_ready : vif.east_tx_ready_drive);
         west_tx = vif.west_tx_valid && vif.west_tx_ready;
+        if (stream_watch && !vif.loopback)
+          stream_step('{vif.east_tx_valid, vif.west_tx_valid}, '{vif.east_tx_ready_drive, vif.west_tx_ready});
         east_rx = vif.east_rx_valid && vif.east_rx_ready;
         west_rx = (vif.loopback ? vif.east_tx_valid : vif.west_rx_valid_drive) && vif.west_rx_ready;
         east_tx_data = vif.east_tx_data;
@@ -280,6 +315,57 @@ package cluster_bench_pkg;
         west_rx_data = vif.loopback ? vif.east_tx_data : vif.west_rx_data_drive;
       end
     endtask
+
+    // The transmit hold condition in the cycle-level form of the
+    // specification: a push waits while the queue's occupancy, counting a beat
+    // that left in the cycle before as still there, is the queue's depth.
+    function void stream_watch_start(int pushes);
+      stream_watch = 1'b1;
+      stream_started = 1'b0;
+      stream_pushes_left = pushes;
+      stream_holds = 0;
+      stream_cycles = 0;
+      stream_mismatches = 0;
+      for (int d = 0; d < 2; d++) begin
+        stream_occupancy[d] = 0;
+        stream_left_before[d] = 1'b0;
+        stream_beats[d] = 0;
+        stream_ready_cycles[d] = 0;
+      end
+    endfunction
+
+    function void stream_step(bit valid [2], bit ready [2]);
+      bit full;
+      if (!stream_watch) return;
+      if (!stream_started) begin
+        if (!valid[EAST] && !valid[WEST]) return;
+        stream_started = 1'b1;
+        stream_occupancy[EAST] = 1;
+        stream_occupancy[WEST] = 1;
+        stream_pushes_left--;
+      end
+      stream_cycles++;
+      full = 1'b0;
+      for (int d = 0; d < 2; d++) begin
+        if (valid[d] != (stream_occupancy[d] > 0)) begin
+          stream_mismatches++;
+          if (stream_mismatches <= 3)
+            fail($sformatf("streamed %s link: tx_valid %0d in cycle %0d of the stream, the hold rule gives %0d beats queued",
+                           d ? "west" : "east", valid[d], stream_cycles, stream_occupancy[d]));
+        end
+        if (stream_occupancy[d] + stream_left_before[d] >= TX_DEPTH) full = 1'b1;
+      end
+      if (stream_pushes_left > 0 && full) stream_holds++;
+      for (int d = 0; d < 2; d++) begin
+        bit leaves = valid[d] && ready[d];
+        stream_ready_cycles[d] += ready[d];
+        stream_beats[d] += leaves;
+        stream_occupancy[d] += ((stream_pushes_left > 0 && !full) ? 1 : 0) - (leaves ? 1 : 0);
+        stream_left_before[d] = leaves;
+      end
+      if (stream_pushes_left > 0 && !full) stream_pushes_left--;
+      if (stream_pushes_left == 0 && stream_occupancy[EAST] <= 0 && stream_occupancy[WEST] <= 0) stream_watch = 1'b0;
+    endfunction
 
     // reset windows
 
@@ -374,6 +460,9 @@ package cluster_bench_pkg;
       vif.reg_write = write;
       vif.reg_wdata = data;
       vif.reg_req = 1'b1;
+
+      // captured at the next rising edge when the port is idle
+      last_capture_time = $realtime + REGISTER_PERIOD_NS / 2.0;
       waited = 0;
       do begin
         @(register_fall);
@@ -451,6 +540,7 @@ package cluster_bench_pkg;
       load_withdraw = 1'b1;
       receive_pending[EAST].delete();
       receive_pending[WEST].delete();
+      receive_withdraw = 1'b1;
       pulse_reset(1'b1, 1'b0, RESET_NS);
       settle_core();
     endtask

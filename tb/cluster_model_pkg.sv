@@ -8,6 +8,17 @@ package cluster_model_pkg;
   localparam int EAST = 0;
   localparam int WEST = 1;
 
+  // issue cycles from END in F to word 0 of the next pass, less the END word itself
+  localparam int DRAIN_CYCLES = 7;
+
+  // words from an import select to the first word that reads the import
+  localparam int IMPORT_DISTANCE = 4;
+
+  // memory BIST, in core cycles
+  localparam int MBIST_OPERATIONS = 2560;
+  localparam int MBIST_BUSY_CYCLES = 2564;
+  localparam int MBIST_FAIL_READ_LAG = 1;
+
   class cluster_model;
 
     // program and architectural state
@@ -15,6 +26,7 @@ package cluster_model_pkg;
     logic [31:0] bank [TILES][BANKS][ENTRIES];
     bit bank_known [TILES][BANKS][ENTRIES];
     logic [31:0] result_register [GLOBAL_LANES];
+    logic [31:0] transfer_register [GLOBAL_LANES];
     logic [31:0] import_register [TILES][2];
     logic [31:0] force_mask [GLOBAL_LANES];
     logic [31:0] force_value [GLOBAL_LANES];
@@ -47,6 +59,7 @@ package cluster_model_pkg;
     function void reset_core();
       for (int g = 0; g < GLOBAL_LANES; g++) begin
         result_register[g] = '0;
+        transfer_register[g] = '0;
         force_mask[g] = '0;
         force_value[g] = '0;
       end
@@ -124,7 +137,7 @@ package cluster_model_pkg;
     function bit source_value(int code, output logic [31:0] value, inout bit starved);
       value = '0;
       if (code < GLOBAL_LANES) begin
-        value = result_register[code];
+        value = transfer_register[code];
         return 1'b1;
       end
       if (code >= XSEL_LINK_BASE && code < XSEL_LINK_BASE + 4) begin
@@ -155,6 +168,7 @@ package cluster_model_pkg;
       logic [31:0] saved_bank [TILES][BANKS][ENTRIES];
       bit saved_known [TILES][BANKS][ENTRIES];
       logic [31:0] saved_result [GLOBAL_LANES];
+      logic [31:0] saved_transfer [GLOBAL_LANES];
       logic [31:0] saved_import [TILES][2];
       logic [127:0] saved_vector [$];
       logic [63:0] saved_receive [2][$];
@@ -167,7 +181,7 @@ package cluster_model_pkg;
       // pipeline
       int fetch_address;
       bit fetching;
-      int r_address, x_address, e_address, o_address;
+      int d_address, r_address, x_address, t_address, e_address, o_address;
       logic [31:0] operand_r [GLOBAL_LANES][4];
       logic [31:0] operand_x [GLOBAL_LANES][4];
       logic [31:0] x_output [GLOBAL_LANES];
@@ -189,6 +203,7 @@ package cluster_model_pkg;
       saved_bank = bank;
       saved_known = bank_known;
       saved_result = result_register;
+      saved_transfer = transfer_register;
       saved_import = import_register;
       saved_vector = vector_queue;
       saved_receive[0] = receive_queue[0];
@@ -202,8 +217,10 @@ package cluster_model_pkg;
 
       fetch_address = 0;
       fetching = 1'b1;
+      d_address = -1;
       r_address = -1;
       x_address = -1;
+      t_address = -1;
       e_address = -1;
       o_address = -1;
       end_address = -1;
@@ -280,7 +297,7 @@ package cluster_model_pkg;
           end
         end
 
-        // E exchange, reading the result registers before X loads them
+        // E exchange, reading the transfer registers that T loaded
         foreach (import_load[t, w]) import_load[t][w] = 1'b0;
         transmit_push[0] = 1'b0;
         transmit_push[1] = 1'b0;
@@ -306,6 +323,7 @@ package cluster_model_pkg;
             bank = saved_bank;
             bank_known = saved_known;
             result_register = saved_result;
+            transfer_register = saved_transfer;
             import_register = saved_import;
             vector_queue = saved_vector;
             receive_queue[0] = saved_receive[0];
@@ -345,7 +363,9 @@ package cluster_model_pkg;
           for (int p = 0; p < 2; p++)
             if (pair_loaded_o[p] && pair_enable[p]) accumulator[p] |= pair_difference_o[p];
 
-        // end of cycle: X writes, E loads and pops
+        // end of cycle: T captures the result registers before X loads them,
+        // X writes, E loads and pops
+        transfer_register = result_register;
         if (x_address >= 0)
           for (int g = 0; g < GLOBAL_LANES; g++) begin
             w = program_words[g][x_address];
@@ -388,14 +408,16 @@ package cluster_model_pkg;
         o_address = e_address;
         pair_loaded_o = pair_loaded_e;
         pair_difference_o = pair_difference_e;
-        e_address = x_address;
+        e_address = t_address;
+        t_address = x_address;
         x_address = r_address;
         operand_x = operand_r;
-        r_address = -1;
+        r_address = d_address;
+        d_address = -1;
         if (fetching) begin
 
           most = 1;
-          r_address = fetch_address;
+          d_address = fetch_address;
           words_in_pass++;
           for (int g = 0; g < GLOBAL_LANES; g++)
             if (program_words[g][fetch_address][OP_HI:OP_LO] != OP_NOP) issued[g]++;

@@ -57,9 +57,9 @@
     note_check(conflict_cycles == model.conflict_cycles,
                $sformatf("%s: CONFLICT_CYCLES %0d, the model counts %0d", what, conflict_cycles, model.conflict_cycles));
     note_check(hold_cycles >= conflict_cycles, $sformatf("%s: HOLD_CYCLES %0d covers the conflicts", what, hold_cycles));
-    note_check(run_cycles == 1 + model.passes_done * (model.words_in_pass + 5) + hold_cycles,
-               $sformatf("%s: RUN_CYCLES %0d is 1 + %0d x (%0d words + 5) + HOLD_CYCLES %0d", what, run_cycles,
-                         model.passes_done, model.words_in_pass, hold_cycles));
+    note_check(run_cycles == 1 + model.passes_done * (model.words_in_pass + DRAIN_CYCLES) + hold_cycles,
+               $sformatf("%s: RUN_CYCLES %0d is 1 + %0d x (%0d words + %0d) + HOLD_CYCLES %0d", what, run_cycles,
+                         model.passes_done, model.words_in_pass, DRAIN_CYCLES, hold_cycles));
     note_check(passes_done == model.passes_done, $sformatf("%s: PASS_DONE %0d", what, passes_done));
   endtask
 
@@ -176,18 +176,72 @@
     model.clear_program();
   endtask
 
+  // MBIST_BUSY is high from the cycle after the accepted command. Instruction
+  // beats sent in every cycle around its fall are dropped while it is high and
+  // taken after, so the first beat taken gives the cycle in which it fell. The
+  // command's own cycle follows from the register port's capture edge.
+  task measure_mbist(output logic [31:0] status, output logic [63:0] failed);
+    longint started;
+    longint first_taken;
+    logic [31:0] pointer;
+    int beats = 64;
+    int taken;
+    bit contiguous = 1'b1;
+    bit reached;
+
+    set_load_pointer(1'b0, 0, 0);
+    repeat (4) @(register_rise);
+    write_register(REG_CTRL, CTRL_MBIST);
+    started = access_cycle();
+    read_register(REG_STATUS, status);
+    note_check(status[STATUS_MBIST_BUSY] && !status[STATUS_MBIST_DONE] && !status[STATUS_MBIST_PASS],
+               $sformatf("MBIST_BUSY high and DONE and PASS clear while MBIST runs (STATUS 0x%03h)", status));
+
+    while (cycle_at($realtime) < started + MBIST_BUSY_CYCLES - beats / 2) @(core_rise);
+    @(core_fall);
+    load_beat_cycles.delete();
+    stamp_load_beats = 1'b1;
+    instruction_beats_dropped = 1'b1;
+    for (int i = 0; i < beats; i++) load_pending.push_back({$urandom, $urandom, $urandom, $urandom});
+    wait_load_idle();
+    repeat (2) @(core_fall);
+    stamp_load_beats = 1'b0;
+    instruction_beats_dropped = 1'b0;
+
+    wait_status(STATUS_MBIST_DONE, 1'b1, 50, reached);
+    if (!reached) fail("measured MBIST: MBIST_DONE did not rise");
+    read_register(REG_STATUS, status);
+    read_fail_bits(failed);
+    read_register(REG_LOAD_PTR, pointer);
+    model.clear_program();
+
+    for (int i = 1; i < load_beat_cycles.size(); i++)
+      if (load_beat_cycles[i] != load_beat_cycles[i - 1] + 1) contiguous = 1'b0;
+    taken = pointer[7:0];
+    note_check(contiguous && load_beat_cycles.size() == beats && taken > 0 && taken < beats,
+               $sformatf("instruction beats in %0d consecutive cycles, %0d taken after MBIST", load_beat_cycles.size(), taken));
+    if (load_beat_cycles.size() == beats && taken > 0) begin
+      first_taken = load_beat_cycles[beats - taken];
+      note_check(first_taken - started - 1 == MBIST_BUSY_CYCLES,
+                 $sformatf("MBIST_BUSY is high for %0d cycles after the command's cycle (%0d expected)",
+                           first_taken - started - 1, MBIST_BUSY_CYCLES));
+    end
+  endtask
+
   task test_mbist();
     logic [31:0] status;
     logic [63:0] failed;
     program_builder image;
     logic [31:0] earlier;
     int lane;
+    bit reached;
 
-    // clean memories
-    run_mbist("clean", status, failed);
-    note_check(status[STATUS_MBIST_PASS] && !status[STATUS_MBIST_BUSY] && !status[STATUS_ERROR],
+    // clean memories, with the length of MBIST_BUSY measured
+    measure_mbist(status, failed);
+    note_check(status[STATUS_MBIST_PASS] && status[STATUS_MBIST_DONE] && !status[STATUS_MBIST_BUSY],
                $sformatf("clean MBIST passes (STATUS 0x%03h)", status));
     note_check(failed == 0, $sformatf("clean MBIST fail bits 0x%016h", failed));
+    clear_error();
 
     // MBIST leaves zero words, which move lane 0's result through the exchange
     image = new();
@@ -198,21 +252,61 @@
     wait_load_empty();
     run_program(image, 2, "program of zero words after MBIST");
 
-    // one stuck bit in each of a few SRAMs, in every word or in one word
-    for (int trial = 0; trial < 2; trial++) begin
-      lane = (trial == 0) ? $urandom_range(GLOBAL_LANES - 1) : GLOBAL_LANES - 1;
-      sram_fault_pkg::target_lane = lane;
-      sram_fault_pkg::target_bit = $urandom_range(63);
-      sram_fault_pkg::stuck_value = $urandom_range(1);
-      sram_fault_pkg::target_address = (trial == 1) ? $urandom_range(255) : -1;
+    // one stuck bit in one word of the last SRAM
+    lane = GLOBAL_LANES - 1;
+    sram_fault_pkg::target_lane = lane;
+    sram_fault_pkg::target_bit = $urandom_range(63);
+    sram_fault_pkg::stuck_value = $urandom_range(1);
+    sram_fault_pkg::target_address = $urandom_range(255);
+    sram_fault_pkg::armed = 1'b1;
+    run_mbist("faulty", status, failed);
+    sram_fault_pkg::armed = 1'b0;
+    note_check(status[STATUS_MBIST_DONE] && !status[STATUS_MBIST_PASS],
+               $sformatf("MBIST fails with bit %0d of SRAM %0d stuck at %0d (STATUS 0x%03h)",
+                         sram_fault_pkg::target_bit, lane, sram_fault_pkg::stuck_value, status));
+    note_check(failed == (64'h1 << lane), $sformatf("MBIST fail bits 0x%016h name SRAM %0d alone", failed, lane));
+
+    // A stuck bit seen only by the last read, r0 of address 255 in the final
+    // up(r0) element: MBIST_PASS must include that compare.
+    lane = $urandom_range(GLOBAL_LANES - 1);
+    sram_fault_pkg::target_lane = lane;
+    sram_fault_pkg::target_bit = $urandom_range(63);
+    sram_fault_pkg::stuck_value = 1'b1;
+    sram_fault_pkg::target_address = IMEM_DEPTH - 1;
+    write_register(REG_CTRL, CTRL_MBIST);
+    begin
+      longint started = access_cycle();
+      int early = 0;
+      int late = 0;
+      while (cycle_at($realtime) < started + MBIST_OPERATIONS - 300) @(core_rise);
       sram_fault_pkg::armed = 1'b1;
-      run_mbist("faulty", status, failed);
-      sram_fault_pkg::armed = 1'b0;
-      note_check(status[STATUS_MBIST_DONE] && !status[STATUS_MBIST_PASS],
-                 $sformatf("MBIST fails with bit %0d of SRAM %0d stuck at %0d (STATUS 0x%03h)",
-                           sram_fault_pkg::target_bit, lane, sram_fault_pkg::stuck_value, status));
-      note_check(failed == (64'h1 << lane), $sformatf("MBIST fail bits 0x%016h name SRAM %0d alone", failed, lane));
+
+      // The last read leaves the SRAM two cycles after it is issued, so no fail
+      // bit can show before then, and every one shows once MBIST_PASS is final.
+      reached = 1'b0;
+      for (int i = 0; i < 100 && !reached; i++) begin
+        logic [31:0] bits;
+        longint offset;
+        read_register((lane < 32) ? REG_MBIST_FAIL : REG_MBIST_FAIL_HIGH, bits);
+        offset = access_cycle() - started;
+        if (offset <= MBIST_OPERATIONS + 1 + MBIST_FAIL_READ_LAG && bits != 0) early++;
+        if (offset > MBIST_BUSY_CYCLES + MBIST_FAIL_READ_LAG && bits != 32'h1 << (lane % 32)) late++;
+        read_register(REG_STATUS, status);
+        reached = status[STATUS_MBIST_DONE];
+      end
+      note_check(early == 0 && late == 0,
+                 $sformatf("last-read fault: fail bits clear before the last read and set after MBIST (%0d and %0d reads wrong)",
+                           early, late));
     end
+    sram_fault_pkg::armed = 1'b0;
+    if (!reached) fail("last-read fault: MBIST_DONE did not rise");
+    read_register(REG_STATUS, status);
+    read_fail_bits(failed);
+    model.clear_program();
+    note_check(status[STATUS_MBIST_DONE] && !status[STATUS_MBIST_PASS] && !status[STATUS_MBIST_BUSY],
+               $sformatf("MBIST fails with bit %0d of SRAM %0d stuck at 1 in the last read alone (STATUS 0x%03h)",
+                         sram_fault_pkg::target_bit, lane, status));
+    note_check(failed == (64'h1 << lane), $sformatf("last-read fault: fail bits 0x%016h name SRAM %0d alone", failed, lane));
 
     // MBIST during a run is refused and leaves the run alone
     image = random_program(24, 0, 0, 3, 2);
@@ -465,6 +559,34 @@
     return image;
   endfunction
 
+  // Every word but the first pushes a beat in both directions, and nothing
+  // else holds the cluster. The bench follows both queues by the hold rule of
+  // the specification from the first beat on, so each cycle's tx_valid and the
+  // number of held cycles are known exactly, and with them the rate.
+  localparam int STREAM_WORDS = 48;
+
+  task stream_links(input program_builder image, input int east_percent, input int west_percent);
+    logic [31:0] hold_cycles;
+    string what = $sformatf("links streamed with ready %0d%% east and %0d%% west", east_percent, west_percent);
+
+    idle_streams();
+    transmit_ready_percent[EAST] = east_percent;
+    transmit_ready_percent[WEST] = west_percent;
+    stream_watch_start(STREAM_WORDS - 1);
+    run_program(image, 1, what);
+    note_check(stream_started && !stream_watch && stream_mismatches == 0,
+               $sformatf("%s: tx_valid follows the hold rule in all %0d cycles", what, stream_cycles));
+    stream_watch = 1'b0;
+    read_register(REG_HOLD_CYCLES, hold_cycles);
+    note_check(hold_cycles == stream_holds,
+               $sformatf("%s: HOLD_CYCLES %0d, the hold rule gives %0d", what, hold_cycles, stream_holds));
+    check_counters(what);
+    $display("NOTE %s: %0d and %0d beats in %0d cycles, %0d and %0d cycles with ready, %0d held",
+             what, stream_beats[EAST], stream_beats[WEST], stream_cycles,
+             stream_ready_cycles[EAST], stream_ready_cycles[WEST], stream_holds);
+    idle_streams();
+  endtask
+
   task test_link();
     program_builder image;
     logic [31:0] status;
@@ -480,6 +602,12 @@
     receive_gap_percent[WEST] = 30;
     result_ready_percent = 50;
     run_program(image, 3, "links with random ready and valid");
+
+    // streamed links, at full rate and with random neighbor ready on both
+    image = random_program(STREAM_WORDS, 0, 0, 1, 2);
+    load_program(image, STREAM_WORDS);
+    stream_links(image, 100, 100);
+    stream_links(image, 45 + $urandom_range(20), 70 + $urandom_range(20));
 
     // a full transmit queue holds the cluster and raises LINK_STALL
     idle_streams();
@@ -578,8 +706,8 @@
       if (destination < DEST_LINK_BASE) begin
         image.set_select(destination, address, code);
         source = '{SRC_IMPORT0 + 8'(destination % 2), SRC_UNUSED, SRC_UNUSED, SRC_UNUSED};
-        image.place(lane, address + 3, program_builder::eval_word(OP_EVAL, 16'hAAAA, source, 5'd0, 1'b0));
-        image.send(WEST, address + 4, lane, XSEL_NONE);
+        image.place(lane, address + IMPORT_DISTANCE, program_builder::eval_word(OP_EVAL, 16'hAAAA, source, 5'd0, 1'b0));
+        image.send(WEST, address + IMPORT_DISTANCE + 1, lane, XSEL_NONE);
       end else if (destination < DEST_OBSERVE_BASE) begin
         image.set_select(destination, address, code);
       end else begin
@@ -667,6 +795,8 @@
 
   // bank conflicts
 
+  localparam int CONFLICT_END = 111;
+
   task test_conflict();
     program_builder image;
     int address;
@@ -678,8 +808,8 @@
       for (int g = 0; g < 2*TILES; g++) image.set_select(g, 0, XSEL_VECTOR_BASE + (g % 4));
       image.pop_vector(0);
       image.fill_entries(0);
-      image.end_address = 95;
-      image.random_body(2*ENTRIES, 95);
+      image.end_address = CONFLICT_END;
+      image.random_body(2*ENTRIES, CONFLICT_END);
 
       // Tile 0 reads entries 2, 3 and 4 of bank 0 in lane 0 and entry 9 in
       // lane 2 source 0, which has rank 3 and is read in pass 1 on port 1.
@@ -707,15 +837,25 @@
       // back to back conflicts in two tiles
       image.conflict(address, 0, 3, 8);
       image.conflict(address + 1, 7, 6, 5);
-      for (int a = 2*ENTRIES; a < 95; a += 4) begin
+      for (int a = 2*ENTRIES; a < CONFLICT_END; a += 4) begin
         image.set_select(2*$urandom_range(TILES - 1) + 1, a, XSEL_VECTOR_BASE + $urandom_range(3));
         image.pop_vector(a);
       end
-      for (int a = 2*ENTRIES + 1; a < 95; a += 3)
+      for (int a = 2*ENTRIES + 1; a < CONFLICT_END; a += 3)
         image.send(WEST, a, $urandom_range(GLOBAL_LANES - 1), $urandom_range(GLOBAL_LANES - 1));
       image.send(WEST, port_one_address, 2, 0);
-      image.finish(95);
-      load_program(image, 96);
+
+      // three tiles at once, up to 8 passes, different counts, back to back
+      begin
+        int tiles [3];
+        int passes [3][3] = '{'{8, 3, 5}, '{2, 8, 6}, '{7, 4, 8}};
+        int order [$] = '{1, 2, 3, 4, 5, 6, 7};
+        order.shuffle();
+        foreach (tiles[i]) tiles[i] = order[i];
+        image.conflict_group(CONFLICT_END - 11, tiles, passes);
+      end
+      image.finish(CONFLICT_END);
+      load_program(image, CONFLICT_END + 1);
       idle_streams();
       if (round == 1) begin
         transmit_ready_percent[EAST] = 60;

@@ -224,6 +224,37 @@ package program_pkg;
       send(1, address, tile*LANES + $urandom_range(LANES - 1), tile*LANES + $urandom_range(LANES - 1));
     endfunction
 
+    // Three tiles conflict in three words back to back, each word with a
+    // different pass count per tile. Every conflicting lane writes its result,
+    // the word after the group XORs each lane's three results, and the links
+    // carry all fifteen while those lanes wait on NOP words. Seven words.
+    function void conflict_group(int address, int tiles [3], int passes [3][3]);
+      logic [7:0] source [4];
+      int lanes [$];
+      for (int w = 0; w < 3; w++)
+        for (int i = 0; i < 3; i++) begin
+          int distinct = 2*passes[w][i];
+          int bank = $urandom_range(BANKS - 1);
+          for (int k = 0; k < LANES; k++) begin
+            for (int j = 0; j < 4; j++) source[j] = 8'(16*bank + ((address + w + ((4*k + j) % distinct)) % ENTRIES));
+            place(tiles[i]*LANES + k, address + w,
+                  eval_word(OP_EVAL, 16'($urandom), source, (w == 2) ? 5'd15 : 5'(16 + 13 + w), 1'b1));
+          end
+        end
+      for (int i = 0; i < 3; i++)
+        for (int k = 0; k < LANES; k++) begin
+          source = '{8'(16*(2*k + 1) + 13), 8'(16*(2*k + 1) + 14), 8'(16*(2*k) + 15), SRC_UNUSED};
+          place(tiles[i]*LANES + k, address + 3, eval_word(OP_EVAL, 16'h6996, source, 5'd0, 1'b0));
+          for (int a = address + 4; a < address + 7; a++) place(tiles[i]*LANES + k, a, nop_word());
+          lanes.push_back(tiles[i]*LANES + k);
+        end
+      lanes.push_back(XSEL_NONE);
+      for (int q = 0; q < 4; q++) begin
+        send(0, address + 3 + q, lanes[4*q], lanes[4*q + 1]);
+        send(1, address + 3 + q, lanes[4*q + 2], lanes[4*q + 3]);
+      end
+    endfunction
+
   endclass
 
 endpackage

@@ -6,54 +6,22 @@ read_sdc $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# tile branches and long nets
-# hold and the synchronized reset reach every cluster register, but the tiles
-# take them 72% and 50% into the cycle. Each tile pin gets its own copy of
-# the net's driver. The hold's other consumers are split the same way, one
-# copy for each SRAM group's address select and one for each unit, so that
-# every branch is a single run from the hold fence to its consumer instead
-# of a share of one wandering tree. These branches, the hold requests, the
-# configuration bus and the link inputs that reach the hold keep to M6 and
-# M7, since each crosses up to half the die. The lane results and import
-# words take every layer: held to M6 and M7, their 1,792 wires overfill the
-# spine.
-proc split_branch {net sinks suffix} {
-  set block [ord::get_db_block]
-  set driver [[$net getFirstOutput] getInst]
-  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_$suffix"]
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
-  }
-  set branch [odb::dbNet_create $block "[$net getName]_$suffix"]
-  foreach iterm [$copy getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $branch
-    }
-  }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  return [list [$copy getName] [$branch getName]]
-}
-
+# long nets
+# The tiles' hold and reset pins each have their own register, the hold
+# requests go to the centre register, and the configuration bus and the link
+# inputs that reach the hold conditions cross up to half the die, so these
+# nets keep to M6 and M7. The lane results and import words take every layer:
+# held to M6 and M7, their 1,792 wires overfill the spine.
 source $::env(SPINE_ORDER)
 set block [ord::get_db_block]
-set copies {}
-set branches {}
-set tile_hold_net [[[$block findInst u_tile_0] findITerm hold] getNet]
-foreach pin {hold rst_n} {
-  set net [[[$block findInst u_tile_0] findITerm $pin] getNet]
-  lappend copies [[[$net getFirstOutput] getInst] getName]
-  for {set tile 0} {$tile < 8} {incr tile} {
-    set iterm [[$block findInst u_tile_$tile] findITerm $pin]
-    lassign [split_branch $net [list $iterm] tile$tile] copy branch
-    lappend copies $copy
-    lappend branches $branch
-  }
+set upper_nets {}
+foreach pin [get_pins {u_tile_*/hold u_tile_*/rst_n u_tile_*/hold_req* u_tile_*/cfg_*}] {
+  lappend upper_nets [get_full_name [get_nets -of_objects $pin]]
 }
+foreach port [get_ports {east_rx_valid east_tx_ready west_rx_valid west_tx_ready}] {
+  lappend upper_nets [get_full_name [get_nets -of_objects $port]]
+}
+set upper_nets [get_nets [lsort -unique $upper_nets]]
 
 # SRAM group of each cell that drives address pins
 set address_group {}
@@ -68,148 +36,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# consumer of each remaining hold sink
-# A cell belongs to an SRAM group when it is one of the group's address
-# drivers or gates, or when every load it drives is. Other cells go by unit.
-proc group_of {name address_group} {
-  if {[dict exists $address_group $name]} {
-    return [dict get $address_group $name]
-  }
-  if {[regexp {^u_sequencer\.g_group\\?\[(\d+)\\?\]} $name -> group]} {
-    return $group
-  }
-  if {[regexp {^u_sequencer\.read_address_q\\?\[(\d+)\\?\]} $name -> bit]} {
-    return [expr {$bit / 8}]
-  }
-  return ""
-}
-
-proc hold_consumer {inst address_group} {
-  set name [$inst getName]
-  if {[string match u_hold_control.* $name] || [string match *_tile? $name]} {
-    return ""
-  }
-  set group [group_of $name $address_group]
-  if {$group ne ""} {
-    return group$group
-  }
-  set groups {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend groups [group_of [[$load getInst] getName] $address_group]
-      }
-    }
-  }
-  set groups [lsort -unique $groups]
-  if {[llength $groups] == 1 && [lindex $groups 0] ne ""} {
-    return group[lindex $groups 0]
-  }
-  foreach {prefix consumer} {
-    u_east_ east u_west_ west u_result_queue. result u_observe. result
-    u_control_registers. counters u_exchange_select. select u_exchange. exchange
-    u_sequencer. sequencer u_vector_queue. vectors u_load_port. load
-  } {
-    if {[string match $prefix* $name]} {
-      return $consumer
-    }
-  }
-  return ""
-}
-
-# Both polarities of the hold are split: the net at the tiles' old driver
-# and the one in front of it, where synthesis left loads on each.
-set hold_nets [list $tile_hold_net]
-set group_sinks {}
-set inputs [lsearch -all -inline -not [lmap iterm [[[$tile_hold_net getFirstOutput] getInst] getITerms] {
-  expr {[$iterm isInputSignal] ? [$iterm getNet] : "NULL"}
-}] NULL]
-if {[llength $inputs] == 1} {
-  lappend hold_nets [lindex $inputs 0]
-}
-
-# Where the hold's driver and a cell that it drives are both inverters, that
-# cell's output equals the net in front of the driver. Group pins behind such
-# a shared inverter move to their group's copy of that net's driver, so that
-# both polarities of a group's select come from its own branches.
-set inverted_sinks {}
-set hold_driver [[$tile_hold_net getFirstOutput] getInst]
-if {[llength $hold_nets] == 2 && [string match INV* [[$hold_driver getMaster] getName]]} {
-  foreach iterm [$tile_hold_net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match INV* [[$inst getMaster] getName]]
-        || [string match u_hold_control.* [$inst getName]] || [string match *_tile? [$inst getName]]} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$output getNet] getITerms] {
-        set group [group_of [[$load getInst] getName] $address_group]
-        if {[$load isInputSignal] && $group ne ""} {
-          dict lappend inverted_sinks group$group $load
-        }
-      }
-    }
-  }
-}
-
-foreach net $hold_nets {
-  set sinks {}
-  if {$net eq [lindex $hold_nets 1]} {
-    set sinks $inverted_sinks
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set consumer [hold_consumer [$iterm getInst] $address_group]
-    if {$consumer ne ""} {
-      dict lappend sinks $consumer $iterm
-    }
-  }
-  set driver_name [[[$net getFirstOutput] getInst] getName]
-  lappend copies $driver_name
-  dict for {consumer iterms} $sinks {
-    if {[regexp {^group(\d+)$} $consumer -> group]} {
-      foreach iterm $iterms {
-        dict lappend group_sinks $group [$iterm getInst]
-      }
-    }
-    lassign [split_branch $net $iterms $consumer] copy branch
-    lappend copies $copy
-    lappend branches $branch
-    puts "hold branch $branch: $copy drives [llength $iterms] pins of $consumer"
-  }
-}
-
-set upper_nets $branches
-foreach pin [get_pins {u_tile_*/hold_req u_tile_*/cfg_*}] {
-  lappend upper_nets [get_full_name [get_nets -of_objects $pin]]
-}
-foreach port [get_ports {east_rx_valid east_tx_ready west_rx_valid west_tx_ready}] {
-  lappend upper_nets [get_full_name [get_nets -of_objects $port]]
-}
-set upper_nets [get_nets [lsort -unique $upper_nets]]
-
 # the layout tool's own settings for this step
 source $::env(CLUSTER_SETTINGS)
 
 # unit regions
-# The hold logic sits on the spine's centre line, midway between the hold
-# pins of the outer tiles, so that the longest hold request and the longest
-# hold branch are equally short. The core reset synchronizer and its tile
-# branch join it, since the tiles' reset pins lie beside their hold pins.
-# So do the fetch-valid flags. The tiles' copies take END from the first
-# SRAM at the west end of the spine and reach tiles at both ends, so that
-# each half of that way falls in its own cycle. The register-clock logic goes
-# in the strip above the upper tiles. Each
-# region is a fence that holds the unit's cells and keeps others out.
-proc fence_units {name type boxes prefixes} {
+# The hold register and the OR in front of it sit on the spine's centre line,
+# midway between the hold pins of the outer tiles, so that the longest hold
+# request is as short as the longest way back. Its copies for the tiles, the
+# SRAM groups and the units stay free, so that each settles between the
+# centre and its loads. The core reset synchronizer joins the hold logic,
+# since every tile's reset register takes it. The register-clock logic goes
+# in the strip above the upper tiles. Each region is a fence that holds the
+# unit's cells, less those matching an exception, and keeps others out.
+proc fence_units {name type boxes prefixes {exceptions {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -221,6 +60,15 @@ proc fence_units {name type boxes prefixes} {
   }
   set count 0
   foreach inst [$block getInsts] {
+    set excepted 0
+    foreach exception $exceptions {
+      if {[string match $exception* [$inst getName]]} {
+        set excepted 1
+      }
+    }
+    if {$excepted} {
+      continue
+    }
     foreach prefix $prefixes {
       if {[string match $prefix* [$inst getName]]} {
         $region addInst $inst
@@ -257,23 +105,30 @@ set hold_right [expr {$hold_x + 12.0}]
 set hold_bottom [expr {($spine_bottom + $spine_top) / 2 - 9.0}]
 set hold_top [expr {$hold_bottom + 18.0}]
 fence_units hold EXCLUSIVE [list [list $hold_left $hold_bottom $hold_right $hold_top]] \
-  [concat u_hold_control. u_core_reset. u_sequencer.fetch_valid_q u_sequencer.tile_valid_q [lsort -unique $copies]]
+  {u_hold_control. u_core_reset.} \
+  {u_hold_control.tile_hold_q u_hold_control.group_hold_q u_hold_control.unit_hold_q}
 
 fence_units register_clock EXCLUSIVE \
   [list [list [expr {$die_width / 2 - 115}] [expr {$upper_tile_top + 1.08}] [expr {$die_width / 2 + 115}] $die_height]] \
   {u_register_port. u_register_reset.}
 
-# exchange destinations
-# A lane result may travel from one end of the spine to the other. The import
-# and observe registers, the E-stage selects and the cycle counters that the
-# hold steps are set down in the band between the SRAM rows, within 100 um of
-# the centre and clear of the hold fence, so that a result crosses about half
-# the spine into them and an import word the other half out to its tile,
-# inside the tile's input budget. Each tile's import registers take the
-# quarter of that stretch on its own side and the half of the band nearer
-# its row. They stay fixed through global placement, which then gathers the
-# multiplexers between the lanes and their registers, and are released for
-# repair and legalization.
+# exchange registers
+# A lane result may travel from one end of the spine to the other. The
+# transfer registers that capture the results in T, the queue head
+# registers, the observe registers, the E-stage selects and the cycle
+# counters that the hold steps are set down in the band between the SRAM
+# rows, within 100 um of the centre and clear of the hold fence, so that a
+# result crosses at most half the spine in T. Every source bit feeds the
+# same bit of all 24 destination multiplexers, so each half of the centre
+# holds the transfer registers of the tiles on its side, and the west head
+# registers or the east ones, in 32 bit slices, narrow columns in the same
+# order on both sides. The placer gathers each multiplexer bit between its
+# two slices, 114 um apart. Set down by tile (C16s), every slice spanned
+# 200 um and each register drove its 24 loads through 570 ps of buffers; in
+# one set of slices across both halves (C16), the far tiles' results
+# crossed 450 um in T. The registers stay fixed through global placement and
+# are released for repair and legalization. The import registers are free,
+# so that each bit settles between its slices and its tile.
 proc set_down {insts left right bottom top first_row} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -314,24 +169,36 @@ proc registers {pattern} {
 
 set band_bottom [expr {$spine_bottom + 42.0 + 1.08}]
 set band_top [expr {$spine_top - 42.0 - 1.08}]
-set band_middle [expr {($band_bottom + $band_top) / 2}]
 set centre [expr {$die_width / 2}]
 set quarters [list [expr {$centre - 100}] [expr {$centre - 57}] [expr {$hold_left - 2}] \
   [expr {$hold_right + 2}] [expr {$centre + 57}] [expr {$centre + 100}]]
-set windows [list [lrange $quarters 0 1] [lrange $quarters 1 2] [lrange $quarters 3 4] [lrange $quarters 4 5]]
 set fixed {}
-for {set tile 0} {$tile < 8} {incr tile} {
-  lassign [lindex $windows [expr {$tile % 4}]] left right
-  set insts {}
-  for {set bit [expr {64 * $tile}]} {$bit < 64 * ($tile + 1)} {incr bit} {
-    lappend insts {*}[registers "u_exchange.import_q\\\[$bit\\\]*"]
+set slice_width [expr {([lindex $quarters 2] - [lindex $quarters 0]) / 32.0}]
+foreach side {west east} first_column {0 2} {
+  set sources {}
+  for {set tile 0} {$tile < 8} {incr tile} {
+    if {$tile % 4 >= $first_column && $tile % 4 < $first_column + 2} {
+      for {set lane 0} {$lane < $spine_lanes} {incr lane} {
+        lappend sources [list transfer_q [expr {$tile * $spine_lanes + $lane}]]
+      }
+    }
   }
-  if {$tile < 4} {
-    set_down $insts $left $right $band_middle $band_top 0
-  } else {
-    set_down $insts $left $right $band_bottom $band_middle 0
+  foreach word {0 1} {
+    lappend sources [list ${side}_head_q $word]
   }
-  lappend fixed {*}$insts
+  foreach word [expr {$side eq "west" ? {0 1} : {2 3}}] {
+    lappend sources [list vector_head_q $word]
+  }
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set insts {}
+    foreach source $sources {
+      lassign $source name word
+      lappend insts {*}[registers "u_exchange.$name\\\[[expr {32 * $word + $bit}]\\\]*"]
+    }
+    set left [expr {[lindex $quarters [expr {$side eq "west" ? 0 : 3}]] + $bit * $slice_width}]
+    set_down $insts $left [expr {$left + $slice_width}] $band_bottom $band_top 0
+    lappend fixed {*}$insts
+  }
 }
 set insts {}
 foreach pattern {u_observe.* u_exchange_select.group_q* u_exchange_select.index_q* u_exchange_select.load_q* u_control_registers.count_* u_control_registers.low_full_q*} {
@@ -341,7 +208,7 @@ set half [expr {[llength $insts] / 2}]
 set_down [lrange $insts 0 [expr {$half - 1}]] [lindex $quarters 0] [lindex $quarters 2] $band_bottom $band_top 1
 set_down [lrange $insts $half end] [lindex $quarters 3] [lindex $quarters 5] $band_bottom $band_top 1
 lappend fixed {*}$insts
-puts "set down [llength $fixed] exchange destination registers about the centre"
+puts "set down [llength $fixed] exchange registers about the centre"
 
 # SRAM outlines by lane
 set srams {}
@@ -353,13 +220,13 @@ foreach inst [$block getInsts] {
 }
 
 # address selects beside their SRAMs
-# Each group's held address, its hold gate, the cells that take its hold
-# branch and the cells that drive its address pins go into the gap west of
-# the group's middle SRAM, at the height of the address pins, so that the
-# branch runs on M6 and M7 all the way and the late hold ends one select away
-# from the pins. The next-address registers and the flop that picks between
+# Each group's held address, its select and the cells that drive its address
+# pins go into the gap west of the group's middle SRAM, at the height of the
+# address pins. The next-address registers and the flop that picks between
 # them stay free, since the load port writes them in the cycle that its beat
-# arrives. They are released with the exchange registers.
+# arrives, and so do the group's copy of the hold and its fetch-valid flag,
+# which comes from lane 0's SRAM up to 640 um away and must settle on the
+# way. They are released with the exchange registers.
 set group_cells {}
 dict for {name group} $address_group {
   dict lappend group_cells $group [$block findInst $name]
@@ -370,14 +237,13 @@ for {set group 0} {$group < 8} {incr group} {
   if {[dict exists $group_cells $group]} {
     lappend insts {*}[dict get $group_cells $group]
   }
-  if {[dict exists $group_sinks $group]} {
-    lappend insts {*}[dict get $group_sinks $group]
-  }
   for {set bit [expr {8 * $group}]} {$bit < 8 * ($group + 1)} {incr bit} {
     lappend insts {*}[registers "u_sequencer.read_address_q\\\[$bit\\\]*"]
   }
   foreach cell [get_cells -quiet "u_sequencer.g_group\\\[$group\\\].*"] {
-    lappend insts [sta::sta_to_db_inst $cell]
+    if {![string match *tile_valid_q* [get_full_name $cell]]} {
+      lappend insts [sta::sta_to_db_inst $cell]
+    }
   }
   set west [dict get $srams [expr {$group * $spine_lanes + $middle - 1}]]
   set east [dict get $srams [expr {$group * $spine_lanes + $middle}]]

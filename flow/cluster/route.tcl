@@ -17,7 +17,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # bus and the link inputs that reach the hold cross half the die and keep to
 # M6 and M7, as in placement. The clock trunk runs on M6.
 set upper_nets {}
-foreach pin [get_pins {u_tile_*/hold u_tile_*/rst_n u_tile_*/hold_req u_tile_*/cfg_*}] {
+foreach pin [get_pins {u_tile_*/hold u_tile_*/rst_n u_tile_*/hold_req* u_tile_*/cfg_*}] {
   lappend upper_nets [get_full_name [get_nets -of_objects $pin]]
 }
 foreach port [get_ports {east_rx_valid east_tx_ready west_rx_valid west_tx_ready}] {

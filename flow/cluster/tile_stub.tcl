@@ -15,10 +15,10 @@ set ports [list \
   rst_n        input  1                       0.50 \
   instr        input  [expr {64 * $spine_lanes}] 0.35 \
   instr_valid  input  1                       0.35 \
-  hold_req     output 1                       0.85 \
-  hold         input  1                       0.72 \
+  hold_req     output 2                       0.80 \
+  hold         input  1                       0.50 \
   result       output [expr {32 * $spine_lanes}] 0.88 \
-  import_word  input  64                      0.50 \
+  import_word  input  64                      0.65 \
   cfg_valid    input  1                       0.50 \
   cfg_addr     input  5                       0.50 \
   cfg_data     input  32                      0.50 \

@@ -19,8 +19,8 @@ set core [$block getCoreArea]
 # Register banks along the spine edge. Lane k's two banks go in the k-th
 # column of the width, under that lane's logic and over its SRAM, in a band
 # deep enough for their cells at the band's density. The band leaves shallow
-# notches at the output pins for the flops that drive them, hold_req and each
-# lane's results, whose output budgets leave no time for a wire across it.
+# notches at the result pins for the flops that drive them, whose output
+# budgets leave no time for a wire across it.
 # It also starts a few rows above the edge, so that the port buffers stay at
 # their pins. Legalizing pushed them out of the band to its far side (24 um
 # away) when it reached the edge.
@@ -39,14 +39,14 @@ foreach inst [$block getInsts] {
 # Port buffers, so that every switching port sees one cell
 buffer_ports -inputs -outputs
 
-# Output flops and their notches, one per lane's results and one for hold_req.
-# hold_req and the results leave only 143 and 114 ps for clock to output, so
-# each notch holds its flops and their port buffers, both sized up here and
-# kept from repair. The second repair round resizes every cell together and
-# shrank the flops that the first had sized up, and port buffers left outside
-# the notch were pushed beyond the bank band, 25 um from their pins. The
-# hold_req flop also ends the F path, where an x4 flop's setup costs more
-# than its drive gains, so it is x2.
+# Output flops and their notches, one per lane's results. The results leave
+# only 114 ps for clock to output, so each notch holds its flops and their
+# port buffers, both sized up here and kept from repair. The second repair
+# round resizes every cell together and shrank the flops that the first had
+# sized up, and port buffers left outside the notch were pushed beyond the
+# bank band, 25 um from their pins. The hold request flops stay free: they
+# end the F path from the instruction pins, and their 190 ps to the port let
+# the placer set them beside the arbiter instead.
 set row [expr {int(0.27 * $dbu)}]
 set margin [expr {int(1.0 * $dbu)}]
 set output_density 0.5
@@ -58,7 +58,6 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
   lappend notches [list results_$lane $ports "^g_lane\\\[$lane\\\]\\.u_lane\\.result_n\\\[" SDFHx4_ASAP7_75t_SL]
 }
-lappend notches [list hold_request hold_req {^u_arbiter\.hold_request_n\$} SDFHx2_ASAP7_75t_SL]
 set notch_boxes {}
 foreach notch $notches {
   lassign $notch name ports pattern flop_cell

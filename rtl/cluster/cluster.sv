@@ -1,6 +1,8 @@
 // Evaluation cluster: eight tiles of LANES lanes, one instruction SRAM per
 // lane, the exchange crossbar, two neighbor links, the load and result ports,
-// the observe unit, memory BIST and the register port on reg_clk.
+// the observe unit, memory BIST and the register port on reg_clk. The tiles
+// take the core reset through a register beside each of them, one cycle after
+// the cluster's own registers.
 module cluster
   import husavik_pkg::*;
 (
@@ -57,6 +59,8 @@ module cluster
   logic core_port_enable;
   logic register_rst_n;
   logic register_port_enable;
+  logic [TILES-1:0] tile_reset_q;
+  logic [TILES-1:0] tile_rst_n;
 
   // instruction memories
   logic [GLOBAL_LANES-1:0][63:0] sram_read_data;
@@ -70,7 +74,7 @@ module cluster
   logic [TILES-1:0] tile_valid;
 
   // tiles
-  logic [TILES-1:0] hold_req;
+  logic [TILES-1:0][1:0] hold_req;
   logic [GLOBAL_LANES-1:0][31:0] lane_result;
   logic [TILES-1:0][64*LANES-1:0] tile_instr;
   logic [TILES-1:0][32*LANES-1:0] tile_result;
@@ -81,8 +85,17 @@ module cluster
   logic [TILES-1:0][4:0] cfg_addr;
   logic [TILES-1:0][31:0] cfg_data;
 
-  // hold
-  logic hold;
+  // hold copies
+  logic [TILES-1:0] tile_hold;
+  logic [TILES-1:0] group_hold;
+  logic sequencer_hold;
+  logic select_hold;
+  logic exchange_hold;
+  logic east_hold;
+  logic west_hold;
+  logic vector_hold;
+  logic result_hold;
+  logic counter_hold;
   logic conflict;
 
   // sequencer
@@ -130,7 +143,7 @@ module cluster
   logic [1:0][63:0] write_words;
   logic load_pending;
   logic beat_error;
-  logic [3:0][31:0] vector_head;
+  logic [3:0][31:0] vector_head_next;
   logic vector_empty_held;
   logic vector_empty_advanced;
 
@@ -141,23 +154,23 @@ module cluster
   logic pop_vector;
   logic pop_east;
   logic pop_west;
-  logic vector_need_x;
+  logic vector_need_t;
   logic vector_need_e;
-  logic east_need_x;
+  logic east_need_t;
   logic east_need_e;
-  logic west_need_x;
+  logic west_need_t;
   logic west_need_e;
-  logic east_push_x;
+  logic east_push_t;
   logic east_push_e;
-  logic west_push_x;
+  logic west_push_t;
   logic west_push_e;
   logic [1:0][31:0] east_transmit;
   logic [1:0][31:0] west_transmit;
   logic [3:0][31:0] observe_word;
 
   // links
-  logic [1:0][31:0] east_head;
-  logic [1:0][31:0] west_head;
+  logic [1:0][31:0] east_head_next;
+  logic [1:0][31:0] west_head_next;
   logic east_empty_held;
   logic east_empty_advanced;
   logic west_empty_held;
@@ -191,6 +204,13 @@ module cluster
     .port_enable(register_port_enable)
   );
 
+  // Tile resets. In test mode they follow the pin, like the synchronizer.
+  always_ff @(posedge clk) begin
+    tile_reset_q <= {TILES{core_rst_n}};
+  end
+
+  assign tile_rst_n = test_mode ? {TILES{core_rst_n}} : tile_reset_q;
+
   // tiles
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     assign tile_instr[t] = sram_read_data[t * LANES +: LANES];
@@ -201,11 +221,11 @@ module cluster
 
   tile u_tile_0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[0]),
     .instr(tile_instr[0]),
     .instr_valid(tile_valid[0]),
     .hold_req(hold_req[0]),
-    .hold(hold),
+    .hold(tile_hold[0]),
     .result(tile_result[0]),
     .import_word(import_word[0]),
     .cfg_valid(cfg_valid[0]),
@@ -219,11 +239,11 @@ module cluster
 
   tile u_tile_1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[1]),
     .instr(tile_instr[1]),
     .instr_valid(tile_valid[1]),
     .hold_req(hold_req[1]),
-    .hold(hold),
+    .hold(tile_hold[1]),
     .result(tile_result[1]),
     .import_word(import_word[1]),
     .cfg_valid(cfg_valid[1]),
@@ -237,11 +257,11 @@ module cluster
 
   tile u_tile_2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[2]),
     .instr(tile_instr[2]),
     .instr_valid(tile_valid[2]),
     .hold_req(hold_req[2]),
-    .hold(hold),
+    .hold(tile_hold[2]),
     .result(tile_result[2]),
     .import_word(import_word[2]),
     .cfg_valid(cfg_valid[2]),
@@ -255,11 +275,11 @@ module cluster
 
   tile u_tile_3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[3]),
     .instr(tile_instr[3]),
     .instr_valid(tile_valid[3]),
     .hold_req(hold_req[3]),
-    .hold(hold),
+    .hold(tile_hold[3]),
     .result(tile_result[3]),
     .import_word(import_word[3]),
     .cfg_valid(cfg_valid[3]),
@@ -273,11 +293,11 @@ module cluster
 
   tile u_tile_4 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[4]),
     .instr(tile_instr[4]),
     .instr_valid(tile_valid[4]),
     .hold_req(hold_req[4]),
-    .hold(hold),
+    .hold(tile_hold[4]),
     .result(tile_result[4]),
     .import_word(import_word[4]),
     .cfg_valid(cfg_valid[4]),
@@ -291,11 +311,11 @@ module cluster
 
   tile u_tile_5 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[5]),
     .instr(tile_instr[5]),
     .instr_valid(tile_valid[5]),
     .hold_req(hold_req[5]),
-    .hold(hold),
+    .hold(tile_hold[5]),
     .result(tile_result[5]),
     .import_word(import_word[5]),
     .cfg_valid(cfg_valid[5]),
@@ -309,11 +329,11 @@ module cluster
 
   tile u_tile_6 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[6]),
     .instr(tile_instr[6]),
     .instr_valid(tile_valid[6]),
     .hold_req(hold_req[6]),
-    .hold(hold),
+    .hold(tile_hold[6]),
     .result(tile_result[6]),
     .import_word(import_word[6]),
     .cfg_valid(cfg_valid[6]),
@@ -327,11 +347,11 @@ module cluster
 
   tile u_tile_7 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[7]),
     .instr(tile_instr[7]),
     .instr_valid(tile_valid[7]),
     .hold_req(hold_req[7]),
-    .hold(hold),
+    .hold(tile_hold[7]),
     .result(tile_result[7]),
     .import_word(import_word[7]),
     .cfg_valid(cfg_valid[7]),
@@ -363,7 +383,8 @@ module cluster
   sequencer u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
-    .hold(hold),
+    .hold(sequencer_hold),
+    .group_hold(group_hold),
     .test_mode(test_mode),
     .run_start(run_start),
     .stop_request(stop_request),
@@ -434,12 +455,12 @@ module cluster
   vector_queue u_vector_queue (
     .clk(clk),
     .rst_n(core_rst_n),
-    .hold(hold),
+    .hold(vector_hold),
     .push(vector_push),
     .push_data(load_data),
     .room_next(vector_room),
     .pop(pop_vector),
-    .head(vector_head),
+    .head_next(vector_head_next),
     .empty_held(vector_empty_held),
     .empty_advanced(vector_empty_advanced)
   );
@@ -452,7 +473,7 @@ module cluster
   exchange_select u_exchange_select (
     .clk(clk),
     .rst_n(core_rst_n),
-    .hold(hold),
+    .hold(select_hold),
     .test_mode(test_mode),
     .instr_valid(instr_valid),
     .control_field(control_field),
@@ -461,27 +482,28 @@ module cluster
     .pop_vector(pop_vector),
     .pop_east(pop_east),
     .pop_west(pop_west),
-    .vector_need_x(vector_need_x),
+    .vector_need_t(vector_need_t),
     .vector_need_e(vector_need_e),
-    .east_need_x(east_need_x),
+    .east_need_t(east_need_t),
     .east_need_e(east_need_e),
-    .west_need_x(west_need_x),
+    .west_need_t(west_need_t),
     .west_need_e(west_need_e),
-    .east_push_x(east_push_x),
+    .east_push_t(east_push_t),
     .east_push_e(east_push_e),
-    .west_push_x(west_push_x),
+    .west_push_t(west_push_t),
     .west_push_e(west_push_e)
   );
 
   exchange u_exchange (
     .clk(clk),
     .rst_n(core_rst_n),
-    .hold(hold),
+    .tile_rst_n(tile_rst_n),
+    .hold(exchange_hold),
     .test_mode(test_mode),
     .lane_result(lane_result),
-    .east_head(east_head),
-    .west_head(west_head),
-    .vector_head(vector_head),
+    .east_head_next(east_head_next),
+    .west_head_next(west_head_next),
+    .vector_head_next(vector_head_next),
     .source_select(source_select),
     .destination_load(destination_load),
     .import_word(import_word),
@@ -494,13 +516,13 @@ module cluster
   link_receive u_east_receive (
     .clk(clk),
     .rst_n(core_rst_n),
-    .hold(hold),
+    .hold(east_hold),
     .port_enable(core_port_enable),
     .rx_valid(east_rx_valid),
     .rx_ready(east_rx_ready),
     .rx_data(east_rx_data),
     .pop(pop_east),
-    .head(east_head),
+    .head_next(east_head_next),
     .empty_held(east_empty_held),
     .empty_advanced(east_empty_advanced)
   );
@@ -508,13 +530,13 @@ module cluster
   link_receive u_west_receive (
     .clk(clk),
     .rst_n(core_rst_n),
-    .hold(hold),
+    .hold(west_hold),
     .port_enable(core_port_enable),
     .rx_valid(west_rx_valid),
     .rx_ready(west_rx_ready),
     .rx_data(west_rx_data),
     .pop(pop_west),
-    .head(west_head),
+    .head_next(west_head_next),
     .empty_held(west_empty_held),
     .empty_advanced(west_empty_advanced)
   );
@@ -522,7 +544,7 @@ module cluster
   link_transmit u_east_transmit (
     .clk(clk),
     .rst_n(core_rst_n),
-    .hold(hold),
+    .hold(east_hold),
     .port_enable(core_port_enable),
     .push(east_push_e),
     .push_words(east_transmit),
@@ -536,7 +558,7 @@ module cluster
   link_transmit u_west_transmit (
     .clk(clk),
     .rst_n(core_rst_n),
-    .hold(hold),
+    .hold(west_hold),
     .port_enable(core_port_enable),
     .push(west_push_e),
     .push_words(west_transmit),
@@ -552,17 +574,26 @@ module cluster
     .clk(clk),
     .rst_n(core_rst_n),
     .hold_req(hold_req),
-    .hold(hold),
+    .tile_hold(tile_hold),
+    .group_hold(group_hold),
+    .sequencer_hold(sequencer_hold),
+    .select_hold(select_hold),
+    .exchange_hold(exchange_hold),
+    .east_hold(east_hold),
+    .west_hold(west_hold),
+    .vector_hold(vector_hold),
+    .result_hold(result_hold),
+    .counter_hold(counter_hold),
     .conflict(conflict),
-    .vector_need_x(vector_need_x),
+    .vector_need_t(vector_need_t),
     .vector_need_e(vector_need_e),
-    .east_need_x(east_need_x),
+    .east_need_t(east_need_t),
     .east_need_e(east_need_e),
-    .west_need_x(west_need_x),
+    .west_need_t(west_need_t),
     .west_need_e(west_need_e),
-    .east_push_x(east_push_x),
+    .east_push_t(east_push_t),
     .east_push_e(east_push_e),
-    .west_push_x(west_push_x),
+    .west_push_t(west_push_t),
     .west_push_e(west_push_e),
     .vector_empty_held(vector_empty_held),
     .vector_empty_advanced(vector_empty_advanced),
@@ -587,7 +618,7 @@ module cluster
   observe u_observe (
     .clk(clk),
     .rst_n(core_rst_n),
-    .hold(hold),
+    .hold(result_hold),
     .test_mode(test_mode),
     .observe_word(observe_word),
     .pair_load({destination_load[DEST_OBSERVE_BASE + 2], destination_load[DEST_OBSERVE_BASE]}),
@@ -601,7 +632,7 @@ module cluster
   result_queue u_result_queue (
     .clk(clk),
     .rst_n(core_rst_n),
-    .hold(hold),
+    .hold(result_hold),
     .test_mode(test_mode),
     .port_enable(core_port_enable),
     .offer(beat_offer),
@@ -634,6 +665,7 @@ module cluster
   control_registers u_control_registers (
     .clk(clk),
     .rst_n(core_rst_n),
+    .tile_rst_n(tile_rst_n),
     .test_mode(test_mode),
     .request(request),
     .request_write(request_write),
@@ -661,7 +693,7 @@ module cluster
     .beat_error(beat_error),
     .link_stall(link_stall),
     .link_wait(link_wait),
-    .hold(hold),
+    .hold(counter_hold),
     .conflict(conflict),
     .pass_done(pass_done),
     .cfg_valid(cfg_valid),

@@ -8,6 +8,7 @@ module control_registers
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic [TILES-1:0] tile_rst_n,
   input  logic test_mode,
 
   // register port bridge
@@ -141,8 +142,7 @@ module control_registers
   // Each cycle counter is two halves. The upper half steps on a flag that
   // tells, from the last edge, that the lower half is all ones, so that no
   // carry runs through all 32 bits in one cycle. The count is exact. Each
-  // counter has a clock gate that its count condition opens, so the late
-  // hold and conflict reach one enable each.
+  // counter has a clock gate that its count condition opens.
   assign count_up = {running && conflict, running && hold, running};
 
   for (genvar c = 0; c < 3; c++) begin : g_count
@@ -184,7 +184,9 @@ module control_registers
   // The copies load one cycle after the access, from a registered strobe, so
   // that the access decode does not have to reach across the die. The
   // address and data are still held then, because the register side keeps
-  // them until it has seen the acknowledge through its synchronizer.
+  // them until it has seen the acknowledge through its synchronizer. Each
+  // copy takes its tile's reset, which keeps the cluster's reset off the far
+  // ends of the spine.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       force_load_q <= 1'b0;
@@ -193,13 +195,13 @@ module control_registers
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg_valid_q <= '0;
-      cfg_addr_q <= '0;
-      cfg_data_q <= '0;
-    end else begin
-      for (int t = 0; t < TILES; t++) begin
+  for (genvar t = 0; t < TILES; t++) begin : g_cfg
+    always_ff @(posedge clk) begin
+      if (!tile_rst_n[t]) begin
+        cfg_valid_q[t] <= 1'b0;
+        cfg_addr_q[t] <= '0;
+        cfg_data_q[t] <= '0;
+      end else begin
         cfg_valid_q[t] <= force_load_q && (request_address[7:5] == 3'(t));
         if (force_load_q) begin
           cfg_addr_q[t] <= request_address[4:0];

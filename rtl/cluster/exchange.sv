@@ -1,22 +1,24 @@
-// Exchange crossbar. Every destination has its own multiplexer over the lane
-// results, the two receive queue heads and the vector queue head. The import
-// words are registered here, the transmit and observe words in the link
-// queues and the observe unit. Each import word has a clock gate that opens
-// when its owner loads it outside a hold, so the multiplexer feeds the flops
-// directly and the late hold reaches one enable per word.
+// Exchange crossbar. In T every lane result is captured in a transfer register
+// at the spine centre, and the receive and vector queue heads that E will read
+// are loaded into head registers beside them. In E every destination has its
+// own multiplexer over these registers alone. The import words are registered
+// here and may sit toward their tile, the transmit and observe words load in
+// the link queues and the observe unit. Each import word has a clock gate that
+// opens when its owner loads it outside a hold.
 module exchange
   import husavik_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic [TILES-1:0] tile_rst_n,
   input  logic hold,
   input  logic test_mode,
 
-  // sources
+  // T stage
   input  logic [GLOBAL_LANES-1:0][31:0] lane_result,
-  input  logic [1:0][31:0] east_head,
-  input  logic [1:0][31:0] west_head,
-  input  logic [3:0][31:0] vector_head,
+  input  logic [1:0][31:0] east_head_next,
+  input  logic [1:0][31:0] west_head_next,
+  input  logic [3:0][31:0] vector_head_next,
 
   // E-stage selects
   input  logic [DESTS-1:0][GLOBAL_LANES+7:0] source_select,
@@ -29,15 +31,51 @@ module exchange
   output logic [3:0][31:0] observe_word
 );
 
+  logic [GLOBAL_LANES-1:0][31:0] transfer_q;
+  logic [1:0][31:0] east_head_q;
+  logic [1:0][31:0] west_head_q;
+  logic [3:0][31:0] vector_head_q;
   logic [GLOBAL_LANES+7:0][31:0] sources;
   logic [DESTS-1:0][31:0] selected;
   logic [2*TILES-1:0][31:0] import_q;
 
+  // transfer registers
+  logic transfer_clk;
+
+  clock_gate u_transfer_gate (
+    .clk(clk),
+    .enable(!hold || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk(transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    if (!rst_n) begin
+      transfer_q <= '0;
+    end else begin
+      transfer_q <= lane_result;
+    end
+  end
+
+  // Queue heads. They follow their queues in every cycle, held or not, since
+  // the queues take beats and pops on their own schedule.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_head_q <= '0;
+      west_head_q <= '0;
+      vector_head_q <= '0;
+    end else begin
+      east_head_q <= east_head_next;
+      west_head_q <= west_head_next;
+      vector_head_q <= vector_head_next;
+    end
+  end
+
   // sources in select code order
-  assign sources[GLOBAL_LANES-1:0] = lane_result;
-  assign sources[XSEL_LINK_BASE +: 2] = east_head;
-  assign sources[XSEL_LINK_BASE + 2 +: 2] = west_head;
-  assign sources[XSEL_VECTOR_BASE +: 4] = vector_head;
+  assign sources[GLOBAL_LANES-1:0] = transfer_q;
+  assign sources[XSEL_LINK_BASE +: 2] = east_head_q;
+  assign sources[XSEL_LINK_BASE + 2 +: 2] = west_head_q;
+  assign sources[XSEL_VECTOR_BASE +: 4] = vector_head_q;
 
   for (genvar d = 0; d < DESTS; d++) begin : g_destination
     exchange_mux u_mux (
@@ -47,19 +85,20 @@ module exchange
     );
   end
 
-  // import words
+  // Import words. They take their tile's reset, one cycle after the rest of
+  // the cluster, since they may be placed toward the tile.
   for (genvar d = 0; d < 2 * TILES; d++) begin : g_import
     logic import_clk;
 
     clock_gate u_import_gate (
       .clk(clk),
-      .enable((destination_load[DEST_IMPORT_BASE + d] && !hold) || !rst_n),
+      .enable((destination_load[DEST_IMPORT_BASE + d] && !hold) || !tile_rst_n[d / 2]),
       .test_enable(test_mode),
       .gated_clk(import_clk)
     );
 
     always_ff @(posedge import_clk) begin
-      if (!rst_n) begin
+      if (!tile_rst_n[d / 2]) begin
         import_q[d] <= '0;
       end else begin
         import_q[d] <= selected[DEST_IMPORT_BASE + d];

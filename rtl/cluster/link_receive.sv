@@ -1,4 +1,8 @@
-// Receive side of one neighbor link: four-entry queue with a registered ready
+// Receive side of one neighbor link: four-entry queue with a registered ready.
+// The head that E reads next cycle goes to a register beside the exchange. It
+// comes from the entries alone, because a beat that arrives counts for the
+// hold only one cycle later, so E never reads a beat in the cycle after its
+// arrival.
 module link_receive
   import husavik_pkg::*;
 (
@@ -14,7 +18,7 @@ module link_receive
 
   // exchange side
   input  logic pop,
-  output logic [1:0][31:0] head,
+  output logic [1:0][31:0] head_next,
 
   // empty in the next cycle, with and without the E-stage pop, before arrivals
   output logic empty_held,
@@ -23,6 +27,7 @@ module link_receive
 
   logic [RX_DEPTH-1:0][63:0] entries_q;
   logic [RX_DEPTH-1:0] read_select_q;
+  logic [RX_DEPTH-1:0] read_select_next;
   logic [1:0] write_pointer_q;
   logic [2:0] count_q;
   logic [2:0] count_held;
@@ -54,6 +59,8 @@ module link_receive
   assign ready_held = push ? (count_q + 3'd1 <= 3'(RX_DEPTH - 2)) : (count_q <= 3'(RX_DEPTH - 2));
   assign ready_advanced = push ? (count_popped + 3'd1 <= 3'(RX_DEPTH - 2)) : (count_popped <= 3'(RX_DEPTH - 2));
 
+  assign read_select_next = pop_now ? {read_select_q[RX_DEPTH-2:0], read_select_q[RX_DEPTH-1]} : read_select_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_select_q <= RX_DEPTH'(1);
@@ -61,9 +68,7 @@ module link_receive
       count_q <= '0;
       ready_q <= 1'b0;
     end else begin
-      if (pop_now) begin
-        read_select_q <= {read_select_q[RX_DEPTH-2:0], read_select_q[RX_DEPTH-1]};
-      end
+      read_select_q <= read_select_next;
       write_pointer_q <= write_pointer_q + {1'b0, push};
       count_q <= count_next;
 
@@ -82,11 +87,11 @@ module link_receive
     end
   end
 
-  // head, one-hot read select straight from its flops
+  // head of the next cycle
   always_comb begin
-    head = '0;
+    head_next = '0;
     for (int i = 0; i < RX_DEPTH; i++) begin
-      head = head | (entries_q[i] & {64{read_select_q[i]}});
+      head_next = head_next | (entries_q[i] & {64{read_select_next[i]}});
     end
   end
 

@@ -1,10 +1,10 @@
 // March C- memory test over all instruction SRAMs in parallel. The controller
 // issues one operation per cycle: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 // down(r1,w0), up(r0). An operation reaches the SRAM pins one cycle after it
-// is issued and its read data returns one cycle later, where every SRAM's word
-// is compared on its own against all zeros or all ones. Each tile's group of
-// SRAMs has its own copy of the compare controls, loaded a cycle ahead, so
-// that the compare and the fail bits stay beside the SRAMs.
+// is issued and its read data is compared a cycle later, word by word against
+// all zeros or all ones. Each tile's group of SRAMs keeps its own compare
+// controls, clear, fail bits and any-fail bit beside it, so that every signal
+// that crosses the spine starts and ends at a register.
 module mbist
   import husavik_pkg::*;
 (
@@ -39,9 +39,14 @@ module mbist
   logic read_pins_q;
   logic expect_pins_q;
   logic read_data_q;
+  logic gather_q;
   logic [TILES-1:0] compare_q;
   logic [TILES-1:0] expect_data_q;
-  logic clear_fail_q;
+  logic start_q;
+  logic [TILES-1:0] clear_q;
+  logic [TILES-1:0] group_fail_q;
+  logic [GLOBAL_LANES-1:0] fail_copy_q;
+  logic last_cycle;
   logic down;
   logic paired;
   logic last_operation;
@@ -90,50 +95,74 @@ module mbist
           address_q <= ((next_element == 3'd3) || (next_element == 3'd4)) ? 8'hFF : 8'h00;
         end
       end
-    end else if (busy_q && !read_pins_q && !read_data_q) begin
+    end else if (last_cycle) begin
       busy_q <= 1'b0;
     end
   end
 
-  // compare two cycles after issue
+  // compare two cycles after issue, group any-fail a cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pins_q <= 1'b0;
       expect_pins_q <= 1'b0;
       read_data_q <= 1'b0;
+      gather_q <= 1'b0;
       compare_q <= '0;
       expect_data_q <= '0;
     end else begin
       read_pins_q <= request && !write;
       expect_pins_q <= pattern;
       read_data_q <= read_pins_q;
+      gather_q <= read_data_q;
       compare_q <= {TILES{read_pins_q}};
       expect_data_q <= {TILES{expect_pins_q}};
     end
   end
 
-  // The fail bits lie along the whole spine, so they clear a cycle after the
-  // start. No compare can fall in that cycle, and no register read can see it.
+  assign last_cycle = busy_q && !issuing_q && !read_pins_q && !read_data_q && !gather_q;
+
+  // The clear reaches each group through a register beside it, so the fail
+  // bits clear at the second edge after the start and their copy for reads at
+  // the third. The first compare comes about 250 cycles later, and the next
+  // register access at least six, since it waits for this one's acknowledge
+  // to pass both synchronizers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_fail_q <= 1'b0;
+      start_q <= 1'b0;
+      clear_q <= '0;
     end else begin
-      clear_fail_q <= start;
+      start_q <= start;
+      clear_q <= {TILES{start_q}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_fail_q) begin
-      fail_q <= '0;
-    end else begin
-      for (int g = 0; g < GLOBAL_LANES; g++) begin
-        if (compare_q[g / LANES] && (expect_data_q[g / LANES] ? !(&read_data[g]) : (|read_data[g]))) begin
-          fail_q[g] <= 1'b1;
+  // fail bits and any-fail per group
+  for (genvar t = 0; t < TILES; t++) begin : g_group
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear_q[t]) begin
+        fail_q[t * LANES +: LANES] <= '0;
+        group_fail_q[t] <= 1'b0;
+      end else begin
+        for (int k = 0; k < LANES; k++) begin
+          if (compare_q[t] && (expect_data_q[t] ? !(&read_data[t * LANES + k]) : (|read_data[t * LANES + k]))) begin
+            fail_q[t * LANES + k] <= 1'b1;
+          end
         end
+        group_fail_q[t] <= |fail_q[t * LANES +: LANES];
       end
     end
   end
 
+  // copy for register reads, one cycle behind
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail_copy_q <= '0;
+    end else begin
+      fail_copy_q <= fail_q;
+    end
+  end
+
+  // status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_q <= 1'b0;
@@ -141,17 +170,15 @@ module mbist
     end else if (start) begin
       done_q <= 1'b0;
       pass_q <= 1'b0;
-    end else begin
-      if (busy_q && !issuing_q && !read_pins_q && !read_data_q) begin
-        done_q <= 1'b1;
-        pass_q <= !(|fail_q);
-      end
+    end else if (last_cycle) begin
+      done_q <= 1'b1;
+      pass_q <= !(|group_fail_q);
     end
   end
 
   assign busy = busy_q;
   assign done = done_q;
   assign pass = pass_q;
-  assign fail = fail_q;
+  assign fail = fail_copy_q;
 
 endmodule

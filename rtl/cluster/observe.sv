@@ -2,7 +2,7 @@
 // the faulty word's owner selects a source, and their difference is ORed into
 // the pair's detect accumulator in O. At the dump both accumulators are
 // cleared and each enabled one leaves as a result beat. Clock gates take the
-// hold and the pair loads, so that the late hold reaches a few enables.
+// hold and the pair loads.
 module observe
 (
   input  logic clk,

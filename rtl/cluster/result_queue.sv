@@ -1,13 +1,13 @@
 // Result queue of four beats in front of the result port, filled one or two
 // beats at a time by the dump, pair 0 first. The port is driven from copies
 // of the head entry that are loaded with the next cycle's head, so result_data
-// comes from flops through one select. The dump offers its beats before the
-// hold is known. Each entry loads through a clock gate that the hold closes. The
-// occupancy, the write pointer and the head copy are each kept twice, as if
-// the offer were taken and as if it were not, and a flop that samples the
-// hold picks between the two after the edge, with a copy of that flop for the
-// 49 head bits at the port. So the late hold reaches the entry gates, the two
-// flops and result_valid, which must itself be a flop.
+// comes from flops through one select. Each entry loads through a clock gate
+// that the hold closes. The occupancy, the write pointer and the head copy
+// are each kept twice, as if the dump's beats were taken and as if they were
+// not, and a flop that samples the hold picks between the two after the edge,
+// with a copy of that flop for the 49 head bits at the port. So the hold
+// reaches only the entry gates, the two flops and result_valid, which must
+// itself be a flop.
 module result_queue
   import husavik_pkg::*;
 (

@@ -2,18 +2,19 @@
 // through a copy of the address registers beside each tile's group of SRAMs.
 // While hold is high the address pins carry the address of the word in F, so
 // that word is read again. After END leaves F nothing valid is fetched until
-// the pass has been dumped, and the next pass starts at address 0 unless the
-// run ends. Each group keeps the address of the word in F and the fetch-valid
-// flags behind a clock gate that the hold closes. Its next address is kept
-// twice, as the hold at the last edge would leave it and as an issue cycle
-// would, and a flop that samples the hold picks one after the edge. So the
-// late hold reaches the gate, that flop and the select at the SRAM pins.
+// the pass has been dumped, seven issue cycles later, and the next pass starts
+// at address 0 unless the run ends. Each group keeps the address of the word
+// in F and the tile's fetch-valid flag behind a clock gate that its own hold
+// copy closes. Its next address is kept twice, as a held cycle and as an issue
+// cycle would leave it, and a flop that samples the hold picks one after the
+// edge.
 module sequencer
   import husavik_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic hold,
+  input  logic [TILES-1:0] group_hold,
   input  logic test_mode,
 
   // commands
@@ -64,8 +65,10 @@ module sequencer
   logic end_in_fetch;
   logic last_pass;
   logic fetch_next;
+  logic end_in_decode_q;
   logic end_in_read_q;
   logic end_in_execute_q;
+  logic end_in_transfer_q;
   logic end_in_exchange_q;
   logic end_in_observe_q;
   logic dump_q;
@@ -77,7 +80,6 @@ module sequencer
   logic [TILES-1:0] held_q;
   logic [TILES-1:0][7:0] read_address_q;
   logic [TILES-1:0] fetch_valid_q;
-  logic [TILES-1:0] tile_valid_q;
   logic address_step;
   logic address_load;
   logic [TILES-1:0][7:0] address_held;
@@ -137,18 +139,22 @@ module sequencer
     end
   end
 
-  // END through R, X, E and O, then the dump
+  // END through D, R, X, T, E and O, then the dump
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      end_in_decode_q <= 1'b0;
       end_in_read_q <= 1'b0;
       end_in_execute_q <= 1'b0;
+      end_in_transfer_q <= 1'b0;
       end_in_exchange_q <= 1'b0;
       end_in_observe_q <= 1'b0;
       dump_q <= 1'b0;
     end else if (!hold) begin
-      end_in_read_q <= end_in_fetch;
+      end_in_decode_q <= end_in_fetch;
+      end_in_read_q <= end_in_decode_q;
       end_in_execute_q <= end_in_read_q;
-      end_in_exchange_q <= end_in_execute_q;
+      end_in_transfer_q <= end_in_execute_q;
+      end_in_exchange_q <= end_in_transfer_q;
       end_in_observe_q <= end_in_exchange_q;
       dump_q <= end_in_observe_q;
     end
@@ -162,6 +168,7 @@ module sequencer
 
   for (genvar t = 0; t < TILES; t++) begin : g_group
     logic group_clk;
+    logic tile_valid_q;
 
     assign next_address[t] = held_q[t] ? next_held_q[t] : next_advanced_q[t];
 
@@ -196,17 +203,19 @@ module sequencer
         next_advanced_q[t] <= '0;
         enable_q[t] <= 1'b0;
       end else begin
-        held_q[t] <= hold;
+        held_q[t] <= group_hold[t];
         next_held_q[t] <= address_held[t];
         next_advanced_q[t] <= address_advanced[t];
         enable_q[t] <= (state_d != IDLE) || test_request || load_write;
       end
     end
 
-    // word in F, and its valid flag for the exchange and for the tile
+    // Word in F and its valid flags. The tile's flag is a copy beside the
+    // group, since lane 0's SRAM lies at one end of the spine and the far
+    // tiles at the other.
     clock_gate u_hold_gate (
       .clk(clk),
-      .enable(!hold || !rst_n),
+      .enable(!group_hold[t] || !rst_n),
       .test_enable(test_mode),
       .gated_clk(group_clk)
     );
@@ -215,17 +224,19 @@ module sequencer
       if (!rst_n) begin
         read_address_q[t] <= '0;
         fetch_valid_q[t] <= 1'b0;
-        tile_valid_q[t] <= 1'b0;
+        tile_valid_q <= 1'b0;
       end else begin
         read_address_q[t] <= next_address[t];
         fetch_valid_q[t] <= fetch_next;
-        tile_valid_q[t] <= fetch_next;
+        tile_valid_q <= fetch_next;
       end
     end
 
+    assign tile_valid[t] = tile_valid_q;
+
     // The SRAM registers its address, so the hold has to reach the pins in the
     // cycle it is raised.
-    assign sram_address[t] = hold ? read_address_q[t] : next_address[t];
+    assign sram_address[t] = group_hold[t] ? read_address_q[t] : next_address[t];
   end
 
   // write strobes and pattern
@@ -248,7 +259,6 @@ module sequencer
   assign pattern_select = pattern_select_q;
   assign pattern = pattern_q;
   assign instr_valid = fetch_valid_q;
-  assign tile_valid = tile_valid_q;
   assign end_observe = end_in_observe_q;
   assign dump_pending = dump_q;
   assign running = (state_q != IDLE);

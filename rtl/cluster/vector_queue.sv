@@ -1,4 +1,9 @@
-// Vector queue of four 128-bit beats, read by the exchange at its head
+// Vector queue of four 128-bit beats. The head that E reads next cycle goes to
+// a register beside the exchange. A beat pushed into an empty queue counts for
+// the hold in the next cycle, so the port's data goes straight into that
+// register whenever the queue is empty after this cycle's pop. Without a push
+// the register then holds a word that no issue cycle reads, since the empty
+// queue holds the cluster, and load_valid stays off the register's path.
 module vector_queue
   import husavik_pkg::*;
 (
@@ -13,7 +18,7 @@ module vector_queue
 
   // exchange side
   input  logic pop,
-  output logic [3:0][31:0] head,
+  output logic [3:0][31:0] head_next,
 
   // empty in the next cycle, with and without the E-stage pop
   output logic empty_held,
@@ -22,6 +27,8 @@ module vector_queue
 
   logic [VECTOR_DEPTH-1:0][127:0] entries_q;
   logic [VECTOR_DEPTH-1:0] read_select_q;
+  logic [VECTOR_DEPTH-1:0] read_select_next;
+  logic empty_after_pop;
   logic [1:0] write_pointer_q;
   logic [2:0] count_q;
   logic [2:0] count_held;
@@ -38,15 +45,16 @@ module vector_queue
   assign empty_advanced = (count_advanced == 3'd0);
   assign room_next = (count_next < 3'(VECTOR_DEPTH));
 
+  assign read_select_next = pop_now ? {read_select_q[VECTOR_DEPTH-2:0], read_select_q[VECTOR_DEPTH-1]}
+                                    : read_select_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_select_q <= VECTOR_DEPTH'(1);
       write_pointer_q <= '0;
       count_q <= '0;
     end else begin
-      if (pop_now) begin
-        read_select_q <= {read_select_q[VECTOR_DEPTH-2:0], read_select_q[VECTOR_DEPTH-1]};
-      end
+      read_select_q <= read_select_next;
       write_pointer_q <= write_pointer_q + {1'b0, push};
       count_q <= count_next;
     end
@@ -61,11 +69,16 @@ module vector_queue
     end
   end
 
-  // head, one-hot read select straight from its flops
+  // head of the next cycle
+  assign empty_after_pop = (count_q == {2'd0, pop_now});
+
   always_comb begin
-    head = '0;
+    head_next = '0;
     for (int i = 0; i < VECTOR_DEPTH; i++) begin
-      head = head | (entries_q[i] & {128{read_select_q[i]}});
+      head_next = head_next | (entries_q[i] & {128{read_select_next[i]}});
+    end
+    if (empty_after_pop) begin
+      head_next = push_data;
     end
   end
 

@@ -1,11 +1,13 @@
-// Evaluation tile. The arbiter marks the entries that the word in F reads,
+// Evaluation tile. In F we register the word and flag whether it needs more
+// than one pass. In D the arbiter marks the entries that the word reads and
 // each bank schedules its own read ports from them, R fills the operand
 // registers through the crossbar in one or more passes, and each lane
 // evaluates in X, writes its bank and loads its result register. A hold
 // freezes every stage, and only the staging registers and the pass state of a
-// tile still in its passes move meanwhile. The word in X keeps writing its
-// bank entry through the hold, which is harmless because its value cannot
-// change.
+// tile still in its passes move meanwhile. The two hold requests tell the
+// cluster a cycle ahead whether the tile's pass state will hold it, for an
+// issue cycle and for a held one. The word in X keeps writing its bank entry
+// through the hold, which is harmless because its value cannot change.
 module tile
   import husavik_pkg::*;
 (
@@ -13,7 +15,7 @@ module tile
   input  logic rst_n,
   input  logic [64*LANES-1:0] instr,
   input  logic instr_valid,
-  output logic hold_req,
+  output logic [1:0] hold_req,
   input  logic hold,
   output logic [32*LANES-1:0] result,
   input  logic [63:0] import_word,
@@ -29,10 +31,11 @@ module tile
   output logic [TILE_SCAN_CHAINS-1:0] scan_out
 );
 
-  // The late hold reaches only clock gate enables: this gate, the pass gate,
-  // and one gate per lane each for the R word, the operands and the result.
-  // One gate for all of these would sit higher in the clock tree and need its
-  // enable earlier, which costs more than the extra loads.
+  // The late hold reaches only clock gate enables and the select of the hold
+  // request flops. The gates are this one, the pass gate, and one per lane
+  // each for the D word, the R word, the operands and the result. One gate for
+  // all of these would sit higher in the clock tree and need its enable
+  // earlier, which costs more than the extra loads.
   logic advance;
   logic issue_clk;
 
@@ -45,7 +48,7 @@ module tile
     .gated_clk(issue_clk)
   );
 
-  // F and R control
+  // F, D and R control
   logic [LANES-1:0] read_eval;
   logic [LANES-1:0] read_force;
   logic [LANES-1:0] read_write;
@@ -57,7 +60,8 @@ module tile
   logic [SLOTS-1:0][BANKS-1:0] slot_bank;
   logic [SLOTS-1:0][3:0] slot_entry;
   logic [BANKS-1:0][ENTRIES-1:0] present;
-  logic [BANKS-1:0] bank_crowded;
+  logic [BANKS-1:0] bank_waiting_three;
+  logic [BANKS-1:0] bank_waiting_five;
   logic pass_clk;
   logic early_pass;
 
@@ -69,7 +73,8 @@ module tile
     .advance(advance),
     .instr(instr),
     .instr_valid(instr_valid),
-    .bank_crowded(bank_crowded),
+    .bank_waiting_three(bank_waiting_three),
+    .bank_waiting_five(bank_waiting_five),
     .read_eval(read_eval),
     .read_force(read_force),
     .read_write(read_write),
@@ -106,7 +111,8 @@ module tile
       .write_data(lane_result[b/2]),
       .port_address(port_address[2*b +: 2]),
       .port_valid(port_valid[2*b +: 2]),
-      .crowded(bank_crowded[b]),
+      .waiting_three(bank_waiting_three[b]),
+      .waiting_five(bank_waiting_five[b]),
       .read_data(port_data[2*b +: 2])
     );
   end

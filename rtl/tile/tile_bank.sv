@@ -1,7 +1,7 @@
 // One register bank of 16 entries, two read ports and one write port, with
 // the read schedule of its ports. A pass reads the two lowest entries still
 // waiting, port 0 the lower one. The schedule starts from the present bits of
-// the word in F and then works through what is left, on the pass clock, so the
+// the word in D and then works through what is left, on the pass clock, so the
 // port selects are flops next to the read multiplexers.
 module tile_bank
   import husavik_pkg::*;
@@ -16,26 +16,33 @@ module tile_bank
   input  logic [31:0] write_data,
   output logic [1:0][3:0] port_address,
   output logic [1:0] port_valid,
-  output logic crowded,
+  output logic waiting_three,
+  output logic waiting_five,
   output logic [1:0][31:0] read_data
 );
 
-  // Flags whether at least three of the entry bits are set, by a tree of pairs.
-  function automatic logic at_least_three(input logic [ENTRIES-1:0] bits);
-    logic [ENTRIES-1:0] one;
-    logic [ENTRIES-1:0] two;
-    logic [ENTRIES-1:0] three;
-    one = bits;
-    two = '0;
-    three = '0;
+  // Flags whether at least the given number (one to five) of the entry bits
+  // are set, by a tree of pairs that counts up to five in thermometer code.
+  function automatic logic at_least(input logic [ENTRIES-1:0] bits, input int number);
+    logic [ENTRIES-1:0][4:0] node;
+    logic [4:0] left;
+    logic [4:0] right;
+    for (int e = 0; e < ENTRIES; e++) begin
+      node[e] = {4'b0, bits[e]};
+    end
     for (int width = ENTRIES; width > 1; width = width / 2) begin
       for (int i = 0; i < width / 2; i++) begin
-        three[i] = three[2*i] | three[2*i+1] | (two[2*i] & one[2*i+1]) | (one[2*i] & two[2*i+1]);
-        two[i] = two[2*i] | two[2*i+1] | (one[2*i] & one[2*i+1]);
-        one[i] = one[2*i] | one[2*i+1];
+        left = node[2*i];
+        right = node[2*i+1];
+        for (int j = 0; j < 5; j++) begin
+          node[i][j] = left[j] | right[j];
+          for (int x = 0; x < j; x++) begin
+            node[i][j] = node[i][j] | (left[x] & right[j-1-x]);
+          end
+        end
       end
     end
-    return three[0];
+    return node[0][number-1];
   endfunction
 
   // Binary number of the set bit of a one-hot line
@@ -102,7 +109,9 @@ module tile_bank
     waiting <= wanted & two_below;
   end
 
-  assign crowded = at_least_three(waiting);
+  // whether entries remain after the coming pass, and after the one that follows
+  assign waiting_three = at_least(waiting, 3);
+  assign waiting_five = at_least(waiting, 5);
 
   // The write enable comes from X's flops alone. A word held in X writes the
   // same value in every held cycle, so the late hold never reaches these gates.
