@@ -15,8 +15,30 @@ set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.1
 # Wire loads from the placement are close enough for static drop
 estimate_parasitics -placement
 
-# Activity of the bench's peak run, propagated from the ports and registers
-source scripts/signoff/peak_activity.tcl
+# Activity of the bench's peak run. A gate-level run gives every net of the
+# level; an RTL run gives its ports and registers, and the rest is propagated.
+if {$::env(ACTIVITY_TABLE) ne ""} {
+  source scripts/signoff/peak_activity.tcl
+} else {
+  read_saif -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_SAIF)
+  sta::redirect_string_begin
+  report_activity_annotation
+  set annotation [sta::redirect_string_end]
+  puts $annotation
+  set counts [dict create saif 0 unannotated 0]
+  foreach {line origin count} [regexp -all -inline -line {^(\w+)\s+(\d+)$} $annotation] {
+    dict set counts $origin $count
+  }
+  set annotated [dict get $counts saif]
+  set pins [expr {$annotated + [dict get $counts unannotated]}]
+  set share [expr {$pins == 0 ? 0.0 : 100.0 * $annotated / $pins}]
+  puts [format "ACTIVITY pins: %d of %d annotated from the run (%.2f%%)" $annotated $pins $share]
+
+  # Unannotated pins fall back to propagation, which overstates power
+  if {$share < $::env(ACTIVITY_MIN_PCT)} {
+    error "only $annotated of $pins pins have the run's activity, fewer than $::env(ACTIVITY_MIN_PCT)%"
+  }
+}
 
 # Parts whose Liberty carries no power take it as given: macros by cell name
 # (pattern, watts), and single instances by name

@@ -23,6 +23,8 @@ def main():
     parser.add_argument("saif")
     parser.add_argument("--scope", action="append", required=True, metavar="LABEL=PATH",
                         help="hierarchy path with / between levels, such as top/dut/u_core")
+    parser.add_argument("--boundary", action="append", default=[], metavar="PATH",
+                        help="hierarchy path whose nets stay out of every table, such as a gate-level block")
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--window-cycles", type=int, required=True)
     parser.add_argument("--out-saif", required=True)
@@ -30,7 +32,7 @@ def main():
     arguments = parser.parse_args()
 
     labels = dict(item.split("=", 1) for item in arguments.scope)
-    scopes = list(labels.values())
+    scopes = list(labels.values()) + arguments.boundary
     tables = {scope: {} for scope in scopes}
 
     # Verilator's SAIF counts from time zero and takes every bit as low until
@@ -71,7 +73,7 @@ def main():
                     if known > window_ps:
                         raise ValueError(f"line {number}: {name} is high longer than the window")
                     line = re.sub(r"\(T0 \d+\)", f"(T0 {window_ps - known})", line)
-                    if owner is not None:
+                    if owner is not None and owner not in arguments.boundary:
                         below = path[len(owner.split("/")):]
                         tables[owner][".".join(below + [name])] = (counts["TC"], high)
                 out.write(line)

@@ -228,10 +228,10 @@ flat-timing-bad:
 	    || { echo "flat_timing did not time the constraints with added uncertainty"; exit 1; }; \
 	  echo "flat_timing failed on the constraints with added uncertainty, as it must"
 
-# Peak activity: the bench's peak run, traced over a window of steady issue
-# that starts once every pipeline is full and ends inside the second pass.
-# The window's SAIF and a table of each tile's and the cluster's bits are
-# made from the run's SAIF.
+# Peak activity: the bench's peak run with one tile instance as its final
+# netlist, traced over a window of steady issue that starts once every
+# pipeline is full and ends inside the second pass. The window's SAIF gives
+# every net of that tile, and a table of the cluster's bits is made from it.
 PEAK_ACTIVITY := $(SIGNOFF_BUILD)/peak_activity
 PEAK_RUN_SAIF := $(PEAK_ACTIVITY)/peak_run.saif
 PEAK_SAIF := $(PEAK_ACTIVITY)/peak.saif
@@ -239,18 +239,49 @@ PEAK_SCOPE := peak_activity/bench/dut
 PEAK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/cluster.json"))["clocks"][0]["period_ns"])')
 PEAK_SKIP_CYCLES := 32
 PEAK_WINDOW_CYCLES := 384
-PEAK_SOURCES := $(SIGNOFF_BUILD)/models/L/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_MODEL) \
-  $(shell python3 -c 'import json; design = json.load(open("designs/cluster.json")); \
-    print(" ".join(design["files"] + design["bench"]["files"]))') scripts/signoff/peak_activity.sv
 GRID_PLACEMENTS := 0 1 2 3 4 5 6 7
+
+# Eight tile netlists took over 20 GB in the simulator's compiler, so one
+# tile runs as its netlist and the other seven as RTL. Every lane issues in
+# every cycle on random vectors, so any tile stands for all eight. The copy
+# of the cluster's RTL differs in that instance's module name alone.
+GRID_ACTIVITY_TILE := 0
+GRID_TILE_DB ?= $(TILE_SIGNOFF_DB)
+PEAK_NETLIST := $(SIGNOFF_BUILD)/peak_netlist
+PEAK_TILE_NETLIST := $(PEAK_NETLIST)/tile_netlist.v
+PEAK_CLUSTER_RTL := $(PEAK_NETLIST)/cluster.sv
+PEAK_SOURCES := $(CELL_MODELS) $(SRAM_MODEL) \
+  $(patsubst rtl/cluster/cluster.sv,$(PEAK_CLUSTER_RTL),$(shell python3 -c 'import json; \
+    design = json.load(open("designs/cluster.json")); print(" ".join(design["files"] + design["bench"]["files"]))')) \
+  $(PEAK_TILE_NETLIST) scripts/signoff/peak_activity.sv
+
+# The kit's models name every cell twice, once for each threshold voltage's
+# copy, and carry delays that the simulator drops. The generated code of one
+# tile netlist is too large for a single compile, so it is split in groups.
+PEAK_GATE_OPTIONS := -Wno-MODDUP -Wno-SPECIFYIGN --output-groups 8
 
 .PHONY: grid-activity
 
 grid-activity: $(PEAK_SAIF)
 
+$(PEAK_NETLIST)/tile.v: $(GRID_TILE_DB)
+	$(call need-file,$(GRID_TILE_DB),grid_activity)
+	$(call write-netlist,$(GRID_TILE_DB),$@,grid_activity)
+
+$(PEAK_TILE_NETLIST): $(PEAK_NETLIST)/tile.v
+	@sed 's/^module tile (/module tile_netlist (/' $< > $@
+	@grep -q '^module tile_netlist (' $@ || { echo "FAIL grid_activity: no tile module in $<"; exit 1; }
+
+$(PEAK_CLUSTER_RTL): rtl/cluster/cluster.sv
+	@mkdir -p $(@D)
+	@sed 's/^\(\s*\)tile u_tile_$(GRID_ACTIVITY_TILE) (/\1tile_netlist u_tile_$(GRID_ACTIVITY_TILE) (/' $< > $@
+	@grep -q 'tile_netlist u_tile_$(GRID_ACTIVITY_TILE) (' $@ \
+	  || { echo "FAIL grid_activity: no instance u_tile_$(GRID_ACTIVITY_TILE) in $<"; exit 1; }
+
 $(PEAK_RUN_SAIF): $(PEAK_SOURCES) tb/cluster_tb_tests.svh tests/cases/peak_program.hex
 	@rm -rf $(PEAK_ACTIVITY) && mkdir -p $(PEAK_ACTIVITY)
-	@$(SIGNOFF_RUN) $(call peak_activity_build,$(PEAK_ACTIVITY)/obj,$(PEAK_SOURCES)) > $(PEAK_ACTIVITY)/build.log 2>&1 \
+	@$(SIGNOFF_RUN) $(call peak_activity_build,$(PEAK_ACTIVITY)/obj,$(PEAK_GATE_OPTIONS) $(PEAK_SOURCES)) \
+	  > $(PEAK_ACTIVITY)/build.log 2>&1 \
 	  || { echo "FAIL grid_activity: the bench did not build, see $(PEAK_ACTIVITY)/build.log"; exit 1; }
 	@$(SIGNOFF_RUN) $(call peak_activity_run,$(PEAK_ACTIVITY)/obj,$@.part,$(PEAK_PERIOD_NS)) \
 	  +activity_skip=$(PEAK_SKIP_CYCLES) +activity_cycles=$(PEAK_WINDOW_CYCLES) > $(PEAK_ACTIVITY)/run.log 2>&1; \
@@ -262,15 +293,14 @@ $(PEAK_RUN_SAIF): $(PEAK_SOURCES) tb/cluster_tb_tests.svh tests/cases/peak_progr
 $(PEAK_SAIF): $(PEAK_RUN_SAIF) scripts/signoff/peak_activity.py
 	@python3 scripts/signoff/peak_activity.py $< --period-ns $(PEAK_PERIOD_NS) --window-cycles $(PEAK_WINDOW_CYCLES) \
 	  --out-saif $@.part --out-dir $(PEAK_ACTIVITY) --scope cluster=$(PEAK_SCOPE) \
-	  $(foreach tile,$(GRID_PLACEMENTS),--scope u_tile_$(tile)=$(PEAK_SCOPE)/u_tile_$(tile))
+	  $(foreach tile,$(GRID_PLACEMENTS),--boundary $(PEAK_SCOPE)/u_tile_$(tile))
 	@mv $@.part $@
 
 # Grid note: each tile placement's drop per rail at 1.25 times peak power,
 # the cluster's drop at the tile's supply pins plus the tile's own drop with
-# that placement's activity. Both analyses run at the peak and are scaled,
+# the simulated tile's activity. Both analyses run at the peak and are scaled,
 # since static drop is linear in current. The analysis runs at SS, whose
 # supply is 0.63 V. The databases default to the final ones.
-GRID_TILE_DB ?= $(TILE_SIGNOFF_DB)
 GRID_CLUSTER_DB ?= $(CLUSTER_SIGNOFF_DB)
 GRID_TILE_LIB ?= $(CLUSTER_TILE_LIB)
 TILE_GRID_SOURCES ?= $(TILE_BUILD)/ir_sources
@@ -281,6 +311,7 @@ GRID_SCALE := 1.25
 GRID_LIMIT_PCT := 3
 SRAM_PEAK_W := 0.0015
 GRID_MIN_FLOP_PCT := 90
+GRID_MIN_PIN_PCT := 99
 
 .PHONY: grid-note grid-note-bad
 
@@ -293,23 +324,23 @@ grid-note: $(PEAK_SAIF)
 	$(call need-file,$(CLUSTER_GRID_BUMPS),grid_note)
 	@rm -rf $(GRID_NOTE) && mkdir -p $(GRID_NOTE)/cluster
 	@python3 scripts/signoff/bump_sources.py $(CLUSTER_GRID_BUMPS) $(GRID_NOTE)/cluster $(GRID_SUPPLY_V)
-	@for tile in $(GRID_PLACEMENTS); do out=$(GRID_NOTE)/tile/u_tile_$$tile; mkdir -p $$out; \
-	  cp $(TILE_GRID_SOURCES)_VDD.csv $$out/sources_VDD.csv; cp $(TILE_GRID_SOURCES)_VSS.csv $$out/sources_VSS.csv; \
-	  $(SIGNOFF_RUN) env DB=$(GRID_TILE_DB) SDC=$(TILE_SDC_FUNC) EXTRA_LIBS= MACRO_POWER= INSTANCE_POWER= \
-	    ACTIVITY_SAIF=$(PEAK_SAIF) ACTIVITY_SCOPE=$(PEAK_SCOPE)/u_tile_$$tile \
-	    ACTIVITY_TABLE=$(PEAK_ACTIVITY)/u_tile_$$tile.activity ACTIVITY_MIN_PCT=$(GRID_MIN_FLOP_PCT) OUT_DIR=$$out \
-	    $(PNR) -log $$out/grid.log scripts/signoff/grid_drop.tcl > /dev/null 2>&1 \
-	    || { echo "FAIL grid_note: the analysis of tile u_tile_$$tile did not finish"; exit 1; }; \
-	done
+	@mkdir -p $(GRID_NOTE)/tile
+	@cp $(TILE_GRID_SOURCES)_VDD.csv $(GRID_NOTE)/tile/sources_VDD.csv
+	@cp $(TILE_GRID_SOURCES)_VSS.csv $(GRID_NOTE)/tile/sources_VSS.csv
+	@$(SIGNOFF_RUN) env DB=$(GRID_TILE_DB) SDC=$(TILE_SDC_FUNC) EXTRA_LIBS= MACRO_POWER= INSTANCE_POWER= \
+	  ACTIVITY_SAIF=$(PEAK_SAIF) ACTIVITY_SCOPE=$(PEAK_SCOPE)/u_tile_$(GRID_ACTIVITY_TILE) \
+	  ACTIVITY_TABLE= ACTIVITY_MIN_PCT=$(GRID_MIN_PIN_PCT) OUT_DIR=$(GRID_NOTE)/tile \
+	  $(PNR) -log $(GRID_NOTE)/tile/grid.log scripts/signoff/grid_drop.tcl > /dev/null 2>&1 \
+	  || { echo "FAIL grid_note: the tile's analysis did not finish, see $(GRID_NOTE)/tile/grid.log"; exit 1; }
 	@$(SIGNOFF_RUN) env DB=$(GRID_CLUSTER_DB) SDC=$(CLUSTER_SDC_FUNC) \
 	  EXTRA_LIBS="$(GRID_TILE_LIB) $(LIB_DIR)/fakeram_256x64.lib" MACRO_POWER="fakeram_256x64 $(SRAM_PEAK_W)" \
-	  INSTANCE_POWER="$(foreach tile,$(GRID_PLACEMENTS),u_tile_$(tile) $$(cat $(GRID_NOTE)/tile/u_tile_$(tile)/power.txt))" \
+	  INSTANCE_POWER="$(foreach tile,$(GRID_PLACEMENTS),u_tile_$(tile) $$(cat $(GRID_NOTE)/tile/power.txt))" \
 	  ACTIVITY_SAIF=$(PEAK_SAIF) ACTIVITY_SCOPE=$(PEAK_SCOPE) ACTIVITY_TABLE=$(PEAK_ACTIVITY)/cluster.activity \
 	  ACTIVITY_MIN_PCT=$(GRID_MIN_FLOP_PCT) \
 	  OUT_DIR=$(GRID_NOTE)/cluster $(PNR) -log $(GRID_NOTE)/cluster/grid.log scripts/signoff/grid_drop.tcl > /dev/null 2>&1 \
 	  || { echo "FAIL grid_note: the cluster's analysis did not finish"; exit 1; }
 	@python3 scripts/signoff/grid_power.py --tile-dir $(GRID_NOTE)/tile --cluster-dir $(GRID_NOTE)/cluster \
-	  --scale $(GRID_SCALE) > $(GRID_NOTE)/power.txt; status=$$?; cat $(GRID_NOTE)/power.txt; exit $$status
+	  --placements $(words $(GRID_PLACEMENTS)) --scale $(GRID_SCALE) > $(GRID_NOTE)/power.txt; status=$$?; cat $(GRID_NOTE)/power.txt; exit $$status
 	@python3 scripts/signoff/grid_note.py --tile-dir $(GRID_NOTE)/tile --cluster-dir $(GRID_NOTE)/cluster \
 	  --supply $(GRID_SUPPLY_V) --scale $(GRID_SCALE) --limit-pct $(GRID_LIMIT_PCT) --note $(GRID_NOTE)/grid_note.csv \
 	  --source "$(GRID_TILE_DB) and $(GRID_CLUSTER_DB), activity $(PEAK_SAIF)"
