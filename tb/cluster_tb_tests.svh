@@ -805,6 +805,8 @@
     for (int round = 1; round < 2; round++) begin
       image = new();
       image.max_bank_reads = (round == 0) ? 2 : 16;
+      image.crowd_percent = 60;
+      image.crowd_send = EAST;
       for (int g = 0; g < 2*TILES; g++) image.set_select(g, 0, XSEL_VECTOR_BASE + (g % 4));
       image.pop_vector(0);
       image.fill_entries(0);

@@ -24,6 +24,17 @@ package program_pkg;
     int import_select_percent = 40;
     int observe_percent = 30;
     int max_bank_reads = 2;
+    // NOP lanes that name bank entries, which must neither read nor count
+    int nop_read_percent = 60;
+    // tile words that would need a second pass if a NOP lane counted
+    int crowd_percent = 50;
+    // reserved source codes, which read zero
+    int reserved_percent = 8;
+    // link that carries each crowded word's evaluated result, or -1
+    int crowd_send = -1;
+    // shared by every image of a run, so that later images go on with the sweep
+    static int crowded_words = 0;
+    int last_crowded [TILES];
 
     function new();
       clear();
@@ -56,6 +67,7 @@ package program_pkg;
           for (int e = 0; e < ENTRIES; e++)
             written_at[t][b][e] = -1;
       end_address = 0;
+      foreach (last_crowded[t]) last_crowded[t] = -2;
       vector_pops = 0;
       receive_pops[0] = 0;
       receive_pops[1] = 0;
@@ -138,14 +150,42 @@ package program_pkg;
         written_at[lane / LANES][2*(lane % LANES) + w[DST_HI]][w[DST_HI-1:DST_LO]] = address;
     endfunction
 
+    // A reserved source code. Half of them are one bit away from an import
+    // code, taken in turn so that each slot meets each of them.
+    static int reserved_turn = 0;
+
+    static function logic [7:0] reserved_source();
+      logic [7:0] near [12] = '{8'hF2, 8'hF4, 8'hF8, 8'hE0, 8'hD0, 8'hB0,
+                                8'hF3, 8'hF5, 8'hF9, 8'hE1, 8'hD1, 8'hB1};
+      if ($urandom_range(1) == 0) begin
+        reserved_turn++;
+        return near[reserved_turn % 12];
+      end
+      if ($urandom_range(3) == 0) return 8'(8'hF2 + $urandom_range(12));
+      return 8'(8'hA0 + $urandom_range(8'hEF - 8'hA0));
+    endfunction
+
+    // A NOP word whose specifiers name one to four distinct entries of one bank
+    static function word_t reading_nop();
+      word_t w = nop_word();
+      int bank = $urandom_range(BANKS - 1);
+      int first = $urandom_range(ENTRIES - 1);
+      int count = 1 + $urandom_range(3);
+      for (int j = 0; j < count; j++) w[SRC_LO + 8*j +: 8] = 8'(16*bank + ((first + 5*j) % ENTRIES));
+      for (int j = count; j < 4; j++) w[SRC_LO + 8*j +: 8] = ($urandom_range(1) == 0) ? SRC_UNUSED : reserved_source();
+      return w;
+    endfunction
+
     // an entry written before this address, preferring the most recent writes
-    function logic [7:0] pick_source(int tile, int address, ref int bank_reads [BANKS][ENTRIES], ref int bank_count [BANKS]);
+    function logic [7:0] pick_source(int tile, int address, ref int bank_reads [BANKS][ENTRIES], ref int bank_count [BANKS],
+                                     input int bank_limit);
       int candidates [$];
       int recent [$];
+      if ($urandom_range(99) < reserved_percent) return reserved_source();
       for (int b = 0; b < BANKS; b++)
         for (int e = 0; e < ENTRIES; e++)
           if (written_at[tile][b][e] >= 0 && written_at[tile][b][e] < address) begin
-            if (bank_reads[b][e] == 0 && bank_count[b] >= max_bank_reads) continue;
+            if (bank_reads[b][e] == 0 && bank_count[b] >= bank_limit) continue;
             candidates.push_back(16*b + e);
             if (written_at[tile][b][e] >= address - 2) recent.push_back(16*b + e);
           end
@@ -167,17 +207,75 @@ package program_pkg;
         for (int t = 0; t < TILES; t++) begin
           int bank_reads [BANKS][ENTRIES];
           int bank_count [BANKS];
+          // In a crowded word one lane evaluates and reads exactly two
+          // distinct entries of one bank, and each of the other lanes is a
+          // NOP that names four more entries of that bank, so the word needs
+          // a second pass only if a NOP lane counts. The word before has
+          // every lane evaluate on two further entries of the bank, which
+          // the NOP lanes' fields in D then keep. These rank below the two
+          // that are read, so if they counted they would push a read out of
+          // the only pass. Over 16 rounds of the
+          // banks every slot names every entry of every bank in both ways,
+          // with the evaluating lane moved to the other end for a second set.
+          int crowd_round = crowded_words / BANKS;
+          int crowd_bank = crowded_words % BANKS;
+          int crowd_first = crowd_round % ENTRIES;
+          int crowd_eval = ((crowded_words / (BANKS*ENTRIES)) % 2 == 0) ? LANES - 1 : 0;
+          bit crowded = 1'b0;
           foreach (bank_reads[b, e]) bank_reads[b][e] = 0;
           foreach (bank_count[b]) bank_count[b] = 0;
-          for (int k = 0; k < LANES; k++) begin
+          if ($urandom_range(99) < crowd_percent && !(a == end_address && end_address != 0)) begin
+            int pair [2];
+            int kept [2];
+            kept[0] = crowd_first;
+            kept[1] = (crowd_first + 1) % ENTRIES;
+            pair[0] = (crowd_first + 2) % ENTRIES;
+            pair[1] = (crowd_first + 3) % ENTRIES;
+            crowded = a - 1 >= first && last_crowded[t] != a - 1;
+            for (int i = 0; i < 2; i++)
+              crowded &= written_at[t][crowd_bank][pair[i]] >= 0 && written_at[t][crowd_bank][pair[i]] < a - 1
+                       && written_at[t][crowd_bank][kept[i]] >= 0 && written_at[t][crowd_bank][kept[i]] < a - 1;
+            if (crowded) begin
+              logic [7:0] source [4];
+              // the word before, whose destinations stay as they were
+              for (int k = 0; k < LANES; k++) begin
+                word_t earlier = words[t*LANES + k][a - 1];
+                bit evaluates = earlier[OP_HI:OP_LO] == OP_EVAL || earlier[OP_HI:OP_LO] == OP_EVAL_FORCE;
+                for (int j = 0; j < 4; j++) source[j] = 8'(16*crowd_bank + kept[(j + k) % 2]);
+                place(t*LANES + k, a - 1, eval_word(evaluates ? earlier[OP_HI:OP_LO] : OP_EVAL, 16'($urandom), source,
+                                                    earlier[DST_HI:DST_LO], evaluates && earlier[WE_BIT]));
+              end
+              bank_reads[crowd_bank][pair[0]] = 1;
+              bank_reads[crowd_bank][pair[1]] = 1;
+              bank_count[crowd_bank] = 2;
+              for (int j = 0; j < 4; j++) source[j] = pick_source(t, a, bank_reads, bank_count, 2);
+              source[0] = 8'(16*crowd_bank + pair[0]);
+              source[3] = 8'(16*crowd_bank + pair[1]);
+              place(t*LANES + crowd_eval, a, eval_word(OP_EVAL, 16'($urandom), source, 5'(a % 32),
+                                                       ($urandom_range(99) < write_percent)));
+              if (crowd_send >= 0) send(crowd_send, a, t*LANES + crowd_eval, XSEL_NONE);
+              for (int k = 0; k < LANES; k++) begin
+                word_t w = nop_word();
+                if (k == crowd_eval) continue;
+                for (int j = 0; j < 4; j++)
+                  w[SRC_LO + 8*j +: 8] = 8'(16*crowd_bank + ((crowd_first + 4 + ((4*j + k) % (ENTRIES - 4))) % ENTRIES));
+                place(t*LANES + k, a, w);
+              end
+              crowded_words++;
+              last_crowded[t] = a;
+            end
+          end
+          for (int k = 0; k < LANES && !crowded; k++) begin
             int lane = t*LANES + k;
             if (lane == 0 && a == end_address && end_address != 0) continue;
             if ($urandom_range(99) < eval_percent) begin
               logic [7:0] source [4];
               logic [1:0] op = ($urandom_range(99) < force_percent) ? OP_EVAL_FORCE : OP_EVAL;
-              for (int j = 0; j < 4; j++) source[j] = pick_source(t, a, bank_reads, bank_count);
+              for (int j = 0; j < 4; j++) source[j] = pick_source(t, a, bank_reads, bank_count, max_bank_reads);
               place(lane, a, eval_word(op, 16'($urandom), source, 5'(a % 32),
                                        ($urandom_range(99) < write_percent)));
+            end else if ($urandom_range(99) < nop_read_percent) begin
+              place(lane, a, reading_nop());
             end
           end
         end
