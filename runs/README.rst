@@ -315,6 +315,25 @@ Tile
      - 0
      - 180.0 x 78.84, 53.0%
 
+   * - T22
+     - the D stage and the registered hold (record T22)
+     - clock tree, abstract
+     - +1.8 placed, -39.6 after the tree
+     - 0.0 placed
+     - +6.2
+     - 
+     - 
+     - 180.0 x 78.84, 51.7%
+   * - T23
+     - the tile of CI at d20b83f from a clean checkout, T22's RTL and flow
+     - routed, abstract, equivalence proved
+     - -23.4 routed
+     - -2.16
+     - +1.3 (shift -37.4)
+     - 
+     - 0
+     - 180.0 x 78.84, 51.7%
+
 Cluster
 -------
 
@@ -559,6 +578,38 @@ parasitics.
      - 196,956
      - 
 
+   * - C16a
+     - stand-in views of the T22 tile
+     - the T stage and the registered hold, transfer registers in bit
+       slices (record C16)
+     - -110.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - C16b
+     - T22's clock-tree view
+     - as C16a, the slices across one set of tiles
+     - -157.9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - C16
+     - T22's clock-tree view
+     - as C16a, two-sided bit slices
+     - -107.9 (-373.4)
+     - 
+     - 
+     - 
+     - 12%, 274%
+     - 
+     - 
+
 Records
 -------
 
@@ -609,3 +660,7 @@ Records
      - the late hold in few places, and a placer that buffers late
    * - ``C14.rst``
      - the first whole sign-off runs of both levels
+   * - ``T22.rst``
+     - the tile with the D stage and the registered hold
+   * - ``C16.rst``
+     - the cluster with the T stage and the registered hold
