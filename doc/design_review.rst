@@ -290,7 +290,9 @@ geometry of the placed tile and the cluster floorplan.
        the clear of the internal request. The interface judges the phase of a
        register access at the third ``clk`` edge that samples ``rst_n`` low,
        and states that an instruction beat accepted at that edge is written
-       into its SRAMs, whose contents survive the reset.
+       into its SRAMs, whose contents survive the reset. Since the load
+       port registers each beat before the write, a beat accepted at the
+       third edge is cleared with the port and writes nothing, as R40 states.
      - ``+test=reset_core``, ``+test=reset_register``, ``+test=reset_both``.
    * - R25
      - A tile holds about 8,000 flops, so each of its four chains holds about
@@ -504,3 +506,38 @@ the link transmit words (+133 ps).
      - The generator schedules imports at distance four and counts seven
        drain cycles; the throughput run measures the share.
      - ``+test=throughput``; the grid note.
+
+Registers ahead of the control fan-out
+--------------------------------------
+
+Placement of the registered hold (run C16) left control paths that cross the
+die in one cycle. The instruction load is the one whose fix is seen at the
+ports, so it has a row of its own here. The other fixes (the pass compare a
+cycle ahead, head candidates kept beside the queues, the queue-use flags one
+stage earlier, copies of the MBIST pattern per SRAM group) change no port's
+behaviour, and a side-by-side simulation against the earlier RTL over every
+bench test found no difference at any port. This change has not had a
+review pass of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R40
+     - ``load_valid`` arrives at 45% of the period and reached the write and
+       next-address registers of all eight SRAM groups in the same cycle,
+       up to 99 ps late at placement (C16).
+     - serious
+     - The load port registers each accepted beat with its address, and the
+       address registers write it a cycle later. The interface now gives the
+       write two cycles after the beat, LOAD_EMPTY low in both, RUN and
+       MBIST refused in both, and a beat accepted at the third edge of a core
+       reset cleared with the port.
+     - ``+test=load`` and the reset runs load programs through the new
+       path; the exact cycles of the write, LOAD_EMPTY and the refusals are
+       not timed by the bench. Run C17.

@@ -222,9 +222,11 @@ beat is still consumed, then dropped, and it sets ERROR and leaves the pointer
 where it was. While LOAD_PTR[31] is 0, ``load_ready`` is therefore high in
 every cycle outside a core reset, run or no run.
 
-An accepted instruction beat is written into its two SRAMs in the cycle after
-it moves, and STATUS.LOAD_EMPTY is low in exactly that cycle. RUN and MBIST
-need LOAD_EMPTY high.
+An accepted instruction beat is registered at the load port in the cycle
+after it moves and written into its two SRAMs in the cycle after that.
+STATUS.LOAD_EMPTY is low in exactly those two cycles, and RUN and MBIST need
+LOAD_EMPTY high. Beats may move back to back, so LOAD_EMPTY stays low through
+a burst and for two cycles after its last beat.
 
 A vector beat enters the vector queue, which holds four beats. While
 LOAD_PTR[31] is 1, ``load_ready`` is low exactly in the cycles in which the
@@ -558,7 +560,7 @@ A core reset clears every STATUS bit except LOAD_EMPTY, which it sets.
    * - 7
      - LOAD_EMPTY
      - while no accepted instruction beat waits to be written
-     - in the cycle after an accepted instruction beat
+     - in the two cycles after an accepted instruction beat
    * - 8
      - STOP_PENDING
      - in the cycle after a STOP accepted while running
@@ -604,8 +606,9 @@ register or queue in one cycle or one write, with the outcome.
      - Consumed, dropped, ERROR set, pointer unchanged.
    * - Instruction beat in the cycle in which RUN or MBIST is accepted
      - As during a run: dropped, ERROR set, pointer unchanged.
-   * - RUN or MBIST in the cycle after an accepted instruction beat
-     - Refused, ERROR set, since LOAD_EMPTY is low in that cycle.
+   * - RUN or MBIST in either of the two cycles after an accepted
+       instruction beat
+     - Refused, ERROR set, since LOAD_EMPTY is low in those cycles.
    * - LOAD_PTR write in the cycle in which a beat moves
      - The beat uses the old pointer, beat type included. The written value
        replaces the advanced pointer.
@@ -669,9 +672,12 @@ Resets
 Both resets are active low, asynchronous at the pins and synchronized on
 assertion and on release. What each reset clears and stops, when the
 handshake outputs fall and rise, and the minimum low times are given in the
-specification, section Resets. The program in the SRAMs survives both, and an
-instruction beat accepted at the third edge that samples ``rst_n`` low is
-still written into its two SRAMs at the next edge. No port
+specification, section Resets. The program in the SRAMs survives both. An
+instruction beat accepted at the second edge that samples ``rst_n`` low, or
+earlier, is still written into its two SRAMs, at the latest at the fourth
+edge. A beat accepted at the third edge is taken by the load port and cleared
+with it at the fourth, so it writes nothing and must be sent again after the
+reset. No port
 accepts a transfer while the logic behind it is in reset, and a transfer
 offered in the first cycle after the outputs rise again is handled normally.
 When both resets are applied, the order of their release is free, and an

@@ -509,7 +509,10 @@ low. Queue storage is cleared along with the queue pointers. The reset leaves
 alone the register-file entries, the tile's data registers that act only
 behind a valid flag (instruction fields, read order, staging and operand
 registers), the register port's captured address, write data and read data on
-both sides, and the SRAM contents, which keep the program.
+both sides, and the SRAM contents, which keep the program. The transfer
+registers have no reset either. They load the tiles' results in every cycle
+without a hold, and the reset clears the hold, so they take the tiles'
+cleared results before the reset ends.
 
 The handshake outputs of a domain (``load_ready``, ``result_valid``, the link
 valids and readies, ``reg_ack``) are flops that fall at the third edge that

@@ -223,8 +223,8 @@ foreach inst [$block getInsts] {
 # Each group's held address, its select and the cells that drive its address
 # pins go into the gap west of the group's middle SRAM, at the height of the
 # address pins. The next-address registers and the flop that picks between
-# them stay free, since the load port writes them in the cycle that its beat
-# arrives, and so do the group's copy of the hold and its fetch-valid flag,
+# them stay free, since the load port and lane 0's SRAM output reach them
+# from afar, and so do the group's copy of the hold and its fetch-valid flag,
 # which comes from lane 0's SRAM up to 640 um away and must settle on the
 # way. They are released with the exchange registers.
 set group_cells {}

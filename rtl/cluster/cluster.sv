@@ -68,8 +68,8 @@ module cluster
   logic [TILES-1:0][7:0] sram_address;
   logic [TILES-1:0] sram_enable;
   logic [GLOBAL_LANES-1:0] sram_write;
-  logic pattern_select;
-  logic pattern;
+  logic [TILES-1:0] pattern_select;
+  logic [TILES-1:0] pattern;
   logic [TILES-1:0] instr_valid;
   logic [TILES-1:0] tile_valid;
 
@@ -118,7 +118,7 @@ module cluster
   logic mbist_start;
   logic command_start;
   logic clear;
-  logic [15:0] passes;
+  logic [15:0] passes_next;
   logic [1:0] pair_enable;
   logic [1:0] pair_enable_next;
   logic pointer_write;
@@ -143,7 +143,10 @@ module cluster
   logic [1:0][63:0] write_words;
   logic load_pending;
   logic beat_error;
-  logic [3:0][31:0] vector_head_next;
+  logic [3:0][31:0] vector_head_kept;
+  logic [3:0][31:0] vector_head_popped;
+  logic vector_head_empty;
+  logic vector_head_single;
   logic vector_empty_held;
   logic vector_empty_advanced;
 
@@ -169,8 +172,10 @@ module cluster
   logic [3:0][31:0] observe_word;
 
   // links
-  logic [1:0][31:0] east_head_next;
-  logic [1:0][31:0] west_head_next;
+  logic [1:0][31:0] east_head_kept;
+  logic [1:0][31:0] east_head_popped;
+  logic [1:0][31:0] west_head_kept;
+  logic [1:0][31:0] west_head_popped;
   logic east_empty_held;
   logic east_empty_advanced;
   logic west_empty_held;
@@ -368,7 +373,7 @@ module cluster
 
   // instruction memories
   for (genvar g = 0; g < GLOBAL_LANES; g++) begin : g_lane
-    assign sram_write_data[g] = pattern_select ? {64{pattern}} : write_words[g % 2];
+    assign sram_write_data[g] = pattern_select[g / LANES] ? {64{pattern[g / LANES]}} : write_words[g % 2];
 
     imem u_imem (
       .clk(clk),
@@ -388,7 +393,7 @@ module cluster
     .test_mode(test_mode),
     .run_start(run_start),
     .stop_request(stop_request),
-    .passes(passes),
+    .passes_next(passes_next),
     .lane0_op(sram_read_data[0][OP_HI:OP_LO]),
     .test_request(test_request),
     .test_write(test_write),
@@ -460,7 +465,10 @@ module cluster
     .push_data(load_data),
     .room_next(vector_room),
     .pop(pop_vector),
-    .head_next(vector_head_next),
+    .head_kept(vector_head_kept),
+    .head_popped(vector_head_popped),
+    .head_empty(vector_head_empty),
+    .head_single(vector_head_single),
     .empty_held(vector_empty_held),
     .empty_advanced(vector_empty_advanced)
   );
@@ -501,9 +509,18 @@ module cluster
     .hold(exchange_hold),
     .test_mode(test_mode),
     .lane_result(lane_result),
-    .east_head_next(east_head_next),
-    .west_head_next(west_head_next),
-    .vector_head_next(vector_head_next),
+    .east_head_kept(east_head_kept),
+    .east_head_popped(east_head_popped),
+    .west_head_kept(west_head_kept),
+    .west_head_popped(west_head_popped),
+    .vector_head_kept(vector_head_kept),
+    .vector_head_popped(vector_head_popped),
+    .vector_empty(vector_head_empty),
+    .vector_single(vector_head_single),
+    .vector_push_data(load_data),
+    .pop_east(pop_east),
+    .pop_west(pop_west),
+    .pop_vector(pop_vector),
     .source_select(source_select),
     .destination_load(destination_load),
     .import_word(import_word),
@@ -522,7 +539,8 @@ module cluster
     .rx_ready(east_rx_ready),
     .rx_data(east_rx_data),
     .pop(pop_east),
-    .head_next(east_head_next),
+    .head_kept(east_head_kept),
+    .head_popped(east_head_popped),
     .empty_held(east_empty_held),
     .empty_advanced(east_empty_advanced)
   );
@@ -536,7 +554,8 @@ module cluster
     .rx_ready(west_rx_ready),
     .rx_data(west_rx_data),
     .pop(pop_west),
-    .head_next(west_head_next),
+    .head_kept(west_head_kept),
+    .head_popped(west_head_popped),
     .empty_held(west_empty_held),
     .empty_advanced(west_empty_advanced)
   );
@@ -678,7 +697,7 @@ module cluster
     .mbist_start(mbist_start),
     .command_start(command_start),
     .clear(clear),
-    .passes(passes),
+    .passes_next(passes_next),
     .pair_enable(pair_enable),
     .pair_enable_next(pair_enable_next),
     .pointer_write(pointer_write),

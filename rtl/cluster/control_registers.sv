@@ -27,7 +27,7 @@ module control_registers
   output logic clear,
 
   // settings
-  output logic [15:0] passes,
+  output logic [15:0] passes_next,
   output logic [1:0] pair_enable,
   output logic [1:0] pair_enable_next,
   output logic pointer_write,
@@ -131,9 +131,7 @@ module control_registers
       passes_q <= '0;
       pair_enable_q <= 2'b11;
     end else begin
-      if (write_access && (request_address == REG_PASSES)) begin
-        passes_q <= request_data[15:0];
-      end
+      passes_q <= passes_next;
       pair_enable_q <= pair_enable_next;
     end
   end
@@ -243,7 +241,7 @@ module control_registers
 
   assign acknowledge = acknowledge_q;
   assign read_data = read_data_q;
-  assign passes = passes_q;
+  assign passes_next = (write_access && (request_address == REG_PASSES)) ? request_data[15:0] : passes_q;
   assign pair_enable = pair_enable_q;
   assign cfg_valid = cfg_valid_q;
   assign cfg_addr = cfg_addr_q;

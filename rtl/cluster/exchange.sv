@@ -16,9 +16,20 @@ module exchange
 
   // T stage
   input  logic [GLOBAL_LANES-1:0][31:0] lane_result,
-  input  logic [1:0][31:0] east_head_next,
-  input  logic [1:0][31:0] west_head_next,
-  input  logic [3:0][31:0] vector_head_next,
+  input  logic [1:0][31:0] east_head_kept,
+  input  logic [1:0][31:0] east_head_popped,
+  input  logic [1:0][31:0] west_head_kept,
+  input  logic [1:0][31:0] west_head_popped,
+  input  logic [3:0][31:0] vector_head_kept,
+  input  logic [3:0][31:0] vector_head_popped,
+  input  logic vector_empty,
+  input  logic vector_single,
+  input  logic [3:0][31:0] vector_push_data,
+
+  // E-stage pops
+  input  logic pop_east,
+  input  logic pop_west,
+  input  logic pop_vector,
 
   // E-stage selects
   input  logic [DESTS-1:0][GLOBAL_LANES+7:0] source_select,
@@ -38,35 +49,43 @@ module exchange
   logic [GLOBAL_LANES+7:0][31:0] sources;
   logic [DESTS-1:0][31:0] selected;
   logic [2*TILES-1:0][31:0] import_q;
+  logic [3:0][31:0] vector_head_next;
 
-  // transfer registers
+  // Transfer registers. They have no reset. A core reset clears the hold at
+  // its first edge and the tiles' results at the next, so these registers
+  // hold zeros from its third edge on.
   logic transfer_clk;
 
   clock_gate u_transfer_gate (
     .clk(clk),
-    .enable(!hold || !rst_n),
+    .enable(!hold),
     .test_enable(test_mode),
     .gated_clk(transfer_clk)
   );
 
   always_ff @(posedge transfer_clk) begin
-    if (!rst_n) begin
-      transfer_q <= '0;
-    end else begin
-      transfer_q <= lane_result;
-    end
+    transfer_q <= lane_result;
   end
 
   // Queue heads. They follow their queues in every cycle, held or not, since
-  // the queues take beats and pops on their own schedule.
+  // the queues take beats and pops on their own schedule. The pop and the
+  // hold copy pick the candidate here, beside the pop's own register.
+  always_comb begin
+    if (pop_vector && !hold) begin
+      vector_head_next = vector_single ? vector_push_data : vector_head_popped;
+    end else begin
+      vector_head_next = vector_empty ? vector_push_data : vector_head_kept;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       east_head_q <= '0;
       west_head_q <= '0;
       vector_head_q <= '0;
     end else begin
-      east_head_q <= east_head_next;
-      west_head_q <= west_head_next;
+      east_head_q <= (pop_east && !hold) ? east_head_popped : east_head_kept;
+      west_head_q <= (pop_west && !hold) ? west_head_popped : west_head_kept;
       vector_head_q <= vector_head_next;
     end
   end

@@ -2,9 +2,9 @@
 // R, X and T in step with the tiles so that they act in E. Each destination's
 // select is decoded on its way into E into a one-hot group of eight sources
 // and a one-hot index within the group, so the multiplexers see a one-hot
-// select one AND gate after the flops. The stage also tells which queues the
-// words in T and in E use, for the hold conditions. Its registers share one
-// clock gate that the hold closes.
+// select one AND gate after the flops. The queues that the words in T and in
+// E use are flags decoded one stage ahead, for the hold conditions. Its
+// registers share one clock gate that the hold closes.
 module exchange_select
   import husavik_pkg::*;
 (
@@ -56,6 +56,7 @@ module exchange_select
   logic [DESTS-1:0] load_q;
   logic [2:0] pop_exchange_q;
   logic [4:0] need_next;
+  logic [4:0] need_transfer_q;
   logic [4:0] need_q;
   logic stage_clk;
 
@@ -110,18 +111,33 @@ module exchange_select
     end
   end
 
-  // queue use in T
+  // Queue use, decoded in X and held in T, so the hold conditions start at
+  // flags.
   always_comb begin
-    need_next[0] = pop_transfer_q[0];
-    need_next[1] = pop_transfer_q[1];
-    need_next[2] = pop_transfer_q[2];
+    need_next[0] = pop_execute_q[0];
+    need_next[1] = pop_execute_q[1];
+    need_next[2] = pop_execute_q[2];
     for (int d = 0; d < DESTS; d++) begin
-      need_next[0] = need_next[0] || (select_transfer_q[d][5:2] == XSEL_VECTOR_BASE[5:2]);
-      need_next[1] = need_next[1] || (select_transfer_q[d][5:1] == XSEL_LINK_BASE[5:1]);
-      need_next[2] = need_next[2] || (select_transfer_q[d][5:1] == (XSEL_LINK_BASE[5:1] + 5'd1));
+      need_next[0] = need_next[0] || (select_execute_q[d][5:2] == XSEL_VECTOR_BASE[5:2]);
+      need_next[1] = need_next[1] || (select_execute_q[d][5:1] == XSEL_LINK_BASE[5:1]);
+      need_next[2] = need_next[2] || (select_execute_q[d][5:1] == (XSEL_LINK_BASE[5:1] + 5'd1));
     end
-    need_next[3] = load_next[DEST_LINK_BASE] || load_next[DEST_LINK_BASE + 1];
-    need_next[4] = load_next[DEST_LINK_BASE + 2] || load_next[DEST_LINK_BASE + 3];
+    need_next[3] = 1'b0;
+    need_next[4] = 1'b0;
+    for (int d = DEST_LINK_BASE; d < DEST_LINK_BASE + 2; d++) begin
+      need_next[3] = need_next[3] || (select_execute_q[d][5:3] < 3'(GROUPS));
+    end
+    for (int d = DEST_LINK_BASE + 2; d < DEST_LINK_BASE + 4; d++) begin
+      need_next[4] = need_next[4] || (select_execute_q[d][5:3] < 3'(GROUPS));
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    if (!rst_n) begin
+      need_transfer_q <= '0;
+    end else begin
+      need_transfer_q <= need_next;
+    end
   end
 
   // T to E
@@ -137,7 +153,7 @@ module exchange_select
       index_q <= index_next;
       load_q <= load_next;
       pop_exchange_q <= pop_transfer_q;
-      need_q <= need_next;
+      need_q <= need_transfer_q;
     end
   end
 
@@ -154,15 +170,15 @@ module exchange_select
   assign pop_vector = pop_exchange_q[0];
   assign pop_east = pop_exchange_q[1];
   assign pop_west = pop_exchange_q[2];
-  assign vector_need_t = need_next[0];
+  assign vector_need_t = need_transfer_q[0];
   assign vector_need_e = need_q[0];
-  assign east_need_t = need_next[1];
+  assign east_need_t = need_transfer_q[1];
   assign east_need_e = need_q[1];
-  assign west_need_t = need_next[2];
+  assign west_need_t = need_transfer_q[2];
   assign west_need_e = need_q[2];
-  assign east_push_t = need_next[3];
+  assign east_push_t = need_transfer_q[3];
   assign east_push_e = need_q[3];
-  assign west_push_t = need_next[4];
+  assign west_push_t = need_transfer_q[4];
   assign west_push_e = need_q[4];
 
 endmodule

@@ -1,8 +1,9 @@
 // Receive side of one neighbor link: four-entry queue with a registered ready.
-// The head that E reads next cycle goes to a register beside the exchange. It
-// comes from the entries alone, because a beat that arrives counts for the
-// hold only one cycle later, so E never reads a beat in the cycle after its
-// arrival.
+// The head register beside the exchange picks between two registers kept
+// here, the present head entry and the entry behind it, so that neither the
+// hold nor the pop has to reach the storage and come back in one cycle. Both
+// follow the entries as they stand at the start of the cycle, because a beat
+// that arrives counts for the hold only one cycle later.
 module link_receive
   import husavik_pkg::*;
 (
@@ -18,7 +19,8 @@ module link_receive
 
   // exchange side
   input  logic pop,
-  output logic [1:0][31:0] head_next,
+  output logic [1:0][31:0] head_kept,
+  output logic [1:0][31:0] head_popped,
 
   // empty in the next cycle, with and without the E-stage pop, before arrivals
   output logic empty_held,
@@ -39,6 +41,12 @@ module link_receive
   logic [2:0] count_popped;
   logic ready_held;
   logic ready_advanced;
+  logic [RX_DEPTH-1:0] write_select;
+  logic [RX_DEPTH-1:0][63:0] entries_next;
+  logic [63:0] kept_next;
+  logic [63:0] popped_next;
+  logic [63:0] kept_q;
+  logic [63:0] popped_q;
 
   // occupancy
   assign rx_ready = ready_q;
@@ -87,12 +95,31 @@ module link_receive
     end
   end
 
-  // head of the next cycle
+  // head candidates of the next cycle
   always_comb begin
-    head_next = '0;
+    kept_next = '0;
+    popped_next = '0;
     for (int i = 0; i < RX_DEPTH; i++) begin
-      head_next = head_next | (entries_q[i] & {64{read_select_next[i]}});
+      write_select[i] = push && (write_pointer_q == 2'(i));
+      entries_next[i] = write_select[i] ? rx_data : entries_q[i];
+    end
+    for (int i = 0; i < RX_DEPTH; i++) begin
+      kept_next = kept_next | (entries_next[i] & {64{read_select_next[i]}});
+      popped_next = popped_next | (entries_next[(i + 1) % RX_DEPTH] & {64{read_select_next[i]}});
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_q <= '0;
+      popped_q <= '0;
+    end else begin
+      kept_q <= kept_next;
+      popped_q <= popped_next;
+    end
+  end
+
+  assign head_kept = kept_q;
+  assign head_popped = popped_q;
 
 endmodule

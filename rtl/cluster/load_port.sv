@@ -1,8 +1,10 @@
 // Load port. LOAD_PTR bit 31 decides whether a beat carries two instruction
 // words for one lane pair or four words for the vector queue. An instruction
-// beat is staged for one cycle while the sequencer's pin registers write it,
-// and is dropped with an error unless the sequencer is stopped, the memory
-// test is idle and no RUN or MBIST is being accepted in the same cycle.
+// beat is dropped with an error unless the sequencer is stopped, the memory
+// test is idle and no RUN or MBIST is being accepted in the same cycle. An
+// accepted beat is registered here with its pointer for one cycle, so that
+// load_valid ends at this port, and the sequencer's pin registers write it in
+// the cycle after. The load path counts as not empty for both cycles.
 module load_port
   import husavik_pkg::*;
 (
@@ -48,6 +50,11 @@ module load_port
   logic ready_q;
   logic pending_q;
   logic [1:0][63:0] words_q;
+  logic [1:0][63:0] write_words_q;
+  logic beat_q;
+  logic [PAIR_BITS-1:0] beat_pair_q;
+  logic [7:0] beat_address_q;
+  logic accepted;
   logic transfer;
   logic instruction_beat;
   logic vector_type_next;
@@ -56,8 +63,8 @@ module load_port
   assign load_ready = ready_q;
   assign transfer = load_valid && load_ready;
   assign instruction_beat = transfer && !vector_type_q;
-  assign write_request = instruction_beat && !running && !mbist_busy && !command_start;
-  assign beat_error = instruction_beat && !write_request;
+  assign accepted = instruction_beat && !running && !mbist_busy && !command_start;
+  assign beat_error = instruction_beat && !accepted;
   assign vector_push = transfer && vector_type_q;
   assign vector_type_next = pointer_write ? pointer_vector : vector_type_q;
 
@@ -69,11 +76,14 @@ module load_port
       address_q <= '0;
       ready_q <= 1'b0;
       pending_q <= 1'b0;
+      beat_q <= 1'b0;
+      beat_pair_q <= '0;
+      beat_address_q <= '0;
     end else begin
       if (pointer_write) begin
         vector_type_q <= pointer_vector;
         {pair_q, address_q} <= pointer_position;
-      end else if (write_request) begin
+      end else if (accepted) begin
         address_q <= address_q + 8'd1;
 
         // A pair past the last, as LOAD_PTR may be written, matches no SRAM
@@ -86,7 +96,10 @@ module load_port
       // load_ready is this flop. Taking port_enable into its next value drops
       // it one cycle before the synchronized reset clears the port.
       ready_q <= port_enable && (!vector_type_next || vector_room);
-      pending_q <= write_request;
+      beat_q <= accepted;
+      beat_pair_q <= pair_q;
+      beat_address_q <= address_q;
+      pending_q <= beat_q;
     end
   end
 
@@ -100,10 +113,19 @@ module load_port
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_words_q <= '0;
+    end else if (beat_q) begin
+      write_words_q <= words_q;
+    end
+  end
+
   assign pointer = {vector_type_q, (23 - PAIR_BITS)'(0), pair_q, address_q};
-  assign write_address = address_q;
-  assign write_pair = pair_q;
-  assign write_words = words_q;
-  assign load_pending = pending_q;
+  assign write_request = beat_q;
+  assign write_address = beat_address_q;
+  assign write_pair = beat_pair_q;
+  assign write_words = write_words_q;
+  assign load_pending = beat_q || pending_q;
 
 endmodule

@@ -20,7 +20,7 @@ module sequencer
   // commands
   input  logic run_start,
   input  logic stop_request,
-  input  logic [15:0] passes,
+  input  logic [15:0] passes_next,
 
   // op field of global lane 0 in F
   input  logic [1:0] lane0_op,
@@ -38,8 +38,8 @@ module sequencer
   output logic [TILES-1:0][7:0] sram_address,
   output logic [TILES-1:0] sram_enable,
   output logic [GLOBAL_LANES-1:0] sram_write,
-  output logic pattern_select,
-  output logic pattern,
+  output logic [TILES-1:0] pattern_select,
+  output logic [TILES-1:0] pattern,
   output logic [TILES-1:0] instr_valid,
   output logic [TILES-1:0] tile_valid,
 
@@ -74,24 +74,26 @@ module sequencer
   logic dump_q;
   logic stop_pending_q;
   logic [15:0] pass_q;
+  logic [15:0] pass_next;
+  logic final_pass_q;
+  logic dump_next;
+  logic [TILES-1:0] step_q;
   logic [TILES-1:0][7:0] next_address;
   logic [TILES-1:0][7:0] next_held_q;
   logic [TILES-1:0][7:0] next_advanced_q;
   logic [TILES-1:0] held_q;
   logic [TILES-1:0][7:0] read_address_q;
   logic [TILES-1:0] fetch_valid_q;
-  logic address_step;
+  logic [TILES-1:0] address_step;
   logic address_load;
   logic [TILES-1:0][7:0] address_held;
   logic [TILES-1:0][7:0] address_advanced;
   logic [TILES-1:0] enable_q;
   logic [GLOBAL_LANES-1:0] write_q;
-  logic pattern_select_q;
-  logic pattern_q;
 
   // run state
   assign end_in_fetch = (state_q == FETCH) && fetch_valid_q[0] && (lane0_op == OP_END);
-  assign last_pass = stop_pending_q || (pass_q == passes - 16'd1);
+  assign last_pass = stop_pending_q || final_pass_q;
   assign pass_done = dump_q && !hold;
   assign fetch_next = ((state_q == FETCH) && !end_in_fetch) || (pass_done && !last_pass);
 
@@ -117,11 +119,25 @@ module sequencer
     endcase
   end
 
+  // The dump compares the pass number with PASSES as it stands in that cycle.
+  // A PASSES write acts from the next cycle, so the compare is made one cycle
+  // ahead with the written value.
+  always_comb begin
+    if (run_start) begin
+      pass_next = '0;
+    end else if (pass_done) begin
+      pass_next = pass_q + 16'd1;
+    end else begin
+      pass_next = pass_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
       stop_pending_q <= 1'b0;
       pass_q <= '0;
+      final_pass_q <= 1'b0;
     end else begin
       state_q <= state_d;
 
@@ -131,11 +147,8 @@ module sequencer
         stop_pending_q <= 1'b1;
       end
 
-      if (run_start) begin
-        pass_q <= '0;
-      end else if (pass_done) begin
-        pass_q <= pass_q + 16'd1;
-      end
+      pass_q <= pass_next;
+      final_pass_q <= (pass_next == passes_next - 16'd1);
     end
   end
 
@@ -162,15 +175,19 @@ module sequencer
 
   // Address registers per tile group. While stopped, the memory test and the
   // load port use them as well. Outside a hold pass_done equals dump_q, so
-  // the advanced address needs no hold.
-  assign address_step = (state_q == FETCH) || dump_q;
+  // the advanced address needs no hold. Each group has its own copy of the
+  // step condition, FETCH or the dump.
+  assign dump_next = hold ? dump_q : end_in_observe_q;
   assign address_load = test_request || load_write || run_start;
 
   for (genvar t = 0; t < TILES; t++) begin : g_group
     logic group_clk;
     logic tile_valid_q;
+    logic pattern_select_q;
+    logic pattern_q;
 
     assign next_address[t] = held_q[t] ? next_held_q[t] : next_advanced_q[t];
+    assign address_step[t] = step_q[t];
 
     always_comb begin
       if (test_request) begin
@@ -189,7 +206,7 @@ module sequencer
         address_advanced[t] = address_held[t];
       end else if (end_in_fetch) begin
         address_advanced[t] = '0;
-      end else if (address_step) begin
+      end else if (address_step[t]) begin
         address_advanced[t] = next_address[t] + 8'd1;
       end else begin
         address_advanced[t] = next_address[t];
@@ -199,11 +216,13 @@ module sequencer
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         held_q[t] <= 1'b0;
+        step_q[t] <= 1'b0;
         next_held_q[t] <= '0;
         next_advanced_q[t] <= '0;
         enable_q[t] <= 1'b0;
       end else begin
         held_q[t] <= group_hold[t];
+        step_q[t] <= (state_d == FETCH) || dump_next;
         next_held_q[t] <= address_held[t];
         next_advanced_q[t] <= address_advanced[t];
         enable_q[t] <= (state_d != IDLE) || test_request || load_write;
@@ -237,27 +256,36 @@ module sequencer
     // The SRAM registers its address, so the hold has to reach the pins in the
     // cycle it is raised.
     assign sram_address[t] = group_hold[t] ? read_address_q[t] : next_address[t];
+
+    // Memory test data select. Each group has its own copy, so that the
+    // select of the group's 320 write data multiplexers starts beside them.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pattern_select_q <= 1'b0;
+        pattern_q <= 1'b0;
+      end else begin
+        pattern_select_q <= test_request;
+        pattern_q <= test_pattern;
+      end
+    end
+
+    assign pattern_select[t] = pattern_select_q;
+    assign pattern[t] = pattern_q;
   end
 
-  // write strobes and pattern
+  // write strobes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_q <= '0;
-      pattern_select_q <= 1'b0;
-      pattern_q <= 1'b0;
     end else begin
       for (int g = 0; g < GLOBAL_LANES; g++) begin
         write_q[g] <= (test_request && test_write) || (load_write && (load_pair == PAIR_BITS'(g / 2)));
       end
-      pattern_select_q <= test_request;
-      pattern_q <= test_pattern;
     end
   end
 
   assign sram_enable = enable_q;
   assign sram_write = write_q;
-  assign pattern_select = pattern_select_q;
-  assign pattern = pattern_q;
   assign instr_valid = fetch_valid_q;
   assign end_observe = end_in_observe_q;
   assign dump_pending = dump_q;

@@ -1,9 +1,10 @@
-// Vector queue of four 128-bit beats. The head that E reads next cycle goes to
-// a register beside the exchange. A beat pushed into an empty queue counts for
-// the hold in the next cycle, so the port's data goes straight into that
-// register whenever the queue is empty after this cycle's pop. Without a push
-// the register then holds a word that no issue cycle reads, since the empty
-// queue holds the cluster, and load_valid stays off the register's path.
+// Vector queue of four 128-bit beats. The head register beside the exchange
+// picks between two registers kept here, the present head entry and the entry
+// behind it, or takes the port's data when the queue is empty after that
+// cycle's pop, since a beat pushed into an empty queue counts for the hold in
+// the next cycle. Two flags tell the exchange whether the queue holds no beat
+// or one. Without a push the head then holds a word that no issue cycle reads,
+// since the empty queue holds the cluster, so load_valid stays off the path.
 module vector_queue
   import husavik_pkg::*;
 (
@@ -18,7 +19,10 @@ module vector_queue
 
   // exchange side
   input  logic pop,
-  output logic [3:0][31:0] head_next,
+  output logic [3:0][31:0] head_kept,
+  output logic [3:0][31:0] head_popped,
+  output logic head_empty,
+  output logic head_single,
 
   // empty in the next cycle, with and without the E-stage pop
   output logic empty_held,
@@ -28,7 +32,13 @@ module vector_queue
   logic [VECTOR_DEPTH-1:0][127:0] entries_q;
   logic [VECTOR_DEPTH-1:0] read_select_q;
   logic [VECTOR_DEPTH-1:0] read_select_next;
-  logic empty_after_pop;
+  logic [VECTOR_DEPTH-1:0][127:0] entries_next;
+  logic [127:0] kept_next;
+  logic [127:0] popped_next;
+  logic [127:0] kept_q;
+  logic [127:0] popped_q;
+  logic empty_q;
+  logic single_q;
   logic [1:0] write_pointer_q;
   logic [2:0] count_q;
   logic [2:0] count_held;
@@ -69,17 +79,36 @@ module vector_queue
     end
   end
 
-  // head of the next cycle
-  assign empty_after_pop = (count_q == {2'd0, pop_now});
-
+  // head candidates of the next cycle
   always_comb begin
-    head_next = '0;
+    kept_next = '0;
+    popped_next = '0;
     for (int i = 0; i < VECTOR_DEPTH; i++) begin
-      head_next = head_next | (entries_q[i] & {128{read_select_next[i]}});
+      entries_next[i] = (push && (write_pointer_q == 2'(i))) ? push_data : entries_q[i];
     end
-    if (empty_after_pop) begin
-      head_next = push_data;
+    for (int i = 0; i < VECTOR_DEPTH; i++) begin
+      kept_next = kept_next | (entries_next[i] & {128{read_select_next[i]}});
+      popped_next = popped_next | (entries_next[(i + 1) % VECTOR_DEPTH] & {128{read_select_next[i]}});
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_q <= '0;
+      popped_q <= '0;
+      empty_q <= 1'b1;
+      single_q <= 1'b0;
+    end else begin
+      kept_q <= kept_next;
+      popped_q <= popped_next;
+      empty_q <= (count_next == 3'd0);
+      single_q <= (count_next == 3'd1);
+    end
+  end
+
+  assign head_kept = kept_q;
+  assign head_popped = popped_q;
+  assign head_empty = empty_q;
+  assign head_single = single_q;
 
 endmodule
