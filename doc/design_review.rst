@@ -514,10 +514,9 @@ Placement of the registered hold (run C16) left control paths that cross the
 die in one cycle. The instruction load is the one whose fix is seen at the
 ports, so it has a row of its own here. The other fixes (the pass compare a
 cycle ahead, head candidates kept beside the queues, the queue-use flags one
-stage earlier, copies of the MBIST pattern per SRAM group) change no port's
-behaviour, and a side-by-side simulation against the earlier RTL over every
-bench test found no difference at any port. This change has not had a
-review pass of its own.
+stage earlier) change no port's behaviour, and a side-by-side simulation
+against the earlier RTL over every bench test found no difference at any
+port. This change has not had a review pass of its own.
 
 .. list-table::
    :header-rows: 1

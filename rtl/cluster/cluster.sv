@@ -68,8 +68,8 @@ module cluster
   logic [TILES-1:0][7:0] sram_address;
   logic [TILES-1:0] sram_enable;
   logic [GLOBAL_LANES-1:0] sram_write;
-  logic [TILES-1:0] pattern_select;
-  logic [TILES-1:0] pattern;
+  logic pattern_select;
+  logic pattern;
   logic [TILES-1:0] instr_valid;
   logic [TILES-1:0] tile_valid;
 
@@ -210,6 +210,8 @@ module cluster
   );
 
   // Tile resets. In test mode they follow the pin, like the synchronizer.
+  // The bypass takes the pin itself rather than the synchronized reset, so
+  // that the functional path to the tiles starts at these registers.
   always_ff @(posedge clk) begin
     tile_reset_q <= {TILES{core_rst_n}};
   end
@@ -373,7 +375,7 @@ module cluster
 
   // instruction memories
   for (genvar g = 0; g < GLOBAL_LANES; g++) begin : g_lane
-    assign sram_write_data[g] = pattern_select[g / LANES] ? {64{pattern[g / LANES]}} : write_words[g % 2];
+    assign sram_write_data[g] = pattern_select ? {64{pattern}} : write_words[g % 2];
 
     imem u_imem (
       .clk(clk),

@@ -38,8 +38,8 @@ module sequencer
   output logic [TILES-1:0][7:0] sram_address,
   output logic [TILES-1:0] sram_enable,
   output logic [GLOBAL_LANES-1:0] sram_write,
-  output logic [TILES-1:0] pattern_select,
-  output logic [TILES-1:0] pattern,
+  output logic pattern_select,
+  output logic pattern,
   output logic [TILES-1:0] instr_valid,
   output logic [TILES-1:0] tile_valid,
 
@@ -90,6 +90,8 @@ module sequencer
   logic [TILES-1:0][7:0] address_advanced;
   logic [TILES-1:0] enable_q;
   logic [GLOBAL_LANES-1:0] write_q;
+  logic pattern_select_q;
+  logic pattern_q;
 
   // run state
   assign end_in_fetch = (state_q == FETCH) && fetch_valid_q[0] && (lane0_op == OP_END);
@@ -183,8 +185,6 @@ module sequencer
   for (genvar t = 0; t < TILES; t++) begin : g_group
     logic group_clk;
     logic tile_valid_q;
-    logic pattern_select_q;
-    logic pattern_q;
 
     assign next_address[t] = held_q[t] ? next_held_q[t] : next_advanced_q[t];
     assign address_step[t] = step_q[t];
@@ -256,36 +256,27 @@ module sequencer
     // The SRAM registers its address, so the hold has to reach the pins in the
     // cycle it is raised.
     assign sram_address[t] = group_hold[t] ? read_address_q[t] : next_address[t];
-
-    // Memory test data select. Each group has its own copy, so that the
-    // select of the group's 320 write data multiplexers starts beside them.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pattern_select_q <= 1'b0;
-        pattern_q <= 1'b0;
-      end else begin
-        pattern_select_q <= test_request;
-        pattern_q <= test_pattern;
-      end
-    end
-
-    assign pattern_select[t] = pattern_select_q;
-    assign pattern[t] = pattern_q;
   end
 
-  // write strobes
+  // write strobes and pattern
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_q <= '0;
+      pattern_select_q <= 1'b0;
+      pattern_q <= 1'b0;
     end else begin
       for (int g = 0; g < GLOBAL_LANES; g++) begin
         write_q[g] <= (test_request && test_write) || (load_write && (load_pair == PAIR_BITS'(g / 2)));
       end
+      pattern_select_q <= test_request;
+      pattern_q <= test_pattern;
     end
   end
 
   assign sram_enable = enable_q;
   assign sram_write = write_q;
+  assign pattern_select = pattern_select_q;
+  assign pattern = pattern_q;
   assign instr_valid = fetch_valid_q;
   assign end_observe = end_in_observe_q;
   assign dump_pending = dump_q;
