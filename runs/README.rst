@@ -610,6 +610,40 @@ parasitics.
      - 
      - 
 
+   * - C17
+     - T22's clock-tree view
+     - the control fan-out registered a stage ahead, before the pattern
+       copies (record C17); routed for 12 minutes
+     - -99.0 (-785.1), -990.3 routed
+     - -9.55
+     - 84,120, 34.9%
+     - -241.2
+     - 12%, 271%
+     - 548,825
+     - 
+   * - C17b
+     - T22's clock-tree view
+     - as C17 with the synchronized tile reset and a copy of the MBIST
+       pattern per SRAM group; placement diverged and was stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - C17c
+     - T22's clock-tree view
+     - as C17 with the synchronized tile reset, no pattern copies (the
+       committed RTL)
+     - -33.0 (-726.1)
+     - -1.57
+     - 85,527, 31.4%
+     - 
+     - 11%, 263%
+     - 
+     - 
+
 Records
 -------
 
@@ -664,3 +698,5 @@ Records
      - the tile with the D stage and the registered hold
    * - ``C16.rst``
      - the cluster with the T stage and the registered hold
+   * - ``C17.rst``
+     - registers ahead of the cluster's control fan-out
