@@ -9,55 +9,61 @@ between the tiles, two neighbor links, an observe unit that accumulates
 per-vector detect masks for fault simulation, memory BIST and a register port
 on its own clock.
 
-![Routed cluster, run C15: the overflow over the exchange at the centre](doc/cluster_routed.png)
+![Cluster of run C17 after 12 minutes of routing, drawn by flow/cluster/picture.tcl: the wires over the exchange at the spine centre, where the global route overflows](doc/cluster_routed.png)
 
-The design is **not signed off**. Both levels now go from RTL through scan
+The routed tile of run T23's RTL and flow is in `doc/tile_routed.png`, drawn
+by `flow/tile/picture.tcl`.
+
+The design is **not signed off**. Both levels go from RTL through scan
 stitching, clock trees, detailed routing and GDS, and the sign-off command has
-run in full once at each level (see "Sign-off"). The tile routes without a
-violation, but only at 53% utilization against the specified 64%. Timing is
-missed at both levels, the cluster's detailed route is left with violations
-because its exchange overflows, and the cluster's static drop has not been
-computed by the sign-off command yet. The
-review of the latest changes found that neither the hold loop nor the link
-transmit path can close in the present architecture (`doc/design_review.rst`,
-R28 and R30). RTL freeze is not declared, because those fixes change the RTL.
+run in full once at each level (see "Sign-off"), before the present pipeline.
+Since then the cluster's `hold` is a register at the spine centre, the tile
+decides its passes in a D stage ahead of R, and the cluster takes every lane
+result into a T stage beside the exchange. The tile now routes without a
+violation and misses setup by 23.4 ps on its result ports (T23), against
+-247.7 ps before. With its control fan-out registered a stage ahead, the
+cluster places at -33.0 ps (C17c) against -213.4 ps before, but its global
+route still overflows over the exchange on 11% of the die and its detailed
+route does not close. The tile stands at 51.7%
+utilization against the specified 64%. RTL freeze is not declared.
 
 ## Targets and results
 
-Tile figures come from run T20q (the tile's whole sign-off run, at checkout
-`ced26c1`) and run T21 (the tile of CI at `c34fbe7`, built from a clean
-checkout); cluster figures from run C14 (the cluster's whole sign-off run,
-at `65c463e`) and run C15 (the cluster of CI at `c34fbe7`); bench figures from
-`signoff run --only lock,design,bench,mutants` in the same CI run. Every run
-is in `runs/README.rst`. Placement figures elsewhere in `runs/` are estimates
-on ideal clocks.
-
-CI of `43af793` passed from a clean checkout with an empty home folder in 26
-minutes (1,573 s). It read the same tile figures, the cluster at setup
--1,241.7 ps and hold -177.2 ps with 194,191 router violations after 12
-minutes of routing, and proved both routed netlists equal to their RTL (tile
-in 102 s, cluster in 16 s).
+Tile figures come from run T23, the tile of the CI run of `d20b83f` from a
+clean checkout, and T22, the same RTL and flow taken to the clock tree by hand;
+cluster figures from run C17c (placement of this page's RTL on T22's
+clock-tree view) and C17 (the change's first form, routed for 12 minutes).
+Bench, mutant and throughput figures come from a run of `.ci/run` on a clean
+clone of `a966215` with an empty home folder, which passed in 45 minutes;
+it placed the cluster exactly as C17c and, after 12 minutes of routing,
+read setup -942.1 ps at SS and hold -261.5 ps at FF in the flow's
+extraction, with 508,612 router violations. Every run is in `runs/README.rst`. Placement figures
+are estimates on ideal clocks; the routed tile's figures are the flow's own
+extraction, not the sign-off command's.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 0.952 ns, setup and hold met at SS and FF in both modes | tile: setup -223.8 ps at SS in sign-off (-247.7 ps in T21's flow summary), hold +0.8 ps, shift hold -25.3 ps in T21; cluster: setup -1,217.6 ps at SS, hold -192.9 ps at FF (flow summary) | T20q, T21, C15 |
-| Lane issue share on the bench workload | at least 85% | 89.06% | bench `+test=throughput` |
-| Mutants caught | 26 of 30, 14 of 20 in control | tile 29 of 30 and 20 of 20, cluster 29 of 30 and 20 of 20 (one test-mode survivor each) | CI of `c34fbe7` |
-| Coverage | 90% of lines and branches | cluster 99.5% of lines, 98.4% of branches; tile 100% | C14, T20q whole runs |
-| Tile outline | about 2.5:1 at 64% | 180.0 x 78.84 um (2.28:1) at 53.0%; from 57% up it does not route | T20q, record T20 |
-| Channels between tiles | at most 12 um | 2.4 um, column pitch 182.4 um = 19 M7 strap pitches | C15 |
-| Tile routing | routed, no violation | no overflow, 0 router violations, DRC and LVS pass | T20q, T21 |
-| Cluster routing | routed, no violation | global route over capacity on 14% of the die, 196,956 router violations after CI's 12 minutes | C15 |
-| SLVT share | at most 28% of cells | tile 21.7% (T21), cluster's own 53.4% placed (C15), about 26.7% of all cells | T21, C15 |
-| Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | tile within its share in sign-off (5.11 mW at the peak run's activity); cluster: see Sign-off; own grid note 4.89% worst (u_tile_1 VDD) under a propagated activity about ten times sign-off's power | T20q, C14, `build/grid/grid_note` |
-| MBIST and scan shift on the final netlist | pass | the bench, MBIST run included, passes on the routed tile's netlist (gatesim, T20q); scan shift passes on the clock-tree stages of 3f7d2b4; not run on the routed cluster | T20q |
-| Equivalence of the routed netlist with the RTL | proved in CI | tile proved in 125 s (T21); cluster proved in 17 s on C15 rerouted with the SRAM clocks mended | T21, C15 |
-| Hand-off views (GDS, LEF, Liberty, SPEF, netlist) | built by make | tile: all built (`make tile-final tile-gds tile-abstract`); cluster: GDS, netlist and SPEF of a layout with router violations | T20q, C15 |
+| Core clock at SS 0.63 V 100 C | 0.952 ns, setup and hold met at SS and FF in both modes | tile: setup -23.4 ps at SS on the result ports, +16.6 ps at FF, hold +1.3 ps, shift-mode hold -37.4 ps at SS and -24.4 ps at FF on the input ports; cluster: setup -33.0 ps placed, -726.1 ps with global-route parasitics; -942.1 ps and hold -261.5 ps at FF after 12 minutes of routing (C17c in the local CI run) | T23, C17c |
+| Placed timing, both levels | no worse than -48 ps at SS | tile +1.8 ps; cluster -33.0 ps, one sample of a placement whose run-to-run spread is about 40 ps | T22, C17c |
+| Lane issue share on the bench workload | at least 85% | 87.83% | bench `+test=throughput` |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 20 of 20; cluster 28 of 30 and 19 of 20 | local CI run of `a966215` |
+| Coverage | 90% of lines and branches | cluster 99.5% of lines, 98.4% of branches; tile 100% (whole runs of the earlier pipeline; not run since) | C14, T20q |
+| Tile outline | about 2.5:1 at 64% | 180.0 x 78.84 um (2.28:1) at 51.7% placed; from 57% up the earlier tile did not route | T22, record T20 |
+| Channels between tiles | at most 12 um | 2.4 um, column pitch 182.4 um = 19 M7 strap pitches | C17c |
+| Tile routing | routed, no violation | no overflow, 0 router violations | T23 |
+| Cluster routing | routed, no violation | global route over capacity on 11% of the die, up to 263% (C17c); the router stops with 508,612 violations after 12 minutes (C17c in the local CI run) | C17c |
+| SLVT share | at most 28% of cells | tile 18.9% routed (T23); cluster's own 31.4% placed (C17c), about 21.0% of all cells | T23, C17c |
+| Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | tile within its share in sign-off of the earlier pipeline (T20q); the grid note now takes a gate-level tile activity (24.0 mW per tile at SS, the tile's own drop 2.92 mV on VDD at peak) but has not run end to end on routed layouts of both levels | T20q, by hand on a routed tile of T22's RTL |
+| MBIST and scan shift on the final netlist | pass | the bench, MBIST run included, passed on the routed tile's netlist of the earlier pipeline (gatesim, T20q); scan shift passed on the clock-tree stages of 3f7d2b4; neither run on T23 or on a routed cluster | T20q |
+| Equivalence of the routed netlist with the RTL | proved in CI | tile proved in 133 s (T23) | T23 |
+| Hand-off views (GDS, LEF, Liberty, SPEF, netlist) | built by make | tile: all built by `make tile-final tile-gds tile-abstract`; cluster: not from a routed layout without violations | T23 |
 
 ## Sign-off
 
-The sign-off command ran in full once at each level; short excerpts of their
-output are in `runs/signoff/`, and record C14 in `runs/` describes both.
+The sign-off command ran in full once at each level, on the pipeline before
+the registered hold; short excerpts of their output are in `runs/signoff/`,
+and record C14 in `runs/` describes both. It has not run in full on the
+present RTL.
 
 | Level and run | Verdict | Passed | Open (listed) | Failed |
 |---|---|---|---|---|
@@ -75,11 +81,11 @@ They have not run on the routed layouts of this page.
 
 The sizing parameter `LANES` is 5. At the first synthesis (SS, LVT, flat) four
 lanes gave 8 x 27,800 + 33,500 = 256,000 cells and five lanes
-8 x 32,600 + 35,600 = 296,000, so five is nearest the planned 334,000. The
-tile's timing rework since then brought it to 36,898 cells (T19, 50,714
-routed in T21), and the cluster's own logic synthesizes to 32,405 cells
-(76,376 placed in C15), 327,589 synthesized cells in all, 2% under the plan. Nothing was padded
-or cut to reach a count.
+8 x 32,600 + 35,600 = 296,000, so five is nearest the planned 334,000. With
+the D and T stages and the registered hold, the tile synthesizes to 41,432
+cells (T22, 54,197 routed in T23) and the cluster's own logic to 39,239
+(C17c), 370,695 synthesized cells in all, 11% over the plan.
+Nothing was padded or cut to reach a count.
 
 ## Building
 
@@ -125,33 +131,34 @@ committed.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Tile utilization: the tile routes only at 53% (T20q, 2.28:1) against the
-  specified 64% and 2.5:1. From 57% up the crossbar's wires want more M2 and M4
-  tracks than the outline has (record T20); 64% needs a different crossbar
-  structure or more layers.
-- Hold loop (review R28): with the tile's clock tree the gates that take
-  `hold` are clocked about 130 ps early, so the tile misses by 224 ps at 80%,
-  and at 72% the cluster missed instead. No budget split closes it; deciding
-  the passes a stage earlier and registering the OR at the spine centre would,
-  and changes the architecture.
-- Exchange and links (R30, record C12): lane results cross up to 660 um to
-  the exchange in one cycle, and far results up to 575 um into a link
-  transmit queue. The cluster's global route overflows on 13 to 15% of the
-  die over the exchange, and detailed routing ends with about 200,000
-  violations (C15). A register stage in the exchange and for the transmit
-  words changes the architecture.
-- Cluster hold at FF: the SRAMs' address and write-data pins miss hold by up
-  to 197 ps after the tree (C14, C15).
-- Static drop: the sign-off passes the tile at its 0.8% share; the cluster's
-  drop could not be computed in C14 (its peak run failed on that netlist,
-  whose SRAM clocks went through gates, since mended). The own grid note
-  reads 4.89% but uses a propagated activity about ten times the sign-off's
-  measured tile power (5.11 mW against 54 mW), so its figure is far too high;
-  the note must take the sign-off's power or a gate-level activity.
-- Review R31 and R32: MBIST's one-cycle paths across the spine, and the
-  taller die for a bump row over the upper tiles, are not done.
-- `runs/signoff.csv` is not recorded, and RTL freeze is not declared: the
-  fixes for R28 and R30 change the RTL.
+- Cluster routing: the exchange gathers 40 lane results and the head
+  registers at the spine centre, and the global route overflows there on 12%
+  of the die (C16, C17c). The detailed route does not close (508,612
+  violations on C17c after CI's 12 minutes), so the cluster has no clean
+  routed layout, and its routed timing (-942 ps) reflects the detour wires. The crossbar
+  needs a layout that spreads it, or fewer wires through the centre.
+- Cluster placed timing: -33.0 ps (C17c) is within the -48 ps target, but
+  the placement's run-to-run spread is about 40 ps, and the change's form
+  with copies of the MBIST pattern per SRAM group diverged (C17b). The worst
+  class is lane 0's SRAM output into every group's next address.
+- Tile utilization: 51.7% (T22) against the specified 64% and 2.5:1. From
+  57% up the earlier tile's crossbar wanted more M2 and M4 tracks than the
+  outline has (record T20).
+- Tile timing: setup -23.4 ps on the result ports and shift-mode hold
+  -37.4 ps on the input ports (T23).
+- Mutants: two tile mutants survive the bench. A clock gate's test enable
+  held at 0 is seen only in shift mode, which the RTL bench does not run
+  (the interface holds `test_mode` low in the functional mode); the scan
+  shift simulation of the netlist is the test that sees it. A NOP lane's D
+  fields counted in one bank's present bits for one entry (survivor 13) is
+  not caught; its cause has not been found.
+- CI takes about 45 minutes (the local run of `a966215`) against the aim
+  of 30, most of it in the two levels' bench builds and the cluster's
+  mutants.
+- The whole sign-off runs, the grid note, flat timing, scan shift and the
+  four-state reset check have not run on the present pipeline's routed
+  layouts. `runs/signoff.csv` is not recorded, and RTL freeze is not
+  declared.
 
 The tool notes, versions and the tool that runs each step are in
 `tools/README.rst`.
