@@ -66,3 +66,7 @@ C17 (not C17c) went on through the clock tree and 12 minutes of routing:
 -990.3 ps at SS and -241.2 ps hold at FF with the flow's extraction, and the router
 stopped with 548,825 violations over the overflowing exchange. Not run:
 sign-off.
+
+A run of ``.ci/run`` on a clean clone of a966215 repeated C17c's placement
+exactly. After its 12 minutes of routing it read -942.1 ps at SS and hold
+-261.5 ps at FF in the flow's extraction, with 508,612 router violations.

@@ -635,13 +635,14 @@ parasitics.
    * - C17c
      - T22's clock-tree view
      - as C17 with the synchronized tile reset, no pattern copies (the
-       committed RTL)
-     - -33.0 (-726.1)
+       committed RTL); repeated exactly by the local CI run of a966215,
+       which routed it for 12 minutes
+     - -33.0 (-726.1), -942.1 routed
      - -1.57
      - 85,527, 31.4%
-     - 
+     - -261.5
      - 11%, 263%
-     - 
+     - 508,612
      - 
 
 Records
