@@ -30,9 +30,17 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# Functional ports, held steady by the tester while shifting
+# Functional ports. In the cluster the instruction words, the hold and the
+# import words come from the spine SRAMs and registers, which the shift clock
+# clocks as well, so the earliest change comes as long after the edge as in
+# functional mode. The minimum input delays are 47, 38 and 28 ps, just under
+# the functional ones (5%, 4% and 3% of the 952 ps period). The configuration
+# bus and the reset may change at the edge.
 set functional_inputs [get_ports {instr[*] instr_valid hold import_word[*] cfg_valid cfg_addr[*] cfg_data[*] rst_n}]
 set_input_delay {*}$outside -max [expr {0.50 * $period}] $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
+set_input_delay {*}$outside -min [expr {0.0047 * $period}] [get_ports {instr[*] instr_valid}]
+set_input_delay {*}$outside -min [expr {0.0038 * $period}] [get_ports hold]
+set_input_delay {*}$outside -min [expr {0.0028 * $period}] [get_ports {import_word[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_addr[*] cfg_data[*] rst_n}]
 set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {hold_req[*] result[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {hold_req[*] result[*]}]

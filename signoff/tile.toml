@@ -51,12 +51,31 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# Shift mode, every port at half the shift period
+# Shift mode, every port at half the shift period. The SRAM words, the hold
+# and the import words come from cluster SRAMs and registers that the shift
+# clock clocks too, so they change no earlier than in functional mode (47,
+# 38 and 28 ps after the edge); the configuration bus, the reset and the scan
+# inputs may change at the edge.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 50.0]
+input_pct = [0.47, 50.0]
 output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["hold"]
+modes = ["shift"]
+input_pct = [0.38, 50.0]
+
+[[timing.port]]
+name = ["import_word*"]
+modes = ["shift"]
+input_pct = [0.28, 50.0]
+
+[[timing.port]]
+name = ["cfg_*", "rst_n", "scan_in*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = ["*"]

@@ -16,6 +16,7 @@ sources.VDD = [
   ["M6", 2.448, 63.990],
   ["M6", 2.448, 69.390],
   ["M6", 2.448, 74.790],
+  ["M6", 2.448, 80.190],
   ["M6", 12.048, 4.590],
   ["M6", 12.048, 9.990],
   ["M6", 12.048, 15.390],
@@ -30,6 +31,7 @@ sources.VDD = [
   ["M6", 12.048, 63.990],
   ["M6", 12.048, 69.390],
   ["M6", 12.048, 74.790],
+  ["M6", 12.048, 80.190],
   ["M6", 21.648, 4.590],
   ["M6", 21.648, 9.990],
   ["M6", 21.648, 15.390],
@@ -44,6 +46,7 @@ sources.VDD = [
   ["M6", 21.648, 63.990],
   ["M6", 21.648, 69.390],
   ["M6", 21.648, 74.790],
+  ["M6", 21.648, 80.190],
   ["M6", 31.248, 4.590],
   ["M6", 31.248, 9.990],
   ["M6", 31.248, 15.390],
@@ -58,6 +61,7 @@ sources.VDD = [
   ["M6", 31.248, 63.990],
   ["M6", 31.248, 69.390],
   ["M6", 31.248, 74.790],
+  ["M6", 31.248, 80.190],
   ["M6", 40.848, 4.590],
   ["M6", 40.848, 9.990],
   ["M6", 40.848, 15.390],
@@ -72,6 +76,7 @@ sources.VDD = [
   ["M6", 40.848, 63.990],
   ["M6", 40.848, 69.390],
   ["M6", 40.848, 74.790],
+  ["M6", 40.848, 80.190],
   ["M6", 50.448, 4.590],
   ["M6", 50.448, 9.990],
   ["M6", 50.448, 15.390],
@@ -86,6 +91,7 @@ sources.VDD = [
   ["M6", 50.448, 63.990],
   ["M6", 50.448, 69.390],
   ["M6", 50.448, 74.790],
+  ["M6", 50.448, 80.190],
   ["M6", 60.048, 4.590],
   ["M6", 60.048, 9.990],
   ["M6", 60.048, 15.390],
@@ -100,6 +106,7 @@ sources.VDD = [
   ["M6", 60.048, 63.990],
   ["M6", 60.048, 69.390],
   ["M6", 60.048, 74.790],
+  ["M6", 60.048, 80.190],
   ["M6", 69.648, 4.590],
   ["M6", 69.648, 9.990],
   ["M6", 69.648, 15.390],
@@ -114,6 +121,7 @@ sources.VDD = [
   ["M6", 69.648, 63.990],
   ["M6", 69.648, 69.390],
   ["M6", 69.648, 74.790],
+  ["M6", 69.648, 80.190],
   ["M6", 79.248, 4.590],
   ["M6", 79.248, 9.990],
   ["M6", 79.248, 15.390],
@@ -128,6 +136,7 @@ sources.VDD = [
   ["M6", 79.248, 63.990],
   ["M6", 79.248, 69.390],
   ["M6", 79.248, 74.790],
+  ["M6", 79.248, 80.190],
   ["M6", 88.848, 4.590],
   ["M6", 88.848, 9.990],
   ["M6", 88.848, 15.390],
@@ -142,6 +151,7 @@ sources.VDD = [
   ["M6", 88.848, 63.990],
   ["M6", 88.848, 69.390],
   ["M6", 88.848, 74.790],
+  ["M6", 88.848, 80.190],
   ["M6", 98.448, 4.590],
   ["M6", 98.448, 9.990],
   ["M6", 98.448, 15.390],
@@ -156,6 +166,7 @@ sources.VDD = [
   ["M6", 98.448, 63.990],
   ["M6", 98.448, 69.390],
   ["M6", 98.448, 74.790],
+  ["M6", 98.448, 80.190],
   ["M6", 108.048, 4.590],
   ["M6", 108.048, 9.990],
   ["M6", 108.048, 15.390],
@@ -170,6 +181,7 @@ sources.VDD = [
   ["M6", 108.048, 63.990],
   ["M6", 108.048, 69.390],
   ["M6", 108.048, 74.790],
+  ["M6", 108.048, 80.190],
   ["M6", 117.648, 4.590],
   ["M6", 117.648, 9.990],
   ["M6", 117.648, 15.390],
@@ -184,6 +196,7 @@ sources.VDD = [
   ["M6", 117.648, 63.990],
   ["M6", 117.648, 69.390],
   ["M6", 117.648, 74.790],
+  ["M6", 117.648, 80.190],
   ["M6", 127.248, 4.590],
   ["M6", 127.248, 9.990],
   ["M6", 127.248, 15.390],
@@ -198,6 +211,7 @@ sources.VDD = [
   ["M6", 127.248, 63.990],
   ["M6", 127.248, 69.390],
   ["M6", 127.248, 74.790],
+  ["M6", 127.248, 80.190],
   ["M6", 136.848, 4.590],
   ["M6", 136.848, 9.990],
   ["M6", 136.848, 15.390],
@@ -212,6 +226,7 @@ sources.VDD = [
   ["M6", 136.848, 63.990],
   ["M6", 136.848, 69.390],
   ["M6", 136.848, 74.790],
+  ["M6", 136.848, 80.190],
   ["M6", 146.448, 4.590],
   ["M6", 146.448, 9.990],
   ["M6", 146.448, 15.390],
@@ -226,6 +241,7 @@ sources.VDD = [
   ["M6", 146.448, 63.990],
   ["M6", 146.448, 69.390],
   ["M6", 146.448, 74.790],
+  ["M6", 146.448, 80.190],
   ["M6", 156.048, 4.590],
   ["M6", 156.048, 9.990],
   ["M6", 156.048, 15.390],
@@ -240,6 +256,7 @@ sources.VDD = [
   ["M6", 156.048, 63.990],
   ["M6", 156.048, 69.390],
   ["M6", 156.048, 74.790],
+  ["M6", 156.048, 80.190],
   ["M6", 165.648, 4.590],
   ["M6", 165.648, 9.990],
   ["M6", 165.648, 15.390],
@@ -254,6 +271,7 @@ sources.VDD = [
   ["M6", 165.648, 63.990],
   ["M6", 165.648, 69.390],
   ["M6", 165.648, 74.790],
+  ["M6", 165.648, 80.190],
   ["M6", 175.248, 4.590],
   ["M6", 175.248, 9.990],
   ["M6", 175.248, 15.390],
@@ -268,6 +286,7 @@ sources.VDD = [
   ["M6", 175.248, 63.990],
   ["M6", 175.248, 69.390],
   ["M6", 175.248, 74.790],
+  ["M6", 175.248, 80.190],
 ]
 sources.VSS = [
   ["M6", 7.248, 1.890],
@@ -285,6 +304,7 @@ sources.VSS = [
   ["M6", 7.248, 66.690],
   ["M6", 7.248, 72.090],
   ["M6", 7.248, 77.490],
+  ["M6", 7.248, 82.890],
   ["M6", 16.848, 1.890],
   ["M6", 16.848, 7.290],
   ["M6", 16.848, 12.690],
@@ -300,6 +320,7 @@ sources.VSS = [
   ["M6", 16.848, 66.690],
   ["M6", 16.848, 72.090],
   ["M6", 16.848, 77.490],
+  ["M6", 16.848, 82.890],
   ["M6", 26.448, 1.890],
   ["M6", 26.448, 7.290],
   ["M6", 26.448, 12.690],
@@ -315,6 +336,7 @@ sources.VSS = [
   ["M6", 26.448, 66.690],
   ["M6", 26.448, 72.090],
   ["M6", 26.448, 77.490],
+  ["M6", 26.448, 82.890],
   ["M6", 36.048, 1.890],
   ["M6", 36.048, 7.290],
   ["M6", 36.048, 12.690],
@@ -330,6 +352,7 @@ sources.VSS = [
   ["M6", 36.048, 66.690],
   ["M6", 36.048, 72.090],
   ["M6", 36.048, 77.490],
+  ["M6", 36.048, 82.890],
   ["M6", 45.648, 1.890],
   ["M6", 45.648, 7.290],
   ["M6", 45.648, 12.690],
@@ -345,6 +368,7 @@ sources.VSS = [
   ["M6", 45.648, 66.690],
   ["M6", 45.648, 72.090],
   ["M6", 45.648, 77.490],
+  ["M6", 45.648, 82.890],
   ["M6", 55.248, 1.890],
   ["M6", 55.248, 7.290],
   ["M6", 55.248, 12.690],
@@ -360,6 +384,7 @@ sources.VSS = [
   ["M6", 55.248, 66.690],
   ["M6", 55.248, 72.090],
   ["M6", 55.248, 77.490],
+  ["M6", 55.248, 82.890],
   ["M6", 64.848, 1.890],
   ["M6", 64.848, 7.290],
   ["M6", 64.848, 12.690],
@@ -375,6 +400,7 @@ sources.VSS = [
   ["M6", 64.848, 66.690],
   ["M6", 64.848, 72.090],
   ["M6", 64.848, 77.490],
+  ["M6", 64.848, 82.890],
   ["M6", 74.448, 1.890],
   ["M6", 74.448, 7.290],
   ["M6", 74.448, 12.690],
@@ -390,6 +416,7 @@ sources.VSS = [
   ["M6", 74.448, 66.690],
   ["M6", 74.448, 72.090],
   ["M6", 74.448, 77.490],
+  ["M6", 74.448, 82.890],
   ["M6", 84.048, 1.890],
   ["M6", 84.048, 7.290],
   ["M6", 84.048, 12.690],
@@ -405,6 +432,7 @@ sources.VSS = [
   ["M6", 84.048, 66.690],
   ["M6", 84.048, 72.090],
   ["M6", 84.048, 77.490],
+  ["M6", 84.048, 82.890],
   ["M6", 93.648, 1.890],
   ["M6", 93.648, 7.290],
   ["M6", 93.648, 12.690],
@@ -420,6 +448,7 @@ sources.VSS = [
   ["M6", 93.648, 66.690],
   ["M6", 93.648, 72.090],
   ["M6", 93.648, 77.490],
+  ["M6", 93.648, 82.890],
   ["M6", 103.248, 1.890],
   ["M6", 103.248, 7.290],
   ["M6", 103.248, 12.690],
@@ -435,6 +464,7 @@ sources.VSS = [
   ["M6", 103.248, 66.690],
   ["M6", 103.248, 72.090],
   ["M6", 103.248, 77.490],
+  ["M6", 103.248, 82.890],
   ["M6", 112.848, 1.890],
   ["M6", 112.848, 7.290],
   ["M6", 112.848, 12.690],
@@ -450,6 +480,7 @@ sources.VSS = [
   ["M6", 112.848, 66.690],
   ["M6", 112.848, 72.090],
   ["M6", 112.848, 77.490],
+  ["M6", 112.848, 82.890],
   ["M6", 122.448, 1.890],
   ["M6", 122.448, 7.290],
   ["M6", 122.448, 12.690],
@@ -465,6 +496,7 @@ sources.VSS = [
   ["M6", 122.448, 66.690],
   ["M6", 122.448, 72.090],
   ["M6", 122.448, 77.490],
+  ["M6", 122.448, 82.890],
   ["M6", 132.048, 1.890],
   ["M6", 132.048, 7.290],
   ["M6", 132.048, 12.690],
@@ -480,6 +512,7 @@ sources.VSS = [
   ["M6", 132.048, 66.690],
   ["M6", 132.048, 72.090],
   ["M6", 132.048, 77.490],
+  ["M6", 132.048, 82.890],
   ["M6", 141.648, 1.890],
   ["M6", 141.648, 7.290],
   ["M6", 141.648, 12.690],
@@ -495,6 +528,7 @@ sources.VSS = [
   ["M6", 141.648, 66.690],
   ["M6", 141.648, 72.090],
   ["M6", 141.648, 77.490],
+  ["M6", 141.648, 82.890],
   ["M6", 151.248, 1.890],
   ["M6", 151.248, 7.290],
   ["M6", 151.248, 12.690],
@@ -510,6 +544,7 @@ sources.VSS = [
   ["M6", 151.248, 66.690],
   ["M6", 151.248, 72.090],
   ["M6", 151.248, 77.490],
+  ["M6", 151.248, 82.890],
   ["M6", 160.848, 1.890],
   ["M6", 160.848, 7.290],
   ["M6", 160.848, 12.690],
@@ -525,6 +560,7 @@ sources.VSS = [
   ["M6", 160.848, 66.690],
   ["M6", 160.848, 72.090],
   ["M6", 160.848, 77.490],
+  ["M6", 160.848, 82.890],
   ["M6", 170.448, 1.890],
   ["M6", 170.448, 7.290],
   ["M6", 170.448, 12.690],
@@ -540,4 +576,5 @@ sources.VSS = [
   ["M6", 170.448, 66.690],
   ["M6", 170.448, 72.090],
   ["M6", 170.448, 77.490],
+  ["M6", 170.448, 82.890],
 ]
