@@ -14,7 +14,6 @@ set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
 # 60 ps.
 set clock_tree_limits {-max_skew 30 -max_slew 45}
 
-# evens out the trees once the SRAMs hang on them
-proc balance_clock_trees {} {
-  repair_clock_tree -max_skew 30
-}
+# The root tree may spend skew where paths gain, which clocks the SRAMs
+# early for their read paths (run C18)
+set root_tree_limits {-max_skew 200 -max_slew 45 -useful_skew 150}
