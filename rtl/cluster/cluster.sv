@@ -68,8 +68,8 @@ module cluster
   logic [TILES-1:0][7:0] sram_address;
   logic [TILES-1:0] sram_enable;
   logic [GLOBAL_LANES-1:0] sram_write;
-  logic pattern_select;
-  logic pattern;
+  logic [TILES-1:0] pattern_select;
+  logic [TILES-1:0] pattern;
   logic [TILES-1:0] instr_valid;
   logic [TILES-1:0] tile_valid;
 
@@ -140,7 +140,7 @@ module cluster
   logic write_request;
   logic [7:0] write_address;
   logic [$clog2(GLOBAL_LANES / 2)-1:0] write_pair;
-  logic [1:0][63:0] write_words;
+  logic [TILES-1:0][1:0][63:0] write_words;
   logic load_pending;
   logic beat_error;
   logic [3:0][31:0] vector_head_kept;
@@ -375,7 +375,7 @@ module cluster
 
   // instruction memories
   for (genvar g = 0; g < GLOBAL_LANES; g++) begin : g_lane
-    assign sram_write_data[g] = pattern_select ? {64{pattern}} : write_words[g % 2];
+    assign sram_write_data[g] = pattern_select[g / LANES] ? {64{pattern[g / LANES]}} : write_words[g / LANES][g % 2];
 
     imem u_imem (
       .clk(clk),

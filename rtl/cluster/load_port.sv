@@ -36,7 +36,7 @@ module load_port
   output logic write_request,
   output logic [7:0] write_address,
   output logic [$clog2(GLOBAL_LANES / 2)-1:0] write_pair,
-  output logic [1:0][63:0] write_words,
+  output logic [TILES-1:0][1:0][63:0] write_words,
   output logic load_pending,
   output logic beat_error
 );
@@ -50,7 +50,7 @@ module load_port
   logic ready_q;
   logic pending_q;
   logic [1:0][63:0] words_q;
-  logic [1:0][63:0] write_words_q;
+  logic [TILES-1:0][1:0][63:0] write_words_q;
   logic beat_q;
   logic [PAIR_BITS-1:0] beat_pair_q;
   logic [7:0] beat_address_q;
@@ -113,11 +113,14 @@ module load_port
     end
   end
 
+  // Each tile's SRAM group takes its write words from a copy of its own,
+  // which is placed beside the group. The copies reach the SRAMs only with a
+  // write strobe, so they have no reset, which would span the whole spine.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_words_q <= '0;
-    end else if (beat_q) begin
-      write_words_q <= words_q;
+    if (beat_q) begin
+      for (int t = 0; t < TILES; t++) begin
+        write_words_q[t] <= words_q;
+      end
     end
   end
 

@@ -38,8 +38,8 @@ module sequencer
   output logic [TILES-1:0][7:0] sram_address,
   output logic [TILES-1:0] sram_enable,
   output logic [GLOBAL_LANES-1:0] sram_write,
-  output logic pattern_select,
-  output logic pattern,
+  output logic [TILES-1:0] pattern_select,
+  output logic [TILES-1:0] pattern,
   output logic [TILES-1:0] instr_valid,
   output logic [TILES-1:0] tile_valid,
 
@@ -90,8 +90,8 @@ module sequencer
   logic [TILES-1:0][7:0] address_advanced;
   logic [TILES-1:0] enable_q;
   logic [GLOBAL_LANES-1:0] write_q;
-  logic pattern_select_q;
-  logic pattern_q;
+  logic [TILES-1:0] pattern_select_q;
+  logic [TILES-1:0] pattern_q;
 
   // run state
   assign end_in_fetch = (state_q == FETCH) && fetch_valid_q[0] && (lane0_op == OP_END);
@@ -256,20 +256,28 @@ module sequencer
     // The SRAM registers its address, so the hold has to reach the pins in the
     // cycle it is raised.
     assign sram_address[t] = group_hold[t] ? read_address_q[t] : next_address[t];
+
+    // The test pattern and its select reach every write data pin of the
+    // group, so each group has its own copy beside its SRAMs.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pattern_select_q[t] <= 1'b0;
+        pattern_q[t] <= 1'b0;
+      end else begin
+        pattern_select_q[t] <= test_request;
+        pattern_q[t] <= test_pattern;
+      end
+    end
   end
 
-  // write strobes and pattern
+  // write strobes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_q <= '0;
-      pattern_select_q <= 1'b0;
-      pattern_q <= 1'b0;
     end else begin
       for (int g = 0; g < GLOBAL_LANES; g++) begin
         write_q[g] <= (test_request && test_write) || (load_write && (load_pair == PAIR_BITS'(g / 2)));
       end
-      pattern_select_q <= test_request;
-      pattern_q <= test_pattern;
     end
   end
 
