@@ -121,25 +121,28 @@ along its west edge and the read data in the 18 um at one end of that edge.
 .. list-table::
    :header-rows: 1
 
-   * - Height, south to north, runs C4 to C6
+   * - Height, south to north, run C18
      - um
    * - Port strip along the south edge
      - 6.48
    * - Lower tiles
-     - 71.82
+     - 85.32
    * - Channel, lower SRAM row, central band, upper SRAM row, channel
-     - 4.32 + 42 + 18.5 + 42 + 4.32
+     - 4.32 + 42 + 55 + 42 + 4.32
    * - Upper tiles
-     - 71.82
+     - 85.32
    * - Register strip along the north edge
      - 6.48
    * - Cluster, with the SRAM rows and tiles on their track and row grids
-     - 267.84
+     - 331.56
 
-The die is therefore 751.9 x 267.8 um. C10 read a tile view 81.0 um tall and
-came to 286.2 um. The SRAMs of the upper row are mirrored (MX) and those of
-the lower row are placed R0, so the read-data end of every SRAM faces its
-tile. Each row holds 20 SRAMs, 83.6 um of every tile's 180 um.
+The die is therefore 751.9 x 331.6 um. The central band was 18.5 um high
+until run C17c, where the exchange's wires overfilled the global route on
+11% of the die around the centre. The band is set by those wires, not by
+cell area: 40 um still overflowed on 8% of the die and 55 um on none (C18).
+The SRAMs of the upper row are mirrored (MX) and those of the lower row are
+placed R0, so the read-data end of every SRAM faces its tile. Each row holds
+20 SRAMs, 83.6 um of every tile's 180 um.
 
 The cluster's own logic came to 73,086 cells after repair in C12, 51.7% of
 them SLVT. The spine is bound by wires and by the SRAM rows, not by cell area.
@@ -340,11 +343,19 @@ keeps their uncommon clock paths short. Each tile's ``clk`` pin
 is driven early by the tile's own insertion delay, taken from its timing view,
 so that the tile's registers and the spine's registers see the clock at the
 same mean time. Clock gating is per tile, with ``test_mode`` as the test
-enable of every gate. In C11b the trunk takes 215 ps, the branches 170 to
-188 ps with 18.5 ps of skew, and the SRAMs, whose clock pins come off the
-tree while it is built and hang on a register branch after it, bring the
-skew to 98.8 ps. The tile's own tree (T17b) has 238.6 to 280.6 ps of
-insertion and 42 ps of skew.
+enable of every gate.
+
+The trees behind the cluster's clock gates are built first, and the root
+tree after them, so that it takes the time behind each gate as that gate's
+insertion delay, as it does the tiles' own. Built in one step (C17), the
+gated trees ended up to 620 ps after the tiles' clock pins. The SRAMs hang on
+the root tree, which may clock them early, since their read data must reach
+the tiles and the sequencer in the first third of the cycle while their
+inputs come from registers beside them. In C18 the trunk takes 240 ps, the
+cluster's registers see the clock at 620 ps on average (10% to 90% within
+615 to 640 ps), the tiles' pins at 380 to 392 ps ahead of their own 210 to
+260 ps, and the SRAMs at 560 to 593 ps. The tile's own tree (T17b) has 238.6
+to 280.6 ps of insertion and 42 ps of skew.
 
 ``reg_clk`` enters on the north edge and drives only the register side, about
 80 flops in the north strip. The request and acknowledge levels cross to the
@@ -433,8 +444,9 @@ not fit. Doubling the M7 straps' width and halving their pitch took 30% off in
 a trial, which is not enough alone. The worst placement in the grid note is
 ``u_tile_1`` on VDD at 30.8 mV (4.89%) at 1.25 times peak, and all 16
 placement rails are over 3% (own grid note on the clock-tree stages of
-3f7d2b4). A die at least 283 um tall puts the row at 275 um over the upper
-tiles, which also gives the spine's exchange band about 24 um more height.
+3f7d2b4). The die of C18, 331.6 um tall, has the upper tiles at y = 239.8
+to 325.1 um under the bump rows at 275 and 325 um, and the lower tiles under
+those at 25 and 75 um, as the taller band moved them.
 
 Grid
 ~~~~

@@ -25,14 +25,7 @@ foreach inst [$block getInsts] {
 set spine_x [expr {$die_width / 2}]
 set spine_y [expr {($spine_bottom + $spine_top) / 2}]
 
-# SRAM clock pins
-# The tree builder would give the 40 SRAMs a tree of their own, clocked well
-# ahead of the flops beside them. Their pins come off the clock now and go
-# onto the nearest register branches once the tree stands.
 set clock_net [[$block findBTerm clk] getNet]
-foreach sram $srams {
-  [$sram findITerm clk] disconnect
-}
 
 # clk trunk
 # clk enters on the west edge at the spine's height and runs as one trunk
@@ -72,98 +65,28 @@ foreach name $names {
 source $::env(CLUSTER_CTS_SETTINGS)
 
 # trees
-# The tiles' clock pins are sinks that carry their own insertion delay from
-# the tile view, so the tree balances their registers against the spine's.
-# The nets behind the cluster's clock gates are listed too, since a listed
-# trunk leaves every unlisted net below it without a tree.
-set tree_nets [list [$root_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
+# The nets behind the cluster's clock gates get their trees first. The root
+# tree is built after them, so that it counts the time behind each gate as
+# the gate's insertion delay, as it does the tiles' own from the tile view,
+# and balances every register of the cluster and the tiles. Built in one
+# call, the gated trees came out up to 620 ps after the tiles' clock pins.
+# The SRAMs hang on the root tree, which may clock them early: their read
+# data reaches the tiles' instruction pins and the sequencer in the first
+# third of the cycle, while their inputs come from registers beside them.
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
-      lappend tree_nets [$gated getName]
+      lappend gated_nets [$gated getName]
     }
   }
 }
-puts "clock nets given to the tree builder: [llength $tree_nets]"
+puts "gated clock nets: [llength $gated_nets]"
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $tree_nets {*}$clock_tree_limits
+clock_tree_synthesis -clk_nets $gated_nets {*}$clock_tree_limits
+clock_tree_synthesis -clk_nets [list [$root_net getName] [[[$block findBTerm reg_clk] getNet] getName]] {*}$root_tree_limits
 set_propagated_clock [all_clocks]
-
-# SRAM clock pins on the register branches
-# Each SRAM gets a buffer of its own beside its clock pin, a copy of the
-# nearest leaf buffer that reaches flops, driven from that leaf's own input.
-# The SRAM then sees the flops' clock, and its 25 fF pin loads no leaf. Only
-# leaves that lead back to clk through buffers alone serve: a leaf behind a
-# clock gate would stop the SRAM's clock with the gate.
-proc free_clk_branch {net} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq "clk"}]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
-  }
-  return 0
-}
-
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-    continue
-  }
-  if {![free_clk_branch $net]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves [list [$driver getInst] [[$driver getInst] getLocation]]
-      break
-    }
-  }
-}
-set index 0
-foreach sram $srams {
-  set pin [$sram findITerm clk]
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance inf
-  foreach leaf $leaves {
-    lassign [lindex $leaf 1] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best [lindex $leaf 0]
-      set best_distance $distance
-    }
-  }
-  set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_$index"]
-  set net [odb::dbNet_create $block "net_sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {[$box xMin] - round(2 * $dbu)}] $y
-  $buffer setPlacementStatus PLACED
-  incr index
-}
-detailed_placement
-puts "SRAM clock buffers: $index, from [llength $leaves] register leaves"
-estimate_parasitics -placement
-balance_clock_trees
-detailed_placement
 
 # constraints on the built tree
 # Port delays count from the mean clock arrival, which exists only now.

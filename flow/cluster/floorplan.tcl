@@ -39,10 +39,12 @@ set die_width [snap_up [expr {2 * $first_column + 3 * $column_pitch + $tile_widt
 # upper tiles, register-clock strip. The lower SRAMs start on the M4 grid
 # (0.048 um) and the mirrored upper ones half a pitch off it, so that the
 # SRAM pins land on M4 tracks. The band holds the exchange, sequencer,
-# observe unit, MBIST and load path.
+# observe unit, MBIST and load path. Its height is set by the exchange's
+# wires: at 18.5 um the global route overflowed on 11% of the die around the
+# centre (C17c) and at 40 um on 8%, at 55 um on none (C18).
 set strip 6.48
 set channel_height 4.32
-set band 18.5
+set band 55.0
 set lower_tile_y $strip
 set lower_sram_y [snap_up [expr {$lower_tile_y + $tile_height + $channel_height}] 0.048]
 set upper_sram_y [expr {[snap_up [expr {$lower_sram_y + $sram_height + $band}] 0.048] + 0.024}]

@@ -55,7 +55,25 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offse
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
+# The tiles bring their own M6 straps, as pins. Obstructions over the tiles
+# keep the standard-cell grid's M6 straps off them while the grid is built,
+# and are taken away after it, so that signals may still cross the tiles on
+# M6. Without them the grid's straps lay over the tiles' own, with two via
+# arrays at each M7 crossing (10,032 cut spacing faults on V6 in C18).
+set tile_obstructions {}
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tile"} {
+    set box [$inst getBBox]
+    lappend tile_obstructions [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 pdngen
+
+foreach obstruction $tile_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # bump feeds
 # Each bump is a 16 um pad joined to every M9 strap of its net under it. The

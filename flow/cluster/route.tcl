@@ -5,6 +5,7 @@ source flow/cluster/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use $::env(DONT_USE)
 
 # layers
@@ -46,6 +47,19 @@ if {$antenna_nets > 0} {
   repair_antennas
 }
 
+# repair on the global routes
+# Placement's estimates miss the detours and layers of the global route, so
+# setup and hold are repaired once more on its parasitics and the changed
+# nets are routed again.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -allow_congestion -congestion_report_file $::env(BUILD)/8_route.congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
 write_db $::env(BUILD)/8_route_global.odb
 
 # detailed route
@@ -54,6 +68,19 @@ write_db $::env(BUILD)/8_route_global.odb
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 {*}$detailed_route_limits \
   -output_drc $::env(BUILD)/8_route.drc.rpt -verbose 1
 check_antennas -report_file $::env(BUILD)/8_route.antenna.rpt
+
+# repair on the extracted routes
+# Only a clean route is repaired, since each round routes its changes again
+# and a route with open violations would not converge.
+set file [open $::env(BUILD)/8_route.drc.rpt]
+set violations [regexp -all -line {^violation type} [read $file]]
+close $file
+puts "router violations: $violations"
+if {$violations == 0} {
+  repair_after_route
+} else {
+  puts "no repair on the routed design: the route has $violations violations"
+}
 
 global_connect
 
