@@ -32,6 +32,12 @@ sources.VDD = [
   ["M9", 68.600, 169.000],
   ["M9", 68.600, 175.000],
   ["M9", 68.600, 181.000],
+  ["M9", 78.600, 269.000],
+  ["M9", 78.600, 275.000],
+  ["M9", 78.600, 281.000],
+  ["M9", 68.600, 269.000],
+  ["M9", 68.600, 275.000],
+  ["M9", 68.600, 281.000],
   ["M9", 128.600, 19.000],
   ["M9", 128.600, 25.000],
   ["M9", 128.600, 31.000],
@@ -62,6 +68,12 @@ sources.VDD = [
   ["M9", 168.600, 169.000],
   ["M9", 168.600, 175.000],
   ["M9", 168.600, 181.000],
+  ["M9", 178.600, 269.000],
+  ["M9", 178.600, 275.000],
+  ["M9", 178.600, 281.000],
+  ["M9", 168.600, 269.000],
+  ["M9", 168.600, 275.000],
+  ["M9", 168.600, 281.000],
   ["M9", 228.600, 19.000],
   ["M9", 228.600, 25.000],
   ["M9", 228.600, 31.000],
@@ -92,6 +104,12 @@ sources.VDD = [
   ["M9", 268.600, 169.000],
   ["M9", 268.600, 175.000],
   ["M9", 268.600, 181.000],
+  ["M9", 278.600, 269.000],
+  ["M9", 278.600, 275.000],
+  ["M9", 278.600, 281.000],
+  ["M9", 268.600, 269.000],
+  ["M9", 268.600, 275.000],
+  ["M9", 268.600, 281.000],
   ["M9", 328.600, 19.000],
   ["M9", 328.600, 25.000],
   ["M9", 328.600, 31.000],
@@ -122,6 +140,12 @@ sources.VDD = [
   ["M9", 368.600, 169.000],
   ["M9", 368.600, 175.000],
   ["M9", 368.600, 181.000],
+  ["M9", 378.600, 269.000],
+  ["M9", 378.600, 275.000],
+  ["M9", 378.600, 281.000],
+  ["M9", 368.600, 269.000],
+  ["M9", 368.600, 275.000],
+  ["M9", 368.600, 281.000],
   ["M9", 428.600, 19.000],
   ["M9", 428.600, 25.000],
   ["M9", 428.600, 31.000],
@@ -152,6 +176,12 @@ sources.VDD = [
   ["M9", 468.600, 169.000],
   ["M9", 468.600, 175.000],
   ["M9", 468.600, 181.000],
+  ["M9", 478.600, 269.000],
+  ["M9", 478.600, 275.000],
+  ["M9", 478.600, 281.000],
+  ["M9", 468.600, 269.000],
+  ["M9", 468.600, 275.000],
+  ["M9", 468.600, 281.000],
   ["M9", 528.600, 19.000],
   ["M9", 528.600, 25.000],
   ["M9", 528.600, 31.000],
@@ -182,6 +212,12 @@ sources.VDD = [
   ["M9", 568.600, 169.000],
   ["M9", 568.600, 175.000],
   ["M9", 568.600, 181.000],
+  ["M9", 578.600, 269.000],
+  ["M9", 578.600, 275.000],
+  ["M9", 578.600, 281.000],
+  ["M9", 568.600, 269.000],
+  ["M9", 568.600, 275.000],
+  ["M9", 568.600, 281.000],
   ["M9", 628.600, 19.000],
   ["M9", 628.600, 25.000],
   ["M9", 628.600, 31.000],
@@ -212,6 +248,12 @@ sources.VDD = [
   ["M9", 668.600, 169.000],
   ["M9", 668.600, 175.000],
   ["M9", 668.600, 181.000],
+  ["M9", 678.600, 269.000],
+  ["M9", 678.600, 275.000],
+  ["M9", 678.600, 281.000],
+  ["M9", 668.600, 269.000],
+  ["M9", 668.600, 275.000],
+  ["M9", 668.600, 281.000],
   ["M9", 728.600, 19.000],
   ["M9", 728.600, 25.000],
   ["M9", 728.600, 31.000],
@@ -244,6 +286,12 @@ sources.VSS = [
   ["M9", 21.400, 169.000],
   ["M9", 21.400, 175.000],
   ["M9", 21.400, 181.000],
+  ["M9", 31.400, 269.000],
+  ["M9", 31.400, 275.000],
+  ["M9", 31.400, 281.000],
+  ["M9", 21.400, 269.000],
+  ["M9", 21.400, 275.000],
+  ["M9", 21.400, 281.000],
   ["M9", 81.400, 19.000],
   ["M9", 81.400, 25.000],
   ["M9", 81.400, 31.000],
@@ -274,6 +322,12 @@ sources.VSS = [
   ["M9", 121.400, 169.000],
   ["M9", 121.400, 175.000],
   ["M9", 121.400, 181.000],
+  ["M9", 131.400, 269.000],
+  ["M9", 131.400, 275.000],
+  ["M9", 131.400, 281.000],
+  ["M9", 121.400, 269.000],
+  ["M9", 121.400, 275.000],
+  ["M9", 121.400, 281.000],
   ["M9", 181.400, 19.000],
   ["M9", 181.400, 25.000],
   ["M9", 181.400, 31.000],
@@ -304,6 +358,12 @@ sources.VSS = [
   ["M9", 221.400, 169.000],
   ["M9", 221.400, 175.000],
   ["M9", 221.400, 181.000],
+  ["M9", 231.400, 269.000],
+  ["M9", 231.400, 275.000],
+  ["M9", 231.400, 281.000],
+  ["M9", 221.400, 269.000],
+  ["M9", 221.400, 275.000],
+  ["M9", 221.400, 281.000],
   ["M9", 281.400, 19.000],
   ["M9", 281.400, 25.000],
   ["M9", 281.400, 31.000],
@@ -334,6 +394,12 @@ sources.VSS = [
   ["M9", 321.400, 169.000],
   ["M9", 321.400, 175.000],
   ["M9", 321.400, 181.000],
+  ["M9", 331.400, 269.000],
+  ["M9", 331.400, 275.000],
+  ["M9", 331.400, 281.000],
+  ["M9", 321.400, 269.000],
+  ["M9", 321.400, 275.000],
+  ["M9", 321.400, 281.000],
   ["M9", 381.400, 19.000],
   ["M9", 381.400, 25.000],
   ["M9", 381.400, 31.000],
@@ -364,6 +430,12 @@ sources.VSS = [
   ["M9", 421.400, 169.000],
   ["M9", 421.400, 175.000],
   ["M9", 421.400, 181.000],
+  ["M9", 431.400, 269.000],
+  ["M9", 431.400, 275.000],
+  ["M9", 431.400, 281.000],
+  ["M9", 421.400, 269.000],
+  ["M9", 421.400, 275.000],
+  ["M9", 421.400, 281.000],
   ["M9", 481.400, 19.000],
   ["M9", 481.400, 25.000],
   ["M9", 481.400, 31.000],
@@ -394,6 +466,12 @@ sources.VSS = [
   ["M9", 521.400, 169.000],
   ["M9", 521.400, 175.000],
   ["M9", 521.400, 181.000],
+  ["M9", 531.400, 269.000],
+  ["M9", 531.400, 275.000],
+  ["M9", 531.400, 281.000],
+  ["M9", 521.400, 269.000],
+  ["M9", 521.400, 275.000],
+  ["M9", 521.400, 281.000],
   ["M9", 581.400, 19.000],
   ["M9", 581.400, 25.000],
   ["M9", 581.400, 31.000],
@@ -424,6 +502,12 @@ sources.VSS = [
   ["M9", 621.400, 169.000],
   ["M9", 621.400, 175.000],
   ["M9", 621.400, 181.000],
+  ["M9", 631.400, 269.000],
+  ["M9", 631.400, 275.000],
+  ["M9", 631.400, 281.000],
+  ["M9", 621.400, 269.000],
+  ["M9", 621.400, 275.000],
+  ["M9", 621.400, 281.000],
   ["M9", 681.400, 19.000],
   ["M9", 681.400, 25.000],
   ["M9", 681.400, 31.000],
@@ -454,4 +538,10 @@ sources.VSS = [
   ["M9", 721.400, 169.000],
   ["M9", 721.400, 175.000],
   ["M9", 721.400, 181.000],
+  ["M9", 731.400, 269.000],
+  ["M9", 731.400, 275.000],
+  ["M9", 731.400, 281.000],
+  ["M9", 721.400, 269.000],
+  ["M9", 721.400, 275.000],
+  ["M9", 721.400, 281.000],
 ]
