@@ -6,8 +6,3 @@
 # group of registers late in the tree, and the enables from hold and from the
 # pipeline lose less to the early clock of the gate.
 set tree_options {-max_skew 30 -clone_clock_gates}
-
-# Timing as sign-off reads it, without the tool's allowance for crosstalk,
-# and back to the aim of tools/place_settings.tcl
-set plain_timing {set_signoff_aim -off}
-set aimed_timing {set_signoff_aim}
