@@ -23,7 +23,7 @@ module peak_activity;
     $display("ACTIVITY window from %0.3f ns", $realtime);
     repeat (window_cycles) begin
       @(posedge bench.clk);
-      if (bench.dut.hold || !bench.dut.u_sequencer.running) held_cycles++;
+      if (bench.dut.u_hold_control.hold_q || !bench.dut.u_sequencer.running) held_cycles++;
     end
     $display("ACTIVITY window to %0.3f ns, %0d cycles, %0d of them held or idle", $realtime, window_cycles,
              held_cycles);
