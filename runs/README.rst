@@ -333,6 +333,27 @@ Tile
      - 
      - 0
      - 180.0 x 78.84, 51.7%
+   * - T23s
+     - T23's layout under the whole sign-off run, with the shift-mode input
+       minimums of 9766e91 (record T24)
+     - sign-off
+     - -14.5 (9 ends)
+     - -0.05
+     - +3.3
+     - 
+     - 0 (deck)
+     - 
+   * - T24
+     - T23 with SLVT clock cells on the result branches (3126e79, taken
+       back in 3b98d7b); sign-off's layout checks -19.8 (11 ends) and four
+       pins over the slew limit
+     - routed, abstract
+     - -15.5 routed
+     - -0.08
+     - +4.7 (shift +4.7)
+     - 
+     - 0
+     - 180.0 x 85.32, 54,896 cells, 22.6% SLVT
 
 Cluster
 -------
@@ -644,6 +665,89 @@ parasitics.
      - 11%, 263%
      - 508,612
      - 
+   * - C18a
+     - T22's clock-tree view, 751.9 x 316.6
+     - band 40 um (record C18)
+     - +3.7 (-777.0)
+     - 
+     - 85,338, 32.2%
+     - 
+     - 8%, 151%
+     - 
+     - 
+   * - C18b
+     - T22's clock-tree view, 751.9 x 331.6
+     - band 55 um; tree in one call
+     - +11.7 (-178.0), -418.4 after the tree
+     - 
+     - 84,138, 28.2%
+     - 
+     - none
+     - 
+     - 
+   * - C18c to C18e
+     - as C18b
+     - gated trees first; SRAMs re-hung (c), on the root tree (d), with
+       useful skew (e)
+     - -395.4, -371.6, -310.0 after the tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - C18
+     - as C18b
+     - C18e with per-group write sources and repair on the routes
+     - +9.2 (-197.4), -418.3 routed
+     - -609.1
+     - 129,884, 33.3% routed
+     - -0.0
+     - 6%, 130% after the tree
+     - 10,252
+     - 
+   * - C19
+     - as C18b
+     - scan ports of the north chains on the north edge
+     - -126.7 (-286.1), -374.7 after the tree
+     - 
+     - 88,207, 26.0%
+     - -46.9
+     - 
+     - stopped
+     - 
+   * - C20
+     - as C18b
+     - C19 with the grid's M6 kept off the tiles
+     - +3.4 (-96.2), -250.2 after the tree
+     - 
+     - 85,681, 26.5%
+     - -132.5
+     - 7%, 143% after the tree
+     - 14,144 when stopped
+     - 
+   * - C21
+     - as C18b
+     - C20 with the scan ports south again (997d645); sign-off's layout
+       checks with T24's views
+     - -5.6 (-225.8), -403.5 routed
+     - -548.8
+     - 133,503, 38.6% routed
+     - 0.0
+     - none after the tree
+     - 523
+     - 
+   * - C22
+     - as C18b
+     - C21 with ports on M4 and M3 and two sites of padding at the exchange
+       multiplexers; not adopted
+     - -2.7 (-143.3), -5330.8 after the repair on the global route
+     - 
+     - 87,139, 24.8%
+     - 
+     - 14%, 462% after that repair
+     - 611,206
+     - 
 
 Records
 -------
@@ -661,6 +765,10 @@ Records
      - the tile's M5 straps
    * - ``T11.rst``
      - bank port selects registered in F
+   * - ``T24.rst``
+     - the result branches' clock in SLVT, and the whole sign-off of T23
+   * - ``C18.rst``
+     - the 55 um band, the two-step clock tree, the grid off the tiles
    * - ``T12.rst``
      - the later ``hold`` and ``result`` budgets, the outline for 64%
    * - ``T13.rst``
