@@ -73,6 +73,12 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=counter_wrap +watchdog_ns=120000"]
 
+# Run state code that nothing loads
+[[coverage.exclude]]
+module = "sequencer"
+text = ["default: state_d = IDLE;"]
+reason = "the run state is loaded only with IDLE, FETCH or DRAIN, so no input reaches the fourth code"
+
 # Crossings of the register port and the raw resets
 [[crossing]]
 scheme = "reset"
