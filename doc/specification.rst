@@ -650,3 +650,11 @@ hold registers and the reset registers beside the tiles are scan flops of
 these chains like every other register. In the ``shift`` mode
 ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz.
 Clock gates take ``test_mode`` as their test enable.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 63b512d, which gave each SRAM group its own
+copies of the test pattern and the write words. A later change to ``rtl/``
+must name its reason in its commit: a sign-off or layout report, a review row
+in the design review, or a test that fails.

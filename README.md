@@ -9,73 +9,68 @@ between the tiles, two neighbor links, an observe unit that accumulates
 per-vector detect masks for fault simulation, memory BIST and a register port
 on its own clock.
 
-![Cluster of run C17 after 12 minutes of routing, drawn by flow/cluster/picture.tcl: the wires over the exchange at the spine centre, where the global route overflows](doc/cluster_routed.png)
+![Cluster of run C21, routed, drawn by flow/cluster/picture.tcl: eight tiles in two rows, the two SRAM rows and the 55 um band of the spine between them, and the M7 wires that reach the spine centre from the south and north ports](doc/cluster_routed.png)
 
-The routed tile of run T23's RTL and flow is in `doc/tile_routed.png`, drawn
-by `flow/tile/picture.tcl`.
+The routed tile of run T23 is in `doc/tile_routed.png`, drawn by
+`flow/tile/picture.tcl`.
 
 The design is **not signed off**. Both levels go from RTL through scan
-stitching, clock trees, detailed routing and GDS, and the sign-off command has
-run in full once at each level (see "Sign-off"), before the present pipeline.
-Since then the cluster's `hold` is a register at the spine centre, the tile
-decides its passes in a D stage ahead of R, and the cluster takes every lane
-result into a T stage beside the exchange. The tile now routes without a
-violation and misses setup by 23.4 ps on its result ports (T23), against
--247.7 ps before. With its control fan-out registered a stage ahead, the
-cluster places at -33.0 ps (C17c) against -213.4 ps before, but its global
-route still overflows over the exchange on 11% of the die and its detailed
-route does not close. The tile stands at 51.7%
-utilization against the specified 64%. RTL freeze is not declared.
+stitching, clock trees, detailed routing and GDS. The tile routes without a
+violation, and its whole sign-off run (T23s) passes 23 checks and misses
+setup by 14.5 ps at SS on nine import-word paths. The cluster's band between
+the SRAM rows grew from 18.5 to 55 um, which ended the global route's
+overflow, and its clock trees are now balanced across the clock gates (skew
+70 ps from 255). It routes with 523 router violations and misses setup by
+403.5 ps at SS in the flow's extraction (C21); the sign-off command's layout
+checks read -196.3 ps at SS with hold met. RTL freeze is declared from
+63b512d (see the specification, "RTL freeze").
 
 ## Targets and results
 
-Tile figures come from run T23, the tile of the CI run of `d20b83f` from a
-clean checkout, and T22, the same RTL and flow taken to the clock tree by hand;
-cluster figures from run C17c (placement of this page's RTL on T22's
-clock-tree view) and C17 (the change's first form, routed for 12 minutes).
-Bench, mutant and throughput figures come from a run of `.ci/run` on a clean
-clone of `a966215` with an empty home folder, which passed in 45 minutes;
-it placed the cluster exactly as C17c and, after 12 minutes of routing,
-read setup -942.1 ps at SS and hold -261.5 ps at FF in the flow's
-extraction, with 508,612 router violations. Every run is in `runs/README.rst`. Placement figures
-are estimates on ideal clocks; the routed tile's figures are the flow's own
-extraction, not the sign-off command's.
+Figures name their run; `runs/README.rst` lists every run with its commit,
+and each record gives the reports' lines. The tile of this page is T23: the
+tile flow committed here (a966215's, taken back to it in 3b98d7b), built by
+the local CI run of a966215. The cluster is C21: commit 997d645 with the bump
+feeds of db9d8ef, placed on T23's clock-tree view. Its sign-off run read the
+views and GDS of T24, a tile change that was taken back afterwards. Layout
+figures are the flow's own extraction unless a row names the sign-off
+command.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 0.952 ns, setup and hold met at SS and FF in both modes | tile: setup -23.4 ps at SS on the result ports, +16.6 ps at FF, hold +1.3 ps, shift-mode hold -37.4 ps at SS and -24.4 ps at FF on the input ports; cluster: setup -33.0 ps placed, -726.1 ps with global-route parasitics; -942.1 ps and hold -261.5 ps at FF after 12 minutes of routing (C17c in the local CI run) | T23, C17c |
-| Placed timing, both levels | no worse than -48 ps at SS | tile +1.8 ps; cluster -33.0 ps, one sample of a placement whose run-to-run spread is about 40 ps | T22, C17c |
-| Lane issue share on the bench workload | at least 85% | 87.83% | bench `+test=throughput` |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 20 of 20; cluster 28 of 30 and 19 of 20 | local CI run of `a966215` |
-| Coverage | 90% of lines and branches | cluster 99.5% of lines, 98.4% of branches; tile 100% (whole runs of the earlier pipeline; not run since) | C14, T20q |
-| Tile outline | about 2.5:1 at 64% | 180.0 x 78.84 um (2.28:1) at 51.7% placed; from 57% up the earlier tile did not route | T22, record T20 |
-| Channels between tiles | at most 12 um | 2.4 um, column pitch 182.4 um = 19 M7 strap pitches | C17c |
-| Tile routing | routed, no violation | no overflow, 0 router violations | T23 |
-| Cluster routing | routed, no violation | global route over capacity on 11% of the die, up to 263% (C17c); the router stops with 508,612 violations after 12 minutes (C17c in the local CI run) | C17c |
-| SLVT share | at most 28% of cells | tile 18.9% routed (T23); cluster's own 31.4% placed (C17c), about 21.0% of all cells | T23, C17c |
-| Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | tile within its share in sign-off of the earlier pipeline (T20q); the grid note now takes a gate-level tile activity (24.0 mW per tile at SS, the tile's own drop 2.92 mV on VDD at peak) but has not run end to end on routed layouts of both levels | T20q, by hand on a routed tile of T22's RTL |
-| MBIST and scan shift on the final netlist | pass | the bench, MBIST run included, passed on the routed tile's netlist of the earlier pipeline (gatesim, T20q); scan shift passed on the clock-tree stages of 3f7d2b4; neither run on T23 or on a routed cluster | T20q |
-| Equivalence of the routed netlist with the RTL | proved in CI | tile proved in 133 s (T23) | T23 |
-| Hand-off views (GDS, LEF, Liberty, SPEF, netlist) | built by make | tile: all built by `make tile-final tile-gds tile-abstract`; cluster: not from a routed layout without violations | T23 |
+| Core clock at SS 0.63 V 100 C | 0.952 ns, setup and hold met at SS and FF in both modes | tile in sign-off: setup -14.5 ps at SS on 9 of 16,928 ends (import word ports), hold +3.3 ps, shift mode met; cluster: setup -403.5 ps at SS, hold 0.0 ps at FF, shift setup -723.0 ps (register-port crossings under their maximum delays), shift hold -3.2 ps; in sign-off C21 reads -196.3 ps at SS with hold met | T23s, C21 |
+| Placed timing, both levels | no worse than -48 ps at SS | tile +1.8 ps; cluster -5.6 ps (C21), +9.2 ps (C18), with a spread of about 130 ps between small changes (C19) | T22, C21 |
+| Lane issue share on the bench workload | at least 85% | 87.83% | bench `+test=throughput`, local CI run of `a966215` |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 20 of 20 (T23s: passed); cluster 28 of 30 and 19 of 20 | local CI run of `a966215`, T23s |
+| Coverage | 90% of lines and branches | cluster 99.75% of lines (788 of 790), 98.61% of branches (283 of 287); tile 100% and 100% | sign-off coverage runs on 63b512d and T23s; not in CI |
+| Tile outline | about 2.5:1 at 64% | 180.0 x 85.32 um (2.11:1) at 51.7% placed; from 57% up an earlier tile did not route | T22, record T20 |
+| Channels between tiles | at most 12 um | 2.4 um, column pitch 182.4 um = 19 M7 strap pitches | C21 |
+| Tile routing | routed, no violation | 0 router violations, sign-off drc passed | T23, T23s |
+| Cluster routing | routed, no violation | no global-route overflow at placement or after the tree; 523 router violations, most in the exchange at the centre, 31 where port pins lie on supply straps | C21 |
+| SLVT share | at most 28% of cells | 21.9% of all cells, the eight tile copies included (own check, T23 with the cluster of the local CI run of `a966215`); tile 18.9%; cluster's own 38.6% routed (C21), with about 31,000 hold buffers | T23, C21 |
+| Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | grid note: worst 1.94% (12.2 mV, VSS, u_tile_1 and u_tile_5), no rail over 3%, on the earlier 294.8 um die; tile in sign-off: ir passed | own grid note on T23 and the cluster of the local CI run of `a966215`, T23s |
+| MBIST and scan shift on the final netlist | pass | tile: gatesim passed on the routed netlist, MBIST run included (T23s); scan shift passed through all 4 tile chains and all 40 cluster chains (73,557 flops); neither on C21 | T23s, own scan shift |
+| Equivalence of the routed netlist with the RTL | proved in CI | tile proved in 151 s; cluster's routed netlist equal to the RTL in sign-off (rtl and equiv passed) | T23, C21 |
+| Hand-off views (GDS, LEF, Liberty, SPEF, netlist) | built by make | tile: all by `make tile-final tile-gds tile-abstract`; cluster: GDS, netlist and SPEF of a layout with router violations | T23, C21 |
 
 ## Sign-off
 
-The sign-off command ran in full once at each level, on the pipeline before
-the registered hold; short excerpts of their output are in `runs/signoff/`,
-and record C14 in `runs/` describes both. It has not run in full on the
-present RTL.
+The sign-off command ran in full on T23's layout. On C21 its layout checks
+ran (every check but the simulations: bench, coverage, mutants, gatesim,
+power and ir); a whole run of C21 was stopped when the machine ran out of
+memory under builds beside it. Excerpts are in `runs/signoff/`.
 
 | Level and run | Verdict | Passed | Open (listed) | Failed |
 |---|---|---|---|---|
-| tile, T20q at `ced26c1` | SIGNOFF FAIL | 22 checks, among them bench, coverage, mutants, gatesim on the routed netlist, equiv, rtl, structure, crossings, placement, grid, routing, power, ir, drc, lvs, clocks, sdc, constrained, exceptions | slack (setup -223.8 ps at SS), electrical (two pins 3.2 and 6.6 ps over the slew limit) | gatesim and ir only because their pending rows had nothing left under them (both removed since), record (no `runs/signoff.csv` yet) |
-| cluster, C14 at `65c463e` | SIGNOFF FAIL | bench, coverage, mutants, design, size, grid, placement, macros, corners, sdc, exceptions, goals (12 checks) | slack (setup -257.0 ps, hold -196.6 ps at the SRAMs), clocks (port skew 199.5 ps), electrical (28 pins), crossings, gatesim, ir, routing (4 of 44 rule items) | equiv, rtl and the gate-level runs on 19 SRAM clocks hung behind clock gates (mended since), structure on the result beat's zero bits (allowed since), rebuilt, constrained and parasitics on stale pending rows (removed since); drc, lvs and levels could not run without the tile's GDS in that checkout, power without a passing peak run on that netlist; record (no `runs/signoff.csv` yet) |
+| tile, T23s | SIGNOFF FAIL | 23 checks, among them coverage, mutants, gatesim on the routed netlist, equiv, rtl, structure, crossings, placement, grid, routing, clocks, power, ir, drc, lvs | slack (setup -14.5 ps at SS), record (no `runs/signoff.csv` yet) | bench (its compile was killed for memory; the CI runs pass), electrical and rebuilt on stale rows and feeds (mended since) |
+| cluster, C21 at `997d645`, layout checks only | not signed off | lock, rebuilt, size, design, structure, placement, grid, corners, equiv and rtl (the routed netlist equal to the synthesized one and to the RTL), electrical (both on rows that are gone since) | slack (setup -196.3 ps at SS, -31.0 ps at TT, shift -116.0 ps, the tiles' minimum period -8.9 ps; hold met), crossings (the register port's synchronizer first stages, chain 39's scan output), lvs (129 shorts, 2 open nets) | parasitics (the 2 open nets) |
 
-The project's own checks of `make signoff` ran during the work on the
-clock-tree stages of 3f7d2b4 (`scripts/signoff/`, with `make
-signoff-scripts-bad` failing on each planted fault): scan shift through all
-40 chains and the four-state reset passed, the SLVT share read 27.9%, flat
-timing read -284.3 ps without tile parasitics, and the grid note 4.89%.
-They have not run on the routed layouts of this page.
+The project's own checks of `make signoff` (`scripts/signoff/`) ran one by
+one on the routed T23 tile and the cluster of the local CI run of `a966215`
+(C17c, routed for 12 minutes), and `make signoff-scripts-bad` failed on every
+planted fault: scan shift and the four-state reset passed, the SLVT share
+read 21.9%, the grid note 1.94% at worst, and flat timing -207.0 ps setup and
+-339.8 ps hold at SS in the functional mode. None ran on C21.
 
 ## Sizing
 
@@ -83,8 +78,10 @@ The sizing parameter `LANES` is 5. At the first synthesis (SS, LVT, flat) four
 lanes gave 8 x 27,800 + 33,500 = 256,000 cells and five lanes
 8 x 32,600 + 35,600 = 296,000, so five is nearest the planned 334,000. With
 the D and T stages and the registered hold, the tile synthesizes to 41,432
-cells (T22, 54,197 routed in T23) and the cluster's own logic to 39,239
-(C17c), 370,695 synthesized cells in all, 11% over the plan.
+cells (T22, 54,197 routed in T23) and the cluster's own logic to 43,042
+(C21, with the SRAM groups' copies of the write words), 374,498 synthesized
+cells in all, 12% over the plan. Routing brings the cluster's own logic to
+133,503 cells, about 31,000 of them hold buffers (C21).
 Nothing was padded or cut to reach a count.
 
 ## Building
@@ -131,34 +128,47 @@ committed.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Cluster routing: the exchange gathers 40 lane results and the head
-  registers at the spine centre, and the global route overflows there on 12%
-  of the die (C16, C17c). The detailed route does not close (508,612
-  violations on C17c after CI's 12 minutes), so the cluster has no clean
-  routed layout, and its routed timing (-942 ps) reflects the detour wires. The crossbar
-  needs a layout that spreads it, or fewer wires through the centre.
-- Cluster placed timing: -33.0 ps (C17c) is within the -48 ps target, but
-  the placement's run-to-run spread is about 40 ps, and the change's form
-  with copies of the MBIST pattern per SRAM group diverged (C17b). The worst
-  class is lane 0's SRAM output into every group's next address.
+- Cluster timing: -403.5 ps at SS after routing (C21). The worst classes are
+  the transfer registers into the transmit queues, the import registers and
+  the observe unit, then the link and load ports into their queues. The tree
+  step inserts about 20,000 hold buffers, many on input ports whose minimum
+  delay is 0 against registers clocked about 620 ps after the clock port,
+  where the 5% derates on the uncommon clock path reach 60 ps; at SS that
+  padding takes about 115 ps from the ports' setup. The repair on the
+  global route's parasitics made setup worse in every run (C18, C20, C21)
+  and overfilled the route in C22, and is still in the route step.
+- Cluster routing: 523 router violations in C21, most in the exchange at
+  the spine centre and 31 where port pins lie on the grid's M5 and M6
+  straps. Routed cells are 38.6% SLVT in the cluster's own logic.
+- Cluster placement spreads by about 130 ps between small changes (C18 +9.2
+  ps, C19 -126.7 ps, C21 -5.6 ps), so single runs do not judge a change.
+- Tile timing: -14.5 ps at SS in sign-off on import word ports (T23s); a
+  change of the result branches' clock (T24) read worse in sign-off and was
+  taken back.
 - Tile utilization: 51.7% (T22) against the specified 64% and 2.5:1. From
-  57% up the earlier tile's crossbar wanted more M2 and M4 tracks than the
+  57% up an earlier tile's crossbar wanted more M2 and M4 tracks than the
   outline has (record T20).
-- Tile timing: setup -23.4 ps on the result ports and shift-mode hold
-  -37.4 ps on the input ports (T23).
+- Sign-off of C21: only its layout checks ran; the simulations (bench,
+  coverage, mutants, gatesim, power, ir) did not run on it, and a whole run
+  was stopped by the memory of builds beside it. The own checks (flat
+  timing, grid note, scan shift, four-state reset) ran on the cluster of the
+  local CI run of `a966215`, not on C21, and flat timing fails there.
+- Coverage runs in the sign-off command (cluster 99.75% and 98.61%) but not
+  in CI: a cluster coverage run takes about 60 minutes and 30 GB, and would
+  not fit beside the bench and mutant builds.
 - Mutants: two tile mutants survive the bench. A clock gate's test enable
-  held at 0 is seen only in shift mode, which the RTL bench does not run
-  (the interface holds `test_mode` low in the functional mode); the scan
-  shift simulation of the netlist is the test that sees it. A NOP lane's D
-  fields counted in one bank's present bits for one entry (survivor 13) is
-  not caught; its cause has not been found.
-- CI takes about 45 minutes (the local run of `a966215`) against the aim
-  of 30, most of it in the two levels' bench builds and the cluster's
-  mutants.
-- The whole sign-off runs, the grid note, flat timing, scan shift and the
-  four-state reset check have not run on the present pipeline's routed
-  layouts. `runs/signoff.csv` is not recorded, and RTL freeze is not
-  declared.
+  held at 0 is seen only in shift mode, which the RTL bench does not run;
+  the scan shift simulation of the netlist sees it. A NOP lane's D fields
+  counted in one bank's present bits for one entry (survivor 13) is not
+  caught; its cause has not been found.
+- The gate-level peak run behind the grid note's tile power printed 209
+  model mismatches with the netlist tile; the cause is not found.
+- `rtl/cluster/mbist.sv` writes `fail_q` from eight `always_ff` blocks, one
+  slice per SRAM group, which the simulator warns of and the language does
+  not allow; synthesis and Verilator accept it. It stays under the freeze
+  until a change has its reason.
+- CI takes about 45 minutes against the aim of 30. `runs/signoff.csv` is
+  not recorded, since no whole run passes.
 
 The tool notes, versions and the tool that runs each step are in
 `tools/README.rst`.
