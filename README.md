@@ -57,13 +57,14 @@ command.
 
 The sign-off command ran in full on T23's layout. On C21 its layout checks
 ran (every check but the simulations: bench, coverage, mutants, gatesim,
-power and ir); a whole run of C21 was stopped when the machine ran out of
+power and ir), and its drc and routing checks had not finished when this
+page was written; a whole run of C21 was stopped when the machine ran out of
 memory under builds beside it. Excerpts are in `runs/signoff/`.
 
 | Level and run | Verdict | Passed | Open (listed) | Failed |
 |---|---|---|---|---|
 | tile, T23s | SIGNOFF FAIL | 23 checks, among them coverage, mutants, gatesim on the routed netlist, equiv, rtl, structure, crossings, placement, grid, routing, clocks, power, ir, drc, lvs | slack (setup -14.5 ps at SS), record (no `runs/signoff.csv` yet) | bench (its compile was killed for memory; the CI runs pass), electrical and rebuilt on stale rows and feeds (mended since) |
-| cluster, C21 at `997d645`, layout checks only | not signed off | lock, rebuilt, size, design, structure, placement, grid, corners, equiv and rtl (the routed netlist equal to the synthesized one and to the RTL), electrical (both on rows that are gone since) | slack (setup -196.3 ps at SS, -31.0 ps at TT, shift -116.0 ps, the tiles' minimum period -8.9 ps; hold met), crossings (the register port's synchronizer first stages, chain 39's scan output), lvs (129 shorts, 2 open nets) | parasitics (the 2 open nets) |
+| cluster, C21 at `997d645`, layout checks only | not signed off | lock, rebuilt, size, design, structure, placement, grid, corners, macros, sdc, constrained, exceptions, equiv and rtl (the routed netlist equal to the synthesized one and to the RTL), electrical (both on rows that are gone since) | slack (setup -196.3 ps at SS, -31.0 ps at TT, shift -116.0 ps, the tiles' minimum period -8.9 ps; hold met), clocks (port skew met; 9 clock pins over the 60 ps slew limit at TT, at most 70.3 ps), crossings (the register port's synchronizer first stages, chain 39's scan output), lvs (129 shorts, 2 open nets) | parasitics (the 2 open nets); drc and routing had not finished (185 of 517 deck windows) when this page was written |
 
 The project's own checks of `make signoff` (`scripts/signoff/`) ran one by
 one on the routed T23 tile and the cluster of the local CI run of `a966215`
