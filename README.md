@@ -40,8 +40,8 @@ command.
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 0.952 ns, setup and hold met at SS and FF in both modes | tile in sign-off: setup -14.5 ps at SS on 9 of 16,928 ends (import word ports), hold +3.3 ps, shift mode met; cluster: setup -403.5 ps at SS, hold 0.0 ps at FF, shift setup -723.0 ps (register-port crossings under their maximum delays), shift hold -3.2 ps; in sign-off C21 reads -196.3 ps at SS with hold met | T23s, C21 |
 | Placed timing, both levels | no worse than -48 ps at SS | tile +1.8 ps; cluster -5.6 ps (C21), +9.2 ps (C18), with a spread of about 130 ps between small changes (C19) | T22, C21 |
-| Lane issue share on the bench workload | at least 85% | 87.83% | bench `+test=throughput`, local CI run of `a966215` |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 20 of 20 (T23s: passed); cluster 28 of 30 and 19 of 20 | local CI run of `a966215`, T23s |
+| Lane issue share on the bench workload | at least 85% | 87.83% | bench `+test=throughput` in the local run of CI's function checks on `d34cbb7` |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 20 of 20; cluster 28 of 30 and 19 of 20 | local run of CI's function checks on `d34cbb7`, T23s |
 | Coverage | 90% of lines and branches | cluster 99.75% of lines (788 of 790), 98.61% of branches (283 of 287); tile 100% and 100% | sign-off coverage runs on 63b512d and T23s; not in CI |
 | Tile outline | about 2.5:1 at 64% | 180.0 x 85.32 um (2.11:1) at 51.7% placed; from 57% up an earlier tile did not route | T22, record T20 |
 | Channels between tiles | at most 12 um | 2.4 um, column pitch 182.4 um = 19 M7 strap pitches | C21 |
@@ -65,6 +65,14 @@ memory under builds beside it. Excerpts are in `runs/signoff/`.
 |---|---|---|---|---|
 | tile, T23s | SIGNOFF FAIL | 23 checks, among them coverage, mutants, gatesim on the routed netlist, equiv, rtl, structure, crossings, placement, grid, routing, clocks, power, ir, drc, lvs | slack (setup -14.5 ps at SS), record (no `runs/signoff.csv` yet) | bench (its compile was killed for memory; the CI runs pass), electrical and rebuilt on stale rows and feeds (mended since) |
 | cluster, C21 at `997d645`, layout checks only | not signed off | lock, rebuilt, size, design, structure, placement, grid, corners, macros, sdc, constrained, exceptions, equiv and rtl (the routed netlist equal to the synthesized one and to the RTL), electrical (both on rows that are gone since) | slack (setup -196.3 ps at SS, -31.0 ps at TT, shift -116.0 ps, the tiles' minimum period -8.9 ps; hold met), clocks (port skew met; 9 clock pins over the 60 ps slew limit at TT, at most 70.3 ps), crossings (the register port's synchronizer first stages, chain 39's scan output), lvs (129 shorts, 2 open nets) | parasitics (the 2 open nets); drc and routing had not finished (185 of 517 deck windows) when this page was written |
+
+CI's layout branch ran on a clean clone of `8f243a2` (the code of this
+page) with an empty home folder and passed: the tile routed with no
+violation and was proved equal to its RTL, the cluster placed exactly as C21
+and, after its 12 minutes of routing, left 3,241 router violations, and the
+routed-slack check found every miss listed. Its function checks ran after it
+on `d34cbb7`: the cluster's bench (16 of 16) and mutants (28 of 30, 19 of 20)
+passed, and the tile's bench (15 of 15) and mutants (28 of 30, 20 of 20) passed.
 
 The project's own checks of `make signoff` (`scripts/signoff/`) ran one by
 one on the routed T23 tile and the cluster of the local CI run of `a966215`
