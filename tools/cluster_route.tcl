@@ -17,3 +17,9 @@ set detailed_route_limits [list -droute_time_limit [expr {60 * $route_minutes}]]
 proc repair_after_route {} {
   repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 }
+
+# Hold repair on the global route's parasitics: only ends that miss, with no
+# margin kept in hand at those that meet
+proc repair_global_route_hold {} {
+  repair_timing -hold -hold_margin 0 -hold_missed_only
+}
