@@ -49,8 +49,8 @@ cluster: cluster-place
 cluster-synth: $(CLUSTER_NETLIST)
 cluster-floorplan: $(CLUSTER_BUILD)/1_floorplan.odb
 cluster-srams: $(CLUSTER_BUILD)/2_srams.odb
-cluster-pins: $(CLUSTER_BUILD)/3_pins.odb
-cluster-pdn: $(CLUSTER_BUILD)/4_pdn.odb
+cluster-pdn: $(CLUSTER_BUILD)/3_pdn.odb
+cluster-pins: $(CLUSTER_BUILD)/4_pins.odb
 cluster-place: $(CLUSTER_BUILD)/5_place.odb
 cluster-stitch: $(CLUSTER_BUILD)/6_stitch.odb
 cluster-cts: $(CLUSTER_BUILD)/7_cts.odb
@@ -96,11 +96,11 @@ $(CLUSTER_BUILD)/1_floorplan.sum: $(CLUSTER_NETLIST) $(CLUSTER_SDC_FUNC) $(CLUST
 	$(call hash-inputs,$^,$(PLATFORM_DIR))
 $(CLUSTER_BUILD)/2_srams.sum: $(CLUSTER_BUILD)/1_floorplan.odb $(SPINE_ORDER) flow/cluster/views.tcl flow/cluster/srams.tcl FORCE
 	$(call hash-inputs,$^)
-$(CLUSTER_BUILD)/3_pins.sum: $(CLUSTER_BUILD)/2_srams.odb flow/cluster/views.tcl flow/cluster/pins.tcl FORCE
+$(CLUSTER_BUILD)/3_pdn.sum: $(CLUSTER_BUILD)/2_srams.odb flow/cluster/views.tcl flow/cluster/pdn.tcl FORCE
 	$(call hash-inputs,$^)
-$(CLUSTER_BUILD)/4_pdn.sum: $(CLUSTER_BUILD)/3_pins.odb flow/cluster/views.tcl flow/cluster/pdn.tcl FORCE
+$(CLUSTER_BUILD)/4_pins.sum: $(CLUSTER_BUILD)/3_pdn.odb flow/cluster/views.tcl flow/cluster/pins.tcl FORCE
 	$(call hash-inputs,$^)
-$(CLUSTER_BUILD)/5_place.sum: $(CLUSTER_BUILD)/4_pdn.odb $(CLUSTER_SDC_FUNC) flow/cluster/views.tcl flow/cluster/place.tcl \
+$(CLUSTER_BUILD)/5_place.sum: $(CLUSTER_BUILD)/4_pins.odb $(CLUSTER_SDC_FUNC) flow/cluster/views.tcl flow/cluster/place.tcl \
     $(CLUSTER_PLACE_SETTINGS) tools/place_settings.tcl FORCE
 	$(call hash-inputs,$^,$(DONT_USE))
 

@@ -1,7 +1,7 @@
 # Cluster power grid: bump mesh on M9 and M8, M7 straps, standard-cell and
 # macro grids
 
-read_db $::env(BUILD)/3_pins.odb
+read_db $::env(BUILD)/2_srams.odb
 source flow/cluster/views.tcl
 read_sdc $::env(SDC_FUNC)
 
@@ -110,5 +110,5 @@ foreach net {VDD VSS} {
 }
 close $toml
 
-write_db $::env(BUILD)/4_pdn.odb
-write_def $::env(BUILD)/4_pdn.def
+write_db $::env(BUILD)/3_pdn.odb
+write_def $::env(BUILD)/3_pdn.def

@@ -1,6 +1,11 @@
 # Cluster ports by edge
+#
+# The ports are placed after the power grid, so that the placer sees the
+# grid's M5 and M6 straps, which reach the die's edges, and keeps the pins
+# off them. Placed before the grid (run C21), pins lay on or beside straps:
+# 31 router violations, which lvs read as supply shorts.
 
-read_db $::env(BUILD)/2_srams.odb
+read_db $::env(BUILD)/3_pdn.odb
 source flow/cluster/views.tcl
 read_sdc $::env(SDC_FUNC)
 
@@ -35,5 +40,5 @@ set_io_pin_constraint -region bottom:* -pin_names [get_ports {load_* result_* sc
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 6 -min_distance 2 -min_distance_in_tracks
 
-write_db $::env(BUILD)/3_pins.odb
-write_def $::env(BUILD)/3_pins.def
+write_db $::env(BUILD)/4_pins.odb
+write_def $::env(BUILD)/4_pins.def

@@ -1,6 +1,6 @@
 # Cluster placement with timing repair on estimated wires
 
-read_db $::env(BUILD)/4_pdn.odb
+read_db $::env(BUILD)/4_pins.odb
 source flow/cluster/views.tcl
 read_sdc $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE)

@@ -47,13 +47,13 @@ if {$antenna_nets > 0} {
   repair_antennas
 }
 
-# repair on the global routes
-# Placement's estimates miss the detours and layers of the global route, so
-# setup and hold are repaired once more on its parasitics and the changed
-# nets are routed again.
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+# hold on the global routes
+# Setup is not repaired here: a full repair on the global route's
+# parasitics lost 227 ps of setup in C20 and 133 ps in C21 (C18 gained 13),
+# mostly by hold padding on paths that setup needs, and in C22 it overfilled
+# the second global route. Only ends that miss hold on these parasitics get padding,
+# and the changed nets are routed again.
+repair_global_route_hold
 detailed_placement
 global_route -allow_congestion -congestion_report_file $::env(BUILD)/8_route.congestion.rpt
 estimate_parasitics -global_routing
