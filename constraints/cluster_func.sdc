@@ -97,12 +97,26 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set register_payload [get_cells {u_register_port.address_q* u_register_port.write_q* u_register_port.write_data_q*}]
 set_max_delay 1800 -ignore_clock_latency -from $register_payload -to [get_clocks clk]
 
-# scan ports, 10% of clk
+# scan ports, 10% of their chain's clock
 # The chains carry functional data in this mode and nothing outside samples
-# them. A small delay keeps their wires timed against the core clock.
-set core_scan_in [get_ports {scan_in[*]}]
-set core_scan_out [get_ports {scan_out[*]}]
+# them. A small delay keeps their wires timed against the clock of the
+# chain's flops: chain 39 holds the register-clock flops, every other chain
+# is on clk, as in shift mode. Timed against clk, chain 39's ports made a
+# crossing into and out of the register clock's domain that sign-off listed
+# as unnamed (C21) and that the flow's repair took for its worst path.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set register_scan_in [get_ports {scan_in[39]}]
+set register_scan_out [get_ports {scan_out[39]}]
 set_input_delay {*}$core_outside -max 95.2 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 95.2 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$register_outside -max 500 $register_scan_in
+set_input_delay {*}$register_outside -min 0 $register_scan_in
+set_output_delay {*}$register_outside -max 500 $register_scan_out
+set_output_delay {*}$register_outside -min 0 $register_scan_out
