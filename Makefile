@@ -195,19 +195,42 @@ CI_CORES ?= 6
 CI_FUNCTION_CPUS ?= 8-14
 CI_ROUTE_MINUTES ?= 12
 
-.PHONY: ci ci-function ci-layout ci-tile ci-cluster
+# Coverage runs once both branches have ended, on every CPU: its two
+# instrumented builds of a bench compile side by side, and some of their
+# files take up to 15 GB each in the compiler, more than is left beside the
+# layout and the other bench builds. A governor pauses the newest compiler
+# job of these builds while memory is short.
+CI_COVERAGE_CPUS ?= 0-14
+CI_COVERAGE_CORES ?= 3
+# Available memory in GB below which the governor pauses, and above which it
+# resumes
+CI_COVERAGE_MEMORY ?= 8 16
+
+.PHONY: ci ci-function ci-layout ci-tile ci-cluster ci-coverage
 ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function_job=$$!; \
 	  $(MAKE) --no-print-directory ci-layout; layout_status=$$?; \
 	  wait $$function_job; function_status=$$?; \
 	  cat build/ci-function.log; \
-	  echo "ci: layout exit $$layout_status, function checks exit $$function_status"; \
-	  test $$layout_status -eq 0 && test $$function_status -eq 0
+	  $(MAKE) --no-print-directory ci-coverage; coverage_status=$$?; \
+	  echo "ci: layout exit $$layout_status, function checks exit $$function_status, coverage exit $$coverage_status"; \
+	  test $$layout_status -eq 0 && test $$function_status -eq 0 && test $$coverage_status -eq 0
 
 ci-function:
 	taskset -c $(CI_FUNCTION_CPUS) $(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,mutants --out build/signoff/cluster.function -j $(CI_CORES)
 	taskset -c $(CI_FUNCTION_CPUS) $(SIGNOFF) run signoff/tile.toml --only lock,design,bench,mutants --out build/signoff/tile.function -j $(CI_CORES)
+
+ci-coverage:
+	@mkdir -p build/signoff
+	@rm -f build/signoff/coverage.stop
+	@sh scripts/compile_governor.sh build/signoff build/signoff/coverage.stop $(CI_COVERAGE_MEMORY) > build/signoff/coverage_governor.log 2>&1 & \
+	  status=0; \
+	  for level in cluster tile; do \
+	    taskset -c $(CI_COVERAGE_CPUS) $(SIGNOFF) run signoff/$$level.toml --only coverage --out build/signoff/$$level.coverage \
+	      -j $(CI_COVERAGE_CORES) || status=1; \
+	  done; \
+	  touch build/signoff/coverage.stop; wait; cat build/signoff/coverage_governor.log; exit $$status
 
 ci-layout:
 	@$(MAKE) --no-print-directory tile-cts
