@@ -18,6 +18,10 @@ global route's: the share of the die above what detailed routing can fill,
 gcell edges short of tracks, and peak use. DRC is the router's count of
 violations left.
 
+``signoff.csv`` is generated: the sign-off command writes it when run with
+``--record``, and its check ``record`` holds later runs' main figures to it.
+Its cluster rows come from the first part of C23's sign-off (record C23).
+
 Tile
 ----
 
@@ -748,6 +752,17 @@ parasitics.
      - 14%, 462% after that repair
      - 611,206
      - 
+   * - C23
+     - T23's routed views, 751.9 x 331.6
+     - ports placed after the grid; hold-only repair on the global route
+       (975f847); sign-off in three runs (record C23)
+     - -19.2 (-292.1), -354.2 routed; -190.8 in sign-off
+     - -595.5
+     - 118,434, 26.5% routed (taps and fill not counted)
+     - -11.8 (sign-off: met)
+     - none
+     - 151
+     - 
 
 Records
 -------
@@ -809,3 +824,6 @@ Records
      - the cluster with the T stage and the registered hold
    * - ``C17.rst``
      - registers ahead of the cluster's control fan-out
+   * - ``C23.rst``
+     - ports placed after the grid, no setup repair on the global route, and
+       the sign-off runs of C23
