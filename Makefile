@@ -204,7 +204,7 @@ CI_COVERAGE_CPUS ?= 0-14
 CI_COVERAGE_CORES ?= 3
 # Available memory in GB below which the governor pauses, and above which it
 # resumes
-CI_COVERAGE_MEMORY ?= 8 16
+CI_COVERAGE_MEMORY ?= 14 20
 
 .PHONY: ci ci-function ci-layout ci-tile ci-cluster ci-coverage
 ci:

@@ -14,8 +14,8 @@
 set -u
 dir=$(cd "$1" && pwd -P)
 stop=$2
-low=${3:-8}
-high=${4:-16}
+low=${3:-14}
+high=${4:-20}
 
 jobs_under() {
   for pid in $(pgrep -x cc1plus | sort -n); do
