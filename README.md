@@ -200,10 +200,12 @@ Every miss stands in `signoff/pending` with its figure. In short:
   not allow; synthesis and Verilator accept it. It stays under the freeze
   until a change has its reason.
 - CI: coverage now runs after the layout and function branches, which adds
-  to CI's time (about 45 minutes before, against the aim of 30). Some bench
-  files take up to 15 GB each in the compiler, so a memory governor
-  (`scripts/compile_governor.sh`) pauses the newest compiler job of the
-  coverage builds while memory is short.
+  to CI's time (about 36 minutes before, against the aim of 30): the local
+  run of `make ci-coverage` took 4,262 s for the cluster and 1,933 s for
+  the tile, beside other runs. Some bench files take up to 15 GB each in the
+  compiler, so a memory governor (`scripts/compile_governor.sh`) pauses the
+  newest compiler job of the coverage builds while less than 14 GB is
+  available.
 
 The tool notes, versions and the tool that runs each step are in
 `tools/README.rst`.
