@@ -23,9 +23,10 @@ router violations, all in the exchange at the spine centre, and its ports
 now stay off the grid's straps. The sign-off command read C23 in three
 runs, which together cover every check but bench and mutants (which CI runs
 on the same RTL) and the simulations of the routed netlist (gatesim, power,
-ir): setup -190.8 ps at SS, hold met in both modes at every corner, and, in
-the exchange, 184 routing faults, 61 signal shorts in lvs and 8 drc faults. RTL freeze is
-declared from 63b512d (see the specification, "RTL freeze").
+ir): setup -190.8 ps at SS, hold met in both modes at every corner, and,
+in the exchange, 184 routing faults, 61 signal shorts in lvs and 8 drc
+faults. RTL freeze is declared from 63b512d (see the specification, "RTL
+freeze").
 
 ## Targets and results
 
@@ -58,7 +59,7 @@ the sign-off command.
 
 The sign-off command ran in full on T23's layout (T23s); its bench, which
 that run lost to a memory kill, passed in a run of its own on the same
-commit. On C23 it ran in three parts, since a single run does not fit the
+RTL. On C23 it ran in three parts, since a single run does not fit the
 machine's memory beside its own bench builds: the logic, layout, timing and
 lvs checks with `--record`, drc on its own, and coverage as CI runs it. The
 simulations of the routed cluster (gatesim, power and ir) did not run on
@@ -78,8 +79,10 @@ every miss listed. Its function checks ran after it on `d34cbb7`: the
 cluster's bench (16 of 16) and mutants (28 of 30, 19 of 20) passed, and the
 tile's bench (15 of 15) and mutants (28 of 30, 20 of 20) passed. CI's flow
 has changed since (975f847: ports after the grid, no setup repair on the
-global route) and runs coverage now; the clean-clone run of this commit is
-CI's own.
+global route), f411dc6 (chain 39's scan ports on reg_clk in the functional
+SDC) and runs coverage now. The early sign-off (sdc, constrained,
+exceptions) and the floorplan check passed on C23's placement with that
+SDC; the clean-clone run of this commit is CI's own.
 
 The project's own checks of `make signoff` (`scripts/signoff/`) ran one by
 one on the routed T23 tile with the routed C23: scan shift (40 chains,
