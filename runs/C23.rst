@@ -170,5 +170,5 @@ On the routed T23 tile with the routed C23, one at a time:
 - flat timing: fail, setup -151.4 ps at SS in func (TNS -48.2 ns), -90.2 ps
   in shift, hold +0.3 ps at FF and +1.3 ps at SS; across the tile boundary
   -44.3 ps setup and +11.3 ps hold (C17c: -207.0 ps and -339.8 ps hold);
-- grid note: not run on C23; its peak-run build was stopped to leave memory
-  to the sign-off runs.
+- grid note: pass, worst 16.7 mV (2.64%) on VSS at u_tile_1 at 1.25 times
+  the peak run's 326.9 mW (408.6 mW), no rail of the 8 placements over 3%.

@@ -50,7 +50,7 @@ the sign-off command.
 | Tile routing | routed, no violation | 0 router violations, sign-off drc passed | T23, T23s |
 | Cluster routing | routed, no violation | no global-route overflow; 151 router violations, all in the exchange at the spine centre; no port pin on a supply strap since the ports are placed after the grid (C21: 523, 31 of them at pins on straps); sign-off drc found 8 faults there on 517 of 2,584 windows, lvs 61 signal shorts | C23 |
 | SLVT share | at most 28% of cells | 19.3% of all placed cells, the eight tile copies included (own check, 113,482 of 586,621); tile 18.9%; the cluster's own routed netlist 26.5% of 118,434 cells, 29,124 of them hold buffers | T23, C23 |
-| Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | grid note: worst 1.94% (12.2 mV, VSS, u_tile_1 and u_tile_5), no rail over 3%, on the earlier 294.8 um die; tile in sign-off: ir passed | own grid note on T23 and the cluster of the local CI run of `a966215`, T23s |
+| Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | grid note: worst 2.64% (16.7 mV, VSS, u_tile_1) at 408.6 mW, no rail of the 8 placements over 3%; tile in sign-off: ir passed | own grid note on T23 with C23, T23s |
 | MBIST and scan shift on the final netlist | pass | tile: gatesim passed on the routed netlist, MBIST run included (T23s); scan shift passed through all 4 tile chains and all 40 cluster chains (74,467 flops) of C23; gatesim not run on C23 | T23s, own scan shift on C23 |
 | Equivalence of the routed netlist with the RTL | proved in CI | tile proved in 151 s; cluster's routed netlist equal to the RTL in sign-off (rtl and equiv passed) | T23, C23 |
 | Hand-off views (GDS, LEF, Liberty, SPEF, netlist) | built by make | tile: all by `make tile-final tile-gds tile-abstract`; cluster: GDS, netlist and SPEF of a layout with router violations | T23, C23 |
@@ -89,8 +89,8 @@ one on the routed T23 tile with the routed C23: scan shift (40 chains,
 74,467 flops) and the four-state reset passed, the SLVT share read 19.3%,
 and flat timing failed with setup -151.4 ps at SS in the functional mode
 (-44.3 ps across the tile boundary) and hold met (+0.3 ps at FF). The grid
-note did not run on C23; on the cluster of the local CI run of `a966215` it
-read 1.94% at worst. `make signoff-scripts-bad` failed on every planted
+note passed with 2.64% at worst (16.7 mV on VSS at u_tile_1, at 1.25 times
+the peak run's 326.9 mW). `make signoff-scripts-bad` failed on every planted
 fault when it last ran, on those earlier layouts.
 
 ## Sizing
@@ -178,8 +178,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
   the 60 ps slew limit at TT (76.7 ps); the tree builder reports that tree's
   first net as long and slow.
 - Cluster sign-off of C23: gatesim, power and ir did not run (their builds
-  of the routed netlist need the machine to themselves); the grid note did
-  not run on C23 either. The crossings check still finds the register
+  of the routed netlist need the machine to themselves). The crossings check still finds the register
   port's synchronizer first stages feeding more than their second stage, a
   design item under the freeze.
 - Cluster placement spreads by about 130 ps between small changes (C18 +9.2
