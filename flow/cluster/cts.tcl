@@ -137,6 +137,22 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "input ports buffered again: $port_buffers"
+
+# room for the repair buffers
+# In C23 the router stopped with its violations where repair buffers made
+# up two thirds of the cells (x 420 to 430 and 355 to 372 um at the spine
+# centre: 1,372 and 1,168 buffers against 788 and 693 exchange cells), on
+# too few tracks for their pins. Each repair buffer gets a site of room on
+# either side when it is legalized, here and after the route step's hold
+# repair.
+proc pad_repair_buffers {} {
+  set buffers [get_cells -quiet {rebuffer* hold* max_length* load_slew*}]
+  puts "repair buffers padded: [llength $buffers]"
+  if {[llength $buffers] > 0} {
+    set_placement_padding -instances $buffers -left 1 -right 1
+  }
+}
+pad_repair_buffers
 detailed_placement
 check_placement
 

@@ -54,6 +54,10 @@ if {$antenna_nets > 0} {
 # the second global route. Only ends that miss hold on these parasitics get padding,
 # and the changed nets are routed again.
 repair_global_route_hold
+set buffers [get_cells -quiet {rebuffer* hold* max_length* load_slew*}]
+if {[llength $buffers] > 0} {
+  set_placement_padding -instances $buffers -left 1 -right 1
+}
 detailed_placement
 global_route -allow_congestion -congestion_report_file $::env(BUILD)/8_route.congestion.rpt
 estimate_parasitics -global_routing
@@ -69,13 +73,33 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 {*}$detailed_route
   -output_drc $::env(BUILD)/8_route.drc.rpt -verbose 1
 check_antennas -report_file $::env(BUILD)/8_route.antenna.rpt
 
+# further calls
+# A call stops where its count of violations no longer falls, and a further
+# call goes on from its wires (C23: 151 violations, then 105 after a second
+# call of 3.5 minutes). Up to two more calls are made while the count falls
+# by a tenth or more.
+proc route_violations {} {
+  set file [open $::env(BUILD)/8_route.drc.rpt]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}
+set violations [route_violations]
+puts "router violations: $violations"
+for {set call 2} {$call <= 3 && $violations > 0} {incr call} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 {*}$detailed_route_limits \
+    -output_drc $::env(BUILD)/8_route.drc.rpt -verbose 1
+  set before $violations
+  set violations [route_violations]
+  puts "router violations after call $call: $violations"
+  if {$violations > 0.9 * $before} {
+    break
+  }
+}
+
 # repair on the extracted routes
 # Only a clean route is repaired, since each round routes its changes again
 # and a route with open violations would not converge.
-set file [open $::env(BUILD)/8_route.drc.rpt]
-set violations [regexp -all -line {^violation type} [read $file]]
-close $file
-puts "router violations: $violations"
 if {$violations == 0} {
   repair_after_route
 } else {
