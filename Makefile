@@ -69,7 +69,7 @@ $(TILE_BUILD)/%.odb: $(TILE_BUILD)/%.sum
 # flow's own constraints leave the scan enable and test mode free, so that
 # repair sees the shift paths beside the functional ones.
 TILE_SDC_FLOW := $(TILE_BUILD)/tile_flow.sdc
-TILE_LATE_STAGES := 6_stitch 7_cts 8_route 9_final
+TILE_LATE_STAGES := 6_stitch 7_cts 8_route 8_eco 9_final
 
 .PHONY: tile-stitch tile-cts tile-route tile-final tile-gds
 tile-stitch: $(TILE_BUILD)/6_stitch.odb
@@ -91,7 +91,10 @@ $(TILE_BUILD)/7_cts.sum: $(TILE_BUILD)/6_stitch.odb $(TILE_SDC_FLOW) tools/place
 $(TILE_BUILD)/8_route.sum: $(TILE_BUILD)/7_cts.odb $(TILE_SDC_FLOW) tools/place_settings.tcl tools/tile_route.tcl \
     flow/tile/corners.tcl flow/tile/repair_cells.tcl flow/tile/route.tcl FORCE
 	$(call hash-inputs,$^)
-$(TILE_BUILD)/9_final.sum: $(TILE_BUILD)/8_route.odb tools/tile_final.tcl flow/tile/corners.tcl flow/tile/final.tcl FORCE
+$(TILE_BUILD)/8_eco.sum: $(TILE_BUILD)/8_route.odb $(TILE_SDC_FUNC) tools/tile_eco.tcl tools/tile_timing.tcl \
+    flow/tile/corners.tcl flow/tile/eco.tcl FORCE
+	$(call hash-inputs,$^)
+$(TILE_BUILD)/9_final.sum: $(TILE_BUILD)/8_eco.odb tools/tile_final.tcl flow/tile/corners.tcl flow/tile/final.tcl FORCE
 	$(call hash-inputs,$^)
 
 $(foreach stage,$(TILE_LATE_STAGES),$(TILE_BUILD)/$(stage).odb): $(TILE_BUILD)/%.odb: $(TILE_BUILD)/%.sum

@@ -1,7 +1,7 @@
 # Fill, supply connections, the final database, netlists and parasitics
 
 source flow/tile/corners.tcl
-read_db $::env(BUILD)/8_route.odb
+read_db $::env(BUILD)/8_eco.odb
 source $::env(STAGE_SETTINGS)
 set block [ord::get_db_block]
 

@@ -35,5 +35,18 @@ set violations [regexp -all -line {^violation type} [read $file]]
 close $file
 puts "router violations: $violations, wiring faults: [{*}$wiring_check]"
 
+# Repair on the extracted routes, only on a clean route: each round routes
+# its changes again, which would not converge around open violations
+if {$violations == 0} {
+  repair_after_route
+  {*}$route_check $::env(BUILD)/8_route.drc.rpt
+  set file [open $::env(BUILD)/8_route.drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $file]]
+  close $file
+  puts "after the repair on extracted routes: router violations: $violations, wiring faults: [{*}$wiring_check]"
+} else {
+  puts "no repair on the routed design: the route has $violations violations"
+}
+
 write_db $::env(BUILD)/8_route.odb
 write_def $::env(BUILD)/8_route.def
