@@ -9,6 +9,11 @@ gives the router's DRC count after the word drc:
     func  SS  setup    -93.5 ps  TNS   -2620.0 ps  hold     12.0 ps  TNS       0.0 ps
     func  fast  hold  WNS   -3.1 ps  TNS   -40.2 ps
     drc 0
+
+A miss passes only where signoff/pending has a row for it: LEVEL:slack or
+LEVEL:routing, the sign-off command's own, or LEVEL_flow_slack or
+LEVEL_flow_routing, the project's rows for a miss of the flow's figures
+that sign-off does not share.
 """
 
 import argparse
@@ -42,6 +47,17 @@ def read_summary(path):
                     value = float(match.group(1)) * scale
                     slack[(mode, kind)] = min(value, slack.get((mode, kind), value))
     return slack, drc
+
+
+def pending_key(pending, level, item):
+    """The pending row that lists a miss of the flow's own figures: the
+    sign-off command's row (LEVEL:slack, LEVEL:routing), or the project's
+    own row for the flow alone (LEVEL_flow_slack, LEVEL_flow_routing), where
+    sign-off passes what the flow's extraction or router reads as a miss."""
+    for key in (f"{level}:{item}", f"{level}_flow_{item}"):
+        if key in pending:
+            return key
+    return None
 
 
 def read_pending(path):
@@ -90,13 +106,15 @@ def main():
         worst_hold = min(slack[(mode, "hold")] for mode in MODES)
         figures.append(f"{level} setup {worst_setup:.1f} ps, hold {worst_hold:.1f} ps, {drc} DRC")
         if worst_setup < 0 or worst_hold < 0:
-            if f"{level}:slack" in pending:
-                listed.append(f"{level}:slack")
+            key = pending_key(pending, level, "slack")
+            if key:
+                listed.append(key)
             else:
                 failures.append(f"{level} slack negative and not pending")
         if drc > 0:
-            if f"{level}:routing" in pending:
-                listed.append(f"{level}:routing")
+            key = pending_key(pending, level, "routing")
+            if key:
+                listed.append(key)
             else:
                 failures.append(f"{level} has DRC violations and no pending row")
 
