@@ -197,6 +197,7 @@ signoff-levels: tile-gds tile-abstract cluster-gds
 CI_CORES ?= 6
 CI_FUNCTION_CPUS ?= 8-14
 CI_ROUTE_MINUTES ?= 12
+CI_ROUTE_CALLS ?= 1
 
 # Coverage runs once both branches have ended, on every CPU: its two
 # instrumented builds of a bench compile side by side, and some of their
@@ -239,7 +240,8 @@ ci-layout:
 	@$(MAKE) --no-print-directory tile-cts
 	@$(MAKE) --no-print-directory tile-abstract TILE_ABSTRACT_SOURCE=7_cts $(CI_TILE_HELD)
 	@$(MAKE) --no-print-directory ci-tile > build/ci-tile.log 2>&1 & tile_job=$$!; \
-	  $(MAKE) --no-print-directory ci-cluster TILE_ABSTRACT_SOURCE=7_cts CLUSTER_ROUTE_MINUTES=$(CI_ROUTE_MINUTES) $(CI_TILE_HELD) \
+	  $(MAKE) --no-print-directory ci-cluster TILE_ABSTRACT_SOURCE=7_cts CLUSTER_ROUTE_MINUTES=$(CI_ROUTE_MINUTES) \
+	    CLUSTER_ROUTE_CALLS=$(CI_ROUTE_CALLS) $(CI_TILE_HELD) \
 	    > build/ci-cluster.log 2>&1; cluster_status=$$?; \
 	  wait $$tile_job; tile_status=$$?; \
 	  cat build/ci-tile.log build/ci-cluster.log; \

@@ -31,11 +31,15 @@ CLUSTER_PNR = taskset -c $(CLUSTER_CPUS) env BUILD=$(CLUSTER_BUILD) NETLIST=$(CL
   TILE_LEF=$(CLUSTER_TILE_LEF) TILE_LIB=$(CLUSTER_TILE_LIB) DONT_USE="$(DONT_USE)" \
   CLUSTER_SETTINGS=$(CLUSTER_PLACE_SETTINGS) CLUSTER_CTS_SETTINGS=$(CLUSTER_CTS_SETTINGS) \
   CLUSTER_ROUTE_SETTINGS=$(CLUSTER_ROUTE_SETTINGS) CLUSTER_FINAL_SETTINGS=$(CLUSTER_FINAL_SETTINGS) \
-  ROUTE_MINUTES=$(CLUSTER_ROUTE_MINUTES) $(PNR)
+  ROUTE_MINUTES=$(CLUSTER_ROUTE_MINUTES) ROUTE_CALLS=$(CLUSTER_ROUTE_CALLS) $(PNR)
 
 # Wall time of the cluster's detailed route, which cannot close while the
 # placement overflows; CI gives it less
 CLUSTER_ROUTE_MINUTES ?= 30
+
+# Calls of the detailed router at most, each with that wall time: the later
+# ones only while the count of violations falls by a tenth or more
+CLUSTER_ROUTE_CALLS ?= 3
 
 # The layout tool's own settings for the stages after placement
 CLUSTER_CTS_SETTINGS := tools/cluster_cts.tcl
@@ -111,7 +115,7 @@ $(CLUSTER_BUILD)/7_cts.sum: $(CLUSTER_BUILD)/6_stitch.odb $(CLUSTER_SDC_FUNC) $(
 	$(call hash-inputs,$^,$(DONT_USE))
 $(CLUSTER_BUILD)/8_route.sum: $(CLUSTER_BUILD)/7_cts.odb $(CLUSTER_SDC_FUNC) $(CLUSTER_TILE_CORNER_LIBS) \
     flow/cluster/corners.tcl flow/cluster/route.tcl $(CLUSTER_ROUTE_SETTINGS) tools/place_settings.tcl FORCE
-	$(call hash-inputs,$^,$(DONT_USE) $(CLUSTER_ROUTE_MINUTES))
+	$(call hash-inputs,$^,$(DONT_USE) $(CLUSTER_ROUTE_MINUTES) $(CLUSTER_ROUTE_CALLS))
 $(CLUSTER_BUILD)/9_final.sum: $(CLUSTER_BUILD)/8_route.odb flow/cluster/corners.tcl flow/cluster/final.tcl $(CLUSTER_FINAL_SETTINGS) FORCE
 	$(call hash-inputs,$^)
 

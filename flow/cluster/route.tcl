@@ -76,8 +76,9 @@ check_antennas -report_file $::env(BUILD)/8_route.antenna.rpt
 # further calls
 # A call stops where its count of violations no longer falls, and a further
 # call goes on from its wires (C23: 151 violations, then 105 after a second
-# call of 3.5 minutes). Up to two more calls are made while the count falls
-# by a tenth or more.
+# call of 3.5 minutes). Up to ROUTE_CALLS calls in all (3 unless given; CI
+# makes one) are made while the count falls by a tenth or more.
+set route_calls [expr {[info exists ::env(ROUTE_CALLS)] ? $::env(ROUTE_CALLS) : 3}]
 proc route_violations {} {
   set file [open $::env(BUILD)/8_route.drc.rpt]
   set count [regexp -all -line {^violation type} [read $file]]
@@ -86,7 +87,7 @@ proc route_violations {} {
 }
 set violations [route_violations]
 puts "router violations: $violations"
-for {set call 2} {$call <= 3 && $violations > 0} {incr call} {
+for {set call 2} {$call <= $route_calls && $violations > 0} {incr call} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 {*}$detailed_route_limits \
     -output_drc $::env(BUILD)/8_route.drc.rpt -verbose 1
   set before $violations
