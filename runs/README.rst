@@ -359,6 +359,48 @@ Tile
      - 0
      - 180.0 x 85.32, 54,896 cells, 22.6% SLVT
 
+   * - T25
+     - T23 with a repair on the extracted routes under the layout tool's
+       crosstalk allowance (record T26)
+     - routed
+     - -23.5 routed
+     - -2.17
+     - +5.6
+     - 
+     - 0
+     - 180.0 x 78.84, 51.7%
+   * - T25b, T25c
+     - the repair without the allowance (b), closing the ends within reach
+       (c)
+     - routed
+     - -23.4 routed
+     - -2.15
+     - +5.8
+     - 
+     - 0
+     - 54,229 cells, 19.0% SLVT
+   * - T26
+     - close_reachable in the tree's repair, area priced lower and every
+       gaining round kept on the routes (3242159); sign-off's slack check
+       -1.6 ps on one end
+     - routed
+     - -18.8 routed
+     - -2.08
+     - +6.3
+     - 
+     - 0
+     - 180.0 x 78.84, 51.7%
+   * - T26e
+     - T26 with the threshold-swap ECO stage (f18f29b): 10 cells to SLVT;
+       sign-off's slack check passes (+3.7 ps setup, +5.6 ps hold)
+     - routed, ECO, abstract, GDS
+     - -18.8 routed (result ports, met in sign-off)
+     - -2.07
+     - +6.3 (shift +6.3)
+     - 
+     - 0
+     - 180.0 x 78.84, 54,241 cells, 19.0% SLVT
+
 Cluster
 -------
 
@@ -762,6 +804,29 @@ parasitics.
      - -11.8 (sign-off: met)
      - none
      - 151
+     - 
+
+   * - C24
+     - T23's routed views, 751.9 x 331.6
+     - a site of room for every repair buffer, up to two more router calls
+       (e3cb66c); the first repair on the extracted routes (record C24)
+     - -7.0 (-253.6), -408.4 routed; -212.8 in sign-off
+     - -715.7
+     - 124,717, 25.4% routed
+     - met (sign-off: met)
+     - none
+     - 0
+     - 
+   * - C25
+     - T26e's routed views
+     - C24's flow with a trial repair without the crosstalk allowance (not
+       committed); the route did not close, so no repair ran
+     - -15.1 (-273.7), -444.8 routed
+     - -584.2
+     - 116,544, 26.1% routed
+     - -7.9
+     - none
+     - 80 after three calls
      - 
 
 Records
