@@ -20,11 +20,13 @@ set wiring_check {check_wiring}
 # close_reachable has it close the other ends while it holds the worst; its
 # first round on them then gained too little by the tool's price of area
 # and was taken back (T25c). The tile is placed at about half its rows, so
-# area is priced lower here, and every round that gains is kept.
+# area is priced lower here, and every round that gains is kept. Its
+# routing keeps to M2 to M5, as the route step's.
 proc repair_after_route {} {
   set_signoff_aim -off
   set_opt_config -close_reachable 1 -area_per_period 60
   repair_routed_timing -setup_margin 10 -hold_margin 6 -all_gains \
+    -route_args {-bottom_routing_layer M2 -top_routing_layer M5} \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 }
 
