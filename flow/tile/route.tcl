@@ -29,7 +29,11 @@ if {$antennas > 0} {
 }
 
 # Detailed route
-detailed_route -output_drc $::env(BUILD)/8_route.drc.rpt -bottom_routing_layer M1 -top_routing_layer M5
+# From M2 up, as global routing: router wires on M1 reach the cells' M1
+# pins, and in T26e one such wire over a pin's V0 broke the deck's rule
+# V0.M1.AUX.3 inside the cell. Routed from M2 up, T27 had no fault on the
+# deck's windows, and its slack in sign-off was +8.5 ps setup.
+detailed_route -output_drc $::env(BUILD)/8_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
 set file [open $::env(BUILD)/8_route.drc.rpt]
 set violations [regexp -all -line {^violation type} [read $file]]
 close $file
