@@ -99,3 +99,16 @@ GDS (C24s): the tile abstract's LEF is the same file for T23 and T26e, so
 the layout stands as routed, and the sign-off times the tiles by T26e's
 Liberty and merges T26e's GDS. A build of the committed flow from a clean
 tree lays the cluster out on T26e's views, which is C25, not C24.
+
+Sign-off of C24 (C24s and C24t)
+-------------------------------
+
+C24s (T26e's views and GDS, configuration of b7dbc40): every check but the
+bench's, coverage, mutants, gatesim, power and ir ran, with ``--record``;
+routing, lvs and drc (517 of 2,584 windows) pass, as do size, design,
+structure, equiv, rtl, placement, grid, macros, electrical, parasitics,
+corners, sdc, constrained and exceptions. Open: slack (above), clocks (16
+reg_clk pins over 60 ps at TT), crossings (the register port's synchronizer
+first stages), levels (T26e's run failed drc). C24t (T27's views and GDS):
+lvs passes, and levels passes on the T27 tile's passing whole run.
+Excerpts: ``runs/signoff/cluster_C24s.txt``.

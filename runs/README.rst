@@ -400,6 +400,16 @@ Tile
      - 
      - 0
      - 180.0 x 78.84, 54,241 cells, 19.0% SLVT
+   * - T27
+     - T26e's flow with the route kept to M2 to M5 (b3769e2); whole
+       sign-off run: SIGNOFF PASS, setup +8.5 ps, hold +5.3 ps (record T26)
+     - routed, ECO, abstract, GDS
+     - -20.3 routed (result ports, met in sign-off)
+     - -1.92
+     - +6.2 (shift +6.2)
+     - 
+     - 0
+     - 180.0 x 78.84, 54,214 cells, 19.0% SLVT
 
 Cluster
 -------

@@ -1,5 +1,5 @@
-T25 and T26: repair on the extracted routes, and a threshold-swap ECO
-=====================================================================
+T25 to T27: repair on the extracted routes, a threshold-swap ECO, and a route from M2 up
+======================================================================================
 
 T23 missed setup in sign-off by 14.5 ps at SS on nine paths from the
 ``import_word`` ports into the operand slots (T23s). The flow's own reading
@@ -59,7 +59,8 @@ the same routed tile timed at +12.5 ps setup and -9.7 ps hold, against
 sign-off read it. The cause was not looked into.
 
 T26e has 54,241 cells, 19.0% of them SLVT, no router violation after the
-fill, and the same outline as T23 (180.0 x 78.84 um, 51.7% placed). Its
+fill, and the same outline as T23 (a die of 180.0 x 85.32 um, placed at
+51.7%). Its
 views (LEF, and Liberty per corner in a session of its own) and its GDS were
 written by ``make tile-gds tile-abstract``.
 
@@ -80,3 +81,25 @@ on 36 of the tile's 162 windows. T23s' run found no fault on its windows.
 The tile routes from M1 up; a route from M2 up, as the cluster's, is the
 change in view. The run wrote the tile's rows of ``runs/signoff.csv``.
 Excerpt: ``runs/signoff/tile_T26e.txt``.
+
+T27: the route from M2 up
+-------------------------
+
+T27 is the flow of b3769e2: T26e's flow with the detailed router and the
+repair's routing kept to M2 to M5, so that no router wire lands on a cell's
+M1 pin. It is a whole build from the synthesized netlist, with the same
+placement and stitch as T23 and a clock tree as T26's. The route is clean
+(0 router violations before and after the repair on the extracted routes),
+the ECO stage swaps 2 cells, and the flow's figures read -20.3 ps at SS on
+the result ports, import ports +10.2 ps, instruction ports +6.3 ps, hold
++6.2 ps at FF; 54,214 cells, 19.0% SLVT. Sign-off's slack and drc checks
+on T27 (one run, ``--only slack,drc``): setup +8.5 ps at SS, hold +5.3 ps,
+and no drc fault on the deck's 36 windows (20,407 markers in 11 rules that
+stock blocks break too are not judged).
+
+The whole sign-off run of T27 with ``--record`` (configuration of 22e676d
+without the row tile:drc) ended in SIGNOFF PASS: 27 checks passed, none
+open or failed; setup +8.5 ps at SS, hold +5.3 ps at FF, power 5.27 mW,
+bench 15 of 15, gatesim, coverage and mutants among them. It wrote the
+tile's rows of ``runs/signoff.csv``. Excerpt:
+``runs/signoff/tile_T27.txt``.

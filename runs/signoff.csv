@@ -15,15 +15,15 @@ tile,bench_lane_issue_min_pct,87.83
 tile,bench_peak_end_ns,5571.4
 tile,bench_peak_issue_pct,97.06
 tile,bench_peak_start_ns,5002.3
-tile,cell_area_um2,8197.2
+tile,cell_area_um2,8194.34
 tile,core_area_um2,15070.7
 tile,die_area_um2,15357.6
 tile,excepted_endpoints,0
 tile,exceptions,4
-tile,hold_slack_ns,0.00556
+tile,hold_slack_ns,0.005253
 tile,period_ns,0.952
-tile,power_mw,5.26948
-tile,setup_slack_ns,0.003677
+tile,power_mw,5.2721
+tile,setup_slack_ns,0.008473
 tile,synth_cells,41432
 tile,timed_endpoints,34188
-tile,wire_length_um,675028
+tile,wire_length_um,670692
