@@ -11,8 +11,8 @@ on its own clock.
 
 ![Cluster of run C24, routed, drawn by flow/cluster/picture.tcl: eight tiles in two rows, the two SRAM rows and the 55 um band of the spine between them, and the M7 wires that reach the spine centre from the south and north ports](doc/cluster_routed.png)
 
-The routed tile of run T23 is in `doc/tile_routed.png`, drawn by
-`flow/tile/picture.tcl`; T27 has the same floorplan and placement.
+The routed tile of run T27 is in `doc/tile_routed.png`, drawn by
+`flow/tile/picture.tcl`.
 
 The tile is **signed off**: the whole sign-off run of T27 (the tile flow of
 b3769e2) ends in SIGNOFF PASS, 27 checks, with setup +8.5 ps at SS and hold
