@@ -40,7 +40,7 @@ unless a row names the sign-off command.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 0.952 ns, setup and hold met at SS and FF in both modes | tile in sign-off: met, setup +8.5 ps at SS, hold +5.3 ps at FF, both modes; cluster in sign-off: setup -212.8 ps at SS on 1,896 of 21,534 ends (the load port's valid into the vector queue), -27.5 ps at TT, shift setup -257.6 ps, the tiles' minimum period -1.4 ps, hold met in both modes at every corner (+7.9 ps); the cluster flow's extraction reads -408.4 ps at SS (C23 before: -190.8 ps in sign-off) | T27, C24s |
+| Core clock at SS 0.63 V 100 C | 0.952 ns, setup and hold met at SS and FF in both modes | tile in sign-off: met, setup +8.5 ps at SS, hold +5.3 ps at FF, both modes; cluster in sign-off: setup -212.8 ps at SS on 1,896 of 21,534 ends (the load port's valid into the vector queue), -27.5 ps at TT, shift setup -257.6 ps, hold met in both modes at every corner (+7.9 ps), the tiles' minimum period met with T27's views (-1.4 ps with T26e's); the cluster flow's extraction reads -408.4 ps at SS (C23 before: -190.8 ps in sign-off) | T27, C24s, C24t |
 | Placed timing, both levels | no worse than -48 ps at SS | tile +1.8 ps; cluster -7.0 ps (C24), -19.2 ps (C23), with a spread of about 130 ps between small changes (C19) | T22, C24 |
 | Lane issue share on the bench workload | at least 85% | 87.83% | bench `+test=throughput` in the local run of CI's function checks on `d34cbb7` |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 20 of 20 (mutants passed in T27's whole run); cluster 28 of 30 and 19 of 20 | local run of CI's function checks on `d34cbb7`, T27 |
@@ -71,7 +71,7 @@ function checks on the same RTL. Excerpts are in `runs/signoff/`.
 |---|---|---|---|---|
 | tile, T27 | SIGNOFF PASS | all 27 checks that apply: lock, rebuilt, placement, size, design, structure, grid, lvs, equiv, crossings, coverage, electrical, parasitics, corners, slack (+8.5 ps setup, +5.3 ps hold), rtl, routing, bench (15 of 15), power (5.27 mW), drc, exceptions, constrained, clocks, sdc, gatesim, ir, mutants | none | none |
 | tile, T26e | SIGNOFF FAIL | 26 checks | none | drc: one V0.M1.AUX.3 fault where the router's M1 wire met a cell's pin over its V0 |
-| cluster, C24s and C24t | not signed off | lock, rebuilt, size, design, structure, equiv, rtl, placement, grid, macros, routing, lvs (also with T27's GDS), drc (517 of 2,584 windows), levels (with T27's GDS), electrical, parasitics, corners, sdc, constrained, exceptions; routing, lvs, drc and levels failed only on their stale pending rows, now gone | slack (setup -212.8 ps at SS, -27.5 ps at TT, shift -257.6 ps, the tiles' minimum period -1.4 ps with T26e's views; hold met), clocks (port skew met; 16 reg_clk pins over the 60 ps slew limit at TT, at most 76.8 ps), crossings (the register port's synchronizer first stages) | goals (an error of the split run: its bound is on a bench figure) |
+| cluster, C24s and C24t | not signed off | lock, rebuilt, size, design, structure, equiv, rtl, placement, grid, macros, routing, lvs (also with T27's GDS), drc (517 of 2,584 windows), levels (with T27's GDS), electrical, parasitics, corners, sdc, constrained, exceptions; routing, lvs, drc and levels failed only on their stale pending rows, now gone | slack (setup -212.8 ps at SS, -27.5 ps at TT, shift -257.6 ps, hold met; the tiles' minimum period met with T27's views, -1.4 ps with T26e's), clocks (port skew met; 16 reg_clk pins over the 60 ps slew limit at TT, at most 76.8 ps), crossings (the register port's synchronizer first stages) | goals (an error of the split run: its bound is on a bench figure) |
 | cluster, C23's routed netlist | gatesim, power and ir pass | gatesim (12 tests on the synthesized and on the routed netlist, three random starts and all ones each), power (212.9 mW at TT on the peak run), ir (1.02% on VDD, 1.24% on VSS, against 1.6%) | | |
 
 The cluster's drc ran with T26e's GDS in the tiles' place, not with T27's.
