@@ -540,3 +540,36 @@ port. This change has not had a review pass of its own.
      - ``+test=load`` and the reset runs load programs through the new
        path; the exact cycles of the write, LOAD_EMPTY and the refusals are
        not timed by the bench. Run C17.
+
+Registered vector beats
+-----------------------
+
+Sign-off timing of the routed cluster (C24, with the routed T27 tile's views)
+missed setup by 212.8 ps at SS, and every failing end of the functional mode
+began at an input port. The worst class ran from ``load_valid`` and
+``load_data`` through the vector queue's write and head selection into 768
+queue flops and the exchange's vector head, inside the 55% of the period that
+the port leaves. This change is after the RTL freeze, and its reason is that
+report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R41
+     - ``load_valid`` and ``load_data`` reached the vector queue's entries,
+       its two head candidates and the exchange's vector head in the cycle in
+       which a beat moved, 212.8 ps late at SS in sign-off (C24).
+     - serious
+     - The load port registers a vector beat and pushes it in the next
+       cycle. ``load_ready`` counts the registered beat with the queue, so
+       four beats are still held at most, and a beat counts for the hold two
+       cycles after it moves. The staging words load in every cycle.
+     - ``+test=load`` (gaps in ``load_valid``, a run started before any
+       vector beat, a full queue) and ``+test=throughput``; sign-off slack on
+       the next layout.

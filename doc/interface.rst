@@ -228,9 +228,10 @@ STATUS.LOAD_EMPTY is low in exactly those two cycles, and RUN and MBIST need
 LOAD_EMPTY high. Beats may move back to back, so LOAD_EMPTY stays low through
 a burst and for two cycles after its last beat.
 
-A vector beat enters the vector queue, which holds four beats. While
-LOAD_PTR[31] is 1, ``load_ready`` is low exactly in the cycles in which the
-queue is full. A LOAD_PTR write changes the rule for ``load_ready`` from the
+A vector beat is registered at the load port in the cycle after it moves and
+enters the vector queue at the end of that cycle. The queue and that register
+hold four beats between them. While LOAD_PTR[31] is 1, ``load_ready`` is low
+exactly in the cycles that begin with four beats held. A LOAD_PTR write changes the rule for ``load_ready`` from the
 cycle after the write. Vector beats are accepted in every state of the
 sequencer, during a hold and during MBIST. The program reads the head and
 pops it through the exchange (specification, section Exchange).
@@ -623,11 +624,13 @@ register or queue in one cycle or one write, with the outcome.
      - ``load_ready`` is low, the beat waits. This holds even when the head is
        popped in the same cycle.
    * - Vector beat in the cycle in which an instruction needs the empty queue
-     - The cluster holds for that cycle. The hold conditions are decided from
-       the state at the start of the cycle, and the word goes on in the next
-       issue cycle.
+     - The cluster holds for that cycle and the next, in which the beat is
+       registered at the port. The hold conditions are decided from the
+       queue's state at the start of each cycle, and the word goes on in the
+       cycle after.
    * - Link beat arriving while a needed receive queue is empty
-     - As for the vector queue, one cycle of hold.
+     - One cycle of hold. The hold is decided from the queue's state at the
+       start of the cycle, and the word goes on in the next issue cycle.
    * - Transmit push while the queue is full and the head leaves in the same
        cycle
      - The cluster holds for that cycle, since the condition uses the

@@ -386,7 +386,9 @@ otherwise act. It is an exact function of the state at the start of that cycle
 beat that arrives or leaves during the cycle counts from the next cycle.
 
 * E of a word that selects a vector word, or pops the vector queue, while the
-  vector queue is empty.
+  vector queue is empty. A vector beat is registered at the load port in the
+  cycle after it moves and enters the queue at the end of that cycle, so it
+  counts for this condition two cycles after it moves.
 * E of a word that selects a word of a receive queue, or pops it, while that
   queue is empty. A beat that arrives through the port counts for this
   condition one cycle later, so that ``rx_valid`` never reaches the hold in

@@ -136,7 +136,9 @@ module cluster
 
   // load port and vector queue
   logic vector_push;
-  logic vector_room;
+  logic vector_room_one;
+  logic vector_room_two;
+  logic [127:0] vector_push_data;
   logic write_request;
   logic [7:0] write_address;
   logic [$clog2(GLOBAL_LANES / 2)-1:0] write_pair;
@@ -449,8 +451,10 @@ module cluster
     .running(running),
     .mbist_busy(mbist_busy),
     .command_start(command_start),
-    .vector_room(vector_room),
+    .vector_room_one(vector_room_one),
+    .vector_room_two(vector_room_two),
     .vector_push(vector_push),
+    .vector_push_data(vector_push_data),
     .write_request(write_request),
     .write_address(write_address),
     .write_pair(write_pair),
@@ -464,8 +468,9 @@ module cluster
     .rst_n(core_rst_n),
     .hold(vector_hold),
     .push(vector_push),
-    .push_data(load_data),
-    .room_next(vector_room),
+    .push_data(vector_push_data),
+    .room_one(vector_room_one),
+    .room_two(vector_room_two),
     .pop(pop_vector),
     .head_kept(vector_head_kept),
     .head_popped(vector_head_popped),
@@ -519,7 +524,7 @@ module cluster
     .vector_head_popped(vector_head_popped),
     .vector_empty(vector_head_empty),
     .vector_single(vector_head_single),
-    .vector_push_data(load_data),
+    .vector_push_data(vector_push_data),
     .pop_east(pop_east),
     .pop_west(pop_west),
     .pop_vector(pop_vector),

@@ -4,7 +4,9 @@
 // test is idle and no RUN or MBIST is being accepted in the same cycle. An
 // accepted beat is registered here with its pointer for one cycle, so that
 // load_valid ends at this port, and the sequencer's pin registers write it in
-// the cycle after. The load path counts as not empty for both cycles.
+// the cycle after. The load path counts as not empty for both cycles. A
+// vector beat is registered here too and pushed into the vector queue in the
+// cycle after it moves, so that load_valid and load_data end at this port.
 module load_port
   import husavik_pkg::*;
 (
@@ -27,10 +29,12 @@ module load_port
   input  logic running,
   input  logic mbist_busy,
   input  logic command_start,
-  input  logic vector_room,
+  input  logic vector_room_one,
+  input  logic vector_room_two,
 
   // vector queue
   output logic vector_push,
+  output logic [127:0] vector_push_data,
 
   // instruction write
   output logic write_request,
@@ -58,6 +62,9 @@ module load_port
   logic transfer;
   logic instruction_beat;
   logic vector_type_next;
+  logic vector_transfer;
+  logic vector_beat_q;
+  logic vector_room;
 
   // beat decode
   assign load_ready = ready_q;
@@ -65,8 +72,12 @@ module load_port
   assign instruction_beat = transfer && !vector_type_q;
   assign accepted = instruction_beat && !running && !mbist_busy && !command_start;
   assign beat_error = instruction_beat && !accepted;
-  assign vector_push = transfer && vector_type_q;
+  assign vector_transfer = transfer && vector_type_q;
   assign vector_type_next = pointer_write ? pointer_vector : vector_type_q;
+
+  // A vector beat that moves in this cycle enters the queue only in the
+  // next, after the staged one, so it needs a second free entry.
+  assign vector_room = vector_transfer ? vector_room_two : vector_room_one;
 
   // pointer and ready
   always_ff @(posedge clk) begin
@@ -77,6 +88,7 @@ module load_port
       ready_q <= 1'b0;
       pending_q <= 1'b0;
       beat_q <= 1'b0;
+      vector_beat_q <= 1'b0;
       beat_pair_q <= '0;
       beat_address_q <= '0;
     end else begin
@@ -97,18 +109,20 @@ module load_port
       // it one cycle before the synchronized reset clears the port.
       ready_q <= port_enable && (!vector_type_next || vector_room);
       beat_q <= accepted;
+      vector_beat_q <= vector_transfer;
       beat_pair_q <= pair_q;
       beat_address_q <= address_q;
       pending_q <= beat_q;
     end
   end
 
-  // Staged words load on every transfer, so the interlocks stay off the
-  // enable path of the 128 flops.
+  // The staged words load in every cycle, since they are read only in the
+  // cycle after a transfer. No enable then reaches the 128 flops from the
+  // port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       words_q <= '0;
-    end else if (transfer) begin
+    end else begin
       words_q <= load_data;
     end
   end
@@ -125,6 +139,8 @@ module load_port
   end
 
   assign pointer = {vector_type_q, (23 - PAIR_BITS)'(0), pair_q, address_q};
+  assign vector_push = vector_beat_q;
+  assign vector_push_data = words_q;
   assign write_request = beat_q;
   assign write_address = beat_address_q;
   assign write_pair = beat_pair_q;

@@ -1,10 +1,11 @@
 // Vector queue of four 128-bit beats. The head register beside the exchange
 // picks between two registers kept here, the present head entry and the entry
-// behind it, or takes the port's data when the queue is empty after that
+// behind it, or takes the pushed beat when the queue is empty after that
 // cycle's pop, since a beat pushed into an empty queue counts for the hold in
 // the next cycle. Two flags tell the exchange whether the queue holds no beat
 // or one. Without a push the head then holds a word that no issue cycle reads,
-// since the empty queue holds the cluster, so load_valid stays off the path.
+// since the empty queue holds the cluster. Beats come from the load port's
+// staging register, so the port's pins stay off these paths.
 module vector_queue
   import husavik_pkg::*;
 (
@@ -15,7 +16,8 @@ module vector_queue
   // load side
   input  logic push,
   input  logic [127:0] push_data,
-  output logic room_next,
+  output logic room_one,
+  output logic room_two,
 
   // exchange side
   input  logic pop,
@@ -53,7 +55,8 @@ module vector_queue
   assign count_next = hold ? count_held : count_advanced;
   assign empty_held = (count_held == 3'd0);
   assign empty_advanced = (count_advanced == 3'd0);
-  assign room_next = (count_next < 3'(VECTOR_DEPTH));
+  assign room_one = (count_next < 3'(VECTOR_DEPTH));
+  assign room_two = (count_next < 3'(VECTOR_DEPTH - 1));
 
   assign read_select_next = pop_now ? {read_select_q[VECTOR_DEPTH-2:0], read_select_q[VECTOR_DEPTH-1]}
                                     : read_select_q;
