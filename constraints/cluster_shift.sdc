@@ -91,3 +91,8 @@ set_max_delay 952 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# The register side's payload gets the two core periods of the functional
+# mode, since the core reads it under the same handshake.
+set register_payload [get_cells {u_register_port.address_q* u_register_port.write_q* u_register_port.write_data_q*}]
+set_max_delay 1800 -ignore_clock_latency -from $register_payload -to [get_clocks clk]
