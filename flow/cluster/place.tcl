@@ -210,6 +210,19 @@ set_down [lrange $insts $half end] [lindex $quarters 3] [lindex $quarters 5] $ba
 lappend fixed {*}$insts
 puts "set down [llength $fixed] exchange registers about the centre"
 
+# link receive queues
+# Each receive queue sits at its end of the band, beside its link port. In
+# C24 the queues settled 215 to 245 um inland, and rx_valid, which arrives at
+# 55% of the period, took 150 ps of repeaters to reach them, while their head
+# candidates had 470 ps to spare on the way to the centre's head registers.
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / $dbu}]
+set core_right [expr {[$core xMax] / $dbu}]
+fence_units west_receive EXCLUSIVE [list [list [expr {$core_left + 1}] $band_bottom [expr {$core_left + 61}] $band_top]] \
+  {u_west_receive.}
+fence_units east_receive EXCLUSIVE [list [list [expr {$core_right - 61}] $band_bottom [expr {$core_right - 1}] $band_top]] \
+  {u_east_receive.}
+
 # SRAM outlines by lane
 set srams {}
 foreach inst [$block getInsts] {
