@@ -30,7 +30,8 @@ CLUSTER_PNR = taskset -c $(CLUSTER_CPUS) env BUILD=$(CLUSTER_BUILD) NETLIST=$(CL
   SDC_FUNC=$(CLUSTER_SDC_FUNC) SDC_SHIFT=$(CLUSTER_SDC_SHIFT) SPINE_ORDER=$(SPINE_ORDER) \
   TILE_LEF=$(CLUSTER_TILE_LEF) TILE_LIB=$(CLUSTER_TILE_LIB) DONT_USE="$(DONT_USE)" \
   CLUSTER_SETTINGS=$(CLUSTER_PLACE_SETTINGS) CLUSTER_CTS_SETTINGS=$(CLUSTER_CTS_SETTINGS) \
-  CLUSTER_ROUTE_SETTINGS=$(CLUSTER_ROUTE_SETTINGS) CLUSTER_FINAL_SETTINGS=$(CLUSTER_FINAL_SETTINGS) \
+  CLUSTER_ROUTE_SETTINGS=$(CLUSTER_ROUTE_SETTINGS) CLUSTER_ECO_SETTINGS=$(CLUSTER_ECO_SETTINGS) \
+  CLUSTER_FINAL_SETTINGS=$(CLUSTER_FINAL_SETTINGS) \
   ROUTE_MINUTES=$(CLUSTER_ROUTE_MINUTES) ROUTE_CALLS=$(CLUSTER_ROUTE_CALLS) $(PNR)
 
 # Wall time of the cluster's detailed route, which cannot close while the
@@ -44,6 +45,7 @@ CLUSTER_ROUTE_CALLS ?= 3
 # The layout tool's own settings for the stages after placement
 CLUSTER_CTS_SETTINGS := tools/cluster_cts.tcl
 CLUSTER_ROUTE_SETTINGS := tools/cluster_route.tcl
+CLUSTER_ECO_SETTINGS := tools/cluster_eco.tcl
 CLUSTER_FINAL_SETTINGS := tools/cluster_final.tcl
 
 .PHONY: cluster cluster-synth cluster-floorplan cluster-srams cluster-pins cluster-pdn cluster-place \
@@ -116,7 +118,10 @@ $(CLUSTER_BUILD)/7_cts.sum: $(CLUSTER_BUILD)/6_stitch.odb $(CLUSTER_SDC_FUNC) $(
 $(CLUSTER_BUILD)/8_route.sum: $(CLUSTER_BUILD)/7_cts.odb $(CLUSTER_SDC_FUNC) $(CLUSTER_TILE_CORNER_LIBS) \
     flow/cluster/corners.tcl flow/cluster/route.tcl $(CLUSTER_ROUTE_SETTINGS) tools/place_settings.tcl FORCE
 	$(call hash-inputs,$^,$(DONT_USE) $(CLUSTER_ROUTE_MINUTES) $(CLUSTER_ROUTE_CALLS))
-$(CLUSTER_BUILD)/9_final.sum: $(CLUSTER_BUILD)/8_route.odb flow/cluster/corners.tcl flow/cluster/final.tcl $(CLUSTER_FINAL_SETTINGS) FORCE
+$(CLUSTER_BUILD)/8_eco.sum: $(CLUSTER_BUILD)/8_route.odb $(CLUSTER_SDC_FUNC) $(CLUSTER_TILE_CORNER_LIBS) \
+    flow/cluster/corners.tcl flow/cluster/eco.tcl $(CLUSTER_ECO_SETTINGS) FORCE
+	$(call hash-inputs,$^)
+$(CLUSTER_BUILD)/9_final.sum: $(CLUSTER_BUILD)/8_eco.odb flow/cluster/corners.tcl flow/cluster/final.tcl $(CLUSTER_FINAL_SETTINGS) FORCE
 	$(call hash-inputs,$^)
 
 $(CLUSTER_BUILD)/%.odb: $(CLUSTER_BUILD)/%.sum

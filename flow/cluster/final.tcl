@@ -1,6 +1,6 @@
 # Fill, supplies, final views and parasitics
 
-read_db $::env(BUILD)/8_route.odb
+read_db $::env(BUILD)/8_eco.odb
 source flow/cluster/views.tcl
 
 # the layout tool's own settings for this step

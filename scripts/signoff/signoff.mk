@@ -164,7 +164,7 @@ CLUSTER_SUMMARY ?= $(CLUSTER_BUILD)/9_final.summary
 .PHONY: route-check route-check-bad
 
 TILE_DRC_REPORT ?= $(TILE_BUILD)/8_route.drc.rpt
-CLUSTER_DRC_REPORT ?= $(CLUSTER_BUILD)/8_route.drc.rpt
+CLUSTER_DRC_REPORT ?= $(CLUSTER_BUILD)/8_eco.drc.rpt
 
 route-check:
 	@python3 scripts/signoff/route_check.py --level tile=$(TILE_SUMMARY) --level cluster=$(CLUSTER_SUMMARY) \
