@@ -838,6 +838,49 @@ parasitics.
      - none
      - 80 after three calls
      - 
+   * - C26
+     - T27's routed views
+     - vector beats registered at the load port (0007183), the shift
+       constraints' payload bound (eace066); record C26
+     - -396.8 routed (-491.1)
+     - -396.3
+     - 
+     - shift -28.0
+     - none
+     - 88 after three calls
+     - 
+   * - C27
+     - T27's routed views
+     - C26 with the receive queues fenced beside their ports (23a794a)
+     - -229.9 routed (-367.3); -143.3 in sign-off
+     - -203.1
+     - 111,361, 26.5% routed
+     - -1.0 (sign-off: met)
+     - none
+     - 0
+     - 
+   * - C28
+     - T27's routed views
+     - C27's route with the ECO stage that takes hold buffers off the paths
+       that miss setup (981544b)
+     - -37.3 routed; -33.7 in sign-off
+     - -5.5
+     - 110,827, 26.6% routed
+     - met (sign-off: met)
+     - none
+     - 0
+     - 
+   * - C29
+     - T27's routed views
+     - C28's flow with the transmit queues fenced 140 to 180 um from their
+       edges (not committed); the route did not close, so no ECO ran
+     - -133.6 routed
+     - -49.5
+     - 
+     - met
+     - none
+     - 56 after three calls
+     - 
 
 Records
 -------
@@ -902,3 +945,10 @@ Records
    * - ``C23.rst``
      - ports placed after the grid, no setup repair on the global route, and
        the sign-off runs of C23
+   * - ``C24.rst``
+     - room for the repair buffers, and the first clean route of the cluster
+   * - ``T26.rst``
+     - the tile's repair on its routes, the ECO stage and the route from M2 up
+   * - ``C26.rst``
+     - registered vector beats, the receive queues beside their ports, and
+       the ECO stage that takes hold buffers off the port paths
