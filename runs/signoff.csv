@@ -1,4 +1,8 @@
 name,figure,value
+cluster,bench_lane_issue_min_pct,87.83
+cluster,bench_peak_end_ns,5571.4
+cluster,bench_peak_issue_pct,97.06
+cluster,bench_peak_start_ns,5002.3
 cluster,cell_area_um2,14065.3
 cluster,core_area_um2,249281
 cluster,die_area_um2,249291
