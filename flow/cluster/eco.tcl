@@ -113,6 +113,17 @@ if {![file exists $::env(BUILD)/8_eco.drc.rpt]} {
 }
 puts "hold buffers taken out: $removed"
 
+# repair on the new routes
+# Setup is repaired on the extracted routes of a clean ECO route, and the
+# router's rules are checked again on the result.
+if {$violations == 0} {
+  repair_after_eco
+  {*}$route_check $::env(BUILD)/8_eco.drc.rpt
+  set file [open $::env(BUILD)/8_eco.drc.rpt]
+  puts "router violations after the repair: [regexp -all -line {^violation type} [read $file]]"
+  close $file
+}
+
 global_connect
 write_db $::env(BUILD)/8_eco.odb
 write_def $::env(BUILD)/8_eco.def
