@@ -1,4 +1,4 @@
-C26 to C28: registered vector beats, receive queues at the links, hold buffers off the port paths
+C26 to C30: registered vector beats, receive queues at the links, hold buffers off the port paths
 ==============================================================================================
 
 Sign-off read C24 (with T27's views) at -212.8 ps of setup at SS. A list of
@@ -137,6 +137,20 @@ Flat timing (own check, T27 in all eight places with C28, the flow's
 extraction) reads setup -58.7 ps at SS in the functional mode, hold +6.3
 ps, and across the tile boundary +38.0 ps setup and +40.0 ps hold; shift
 mode passes. The SLVT share of all placed cells is 19.3%.
+
+C30 is C28's route with the ECO stage of ea4ddc3, which ends in the layout
+tool's repair on the extracted routes, aimed at setup with no hold margin
+kept in hand. Its flow reads -25.8 ps at SS (204 ends) and hold met in
+both modes; of the repair's three rounds the first gained and the others
+were taken back for too little gain (122 ends left within its reach, worst
+-21.1 ps in its own reading). The stage took six minutes, and the route
+stayed clean under the router's rules. Sign-off (``--only slack``) reads
+setup -24.6 ps at SS on 217 ends (TNS -1.9 ns), every one from
+east_tx_ready or west_tx_ready, TT and shift mode met, and hold +6.8 ps at
+FF. C30 has 111,364 standard cells, 20,494 of them hold buffers.
+Flat timing (own check) on T27 with C30 reads -48.5 ps at SS in the
+functional mode, hold +6.3 ps, and +38.2 ps setup and +38.0 ps hold across
+the tile boundary; the SLVT share is 19.3%.
 
 C29 tried the next step, not committed: each transmit queue fenced 140 to
 180 um from its edge, so that tx_ready has a shorter way in, from the

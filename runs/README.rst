@@ -881,6 +881,16 @@ parasitics.
      - none
      - 56 after three calls
      - 
+   * - C30
+     - T27's routed views
+     - C28's route with the ECO stage's repair on its routes (ea4ddc3)
+     - -25.8 routed; -24.6 in sign-off
+     - -1.8
+     - 111,364, 26.6% routed
+     - met (sign-off: +6.8)
+     - none
+     - 0
+     - 
 
 Records
 -------
@@ -950,5 +960,5 @@ Records
    * - ``T26.rst``
      - the tile's repair on its routes, the ECO stage and the route from M2 up
    * - ``C26.rst``
-     - registered vector beats, the receive queues beside their ports, and
-       the ECO stage that takes hold buffers off the port paths
+     - C26 to C30: registered vector beats, the receive queues beside their
+       ports, and the ECO stage that takes hold buffers off the port paths
