@@ -148,6 +148,12 @@ stayed clean under the router's rules. Sign-off (``--only slack``) reads
 setup -24.6 ps at SS on 217 ends (TNS -1.9 ns), every one from
 east_tx_ready or west_tx_ready, TT and shift mode met, and hold +6.8 ps at
 FF. C30 has 111,364 standard cells, 20,494 of them hold buffers.
+gatesim (24 of 24 items), power (211.8 mW at TT on the peak run) and ir
+(0.99% on VDD, 1.24% on VSS) pass on C28's routed netlist, in a run of the
+three checks alone (``-j 3``, from a worktree of 981544b). Scan shift
+through all 40 chains (74,468 flops) and the four-state reset pass on T27
+with C28 (own checks).
+
 Flat timing (own check) on T27 with C30 reads -48.5 ps at SS in the
 functional mode, hold +6.3 ps, and +38.2 ps setup and +38.0 ps hold across
 the tile boundary; the SLVT share is 19.3%.

@@ -54,8 +54,8 @@ extraction unless a row names the sign-off command.
 | Tile routing | routed, no violation | 0 router violations; sign-off routing, lvs and drc passed (T26e: one drc fault where the router's M1 met a cell pin, gone with the route from M2 up) | T27 |
 | Cluster routing | routed, no violation | 0 router violations from a clean tree with three router calls (C27, and C28 and C30 after the ECO stage); C26 left 88 and the trial C29 56 at the spine centre; sign-off routing, lvs and drc passed on C24t (drc on 517 of 2,584 windows, T27's GDS in the tiles' place) | C30, C24t |
 | SLVT share | at most 28% of cells | 19.3% of all placed cells, the eight tile copies included (own check, 111,821 of 579,687); tile 19.0% (T27); the cluster's own routed netlist 26.6% of 111,364 cells, 20,494 of them hold buffers | T27 with C30 |
-| Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | grid note: worst 2.64% (16.7 mV, VSS, u_tile_1) at 408.6 mW, no rail of the 8 placements over 3% (T23 with C23); sign-off ir: cluster 1.02% on VDD and 1.24% on VSS at its peak run (C23), tile passed (T27) | own grid note on T23 with C23, C23, T27 |
-| MBIST and scan shift on the final netlist | pass | gatesim passed on the routed netlist at both levels, 12 cluster tests (MBIST among them) on C23's routed netlist and the tile's on T27's, from three random starts and all ones; C24t's whole run timed out building its routed netlist; scan shift passed through all 4 tile chains and all 40 cluster chains (74,468 flops) of T27 with C28, and with C24t (74,467) | C23, T27, own scan shift on T27 with C28 |
+| Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | grid note: worst 2.64% (16.7 mV, VSS, u_tile_1) at 408.6 mW, no rail of the 8 placements over 3% (T23 with C23); sign-off ir: cluster 0.99% on VDD and 1.24% on VSS at its peak run (C28; C23: 1.02% and 1.24%), tile passed (T27) | own grid note on T23 with C23, C28, T27 |
+| MBIST and scan shift on the final netlist | pass | gatesim passed on the routed netlist at both levels, 12 cluster tests (MBIST among them) on C28's routed netlist and the tile's on T27's, from three random starts and all ones; C24t's whole run timed out building its routed netlist; scan shift passed through all 4 tile chains and all 40 cluster chains (74,468 flops) of T27 with C28, and with C24t (74,467) | C28, T27, own scan shift on T27 with C28 |
 | Equivalence of the routed netlist with the RTL | proved in CI | eqcheck proved T27's routed netlist in 131 s and C27's in 19 s, against the RTL of 0007183 (`make tile-equivalence`, `make cluster-equivalence`, as CI runs them); the routed netlists of both levels equal to the RTL in sign-off (rtl and equiv passed in C24t's whole run) | T27, C27, C24t |
 | Hand-off views (GDS, LEF, Liberty, SPEF, netlist) | built by make | tile: all by `make tile-final tile-gds tile-abstract`; cluster: GDS, netlist and SPEF of a routed layout without violation | T27, C24 |
 
@@ -67,8 +67,8 @@ full once, on C24t (C24's layout with T27's views and GDS, configuration of
 af04b3c), with `--record` and `-j 8`; the cluster's rows of
 `runs/signoff.csv` come from it. Its gatesim, power and ir builds were
 paused for memory beside layout runs and ended past the command's hour, so
-these three ended in errors; they last passed on C23's routed netlist. The
-layouts after it (C27, C28, C30) were read by the timing checks alone.
+these three ended in errors; they passed in a run of their own on C28's
+routed netlist. C27, C28 and C30 were read by the timing checks.
 Excerpts are in `runs/signoff/`.
 
 | Level and run | Verdict | Passed | Open (listed) | Failed |
@@ -77,7 +77,7 @@ Excerpts are in `runs/signoff/`.
 | tile, T26e | SIGNOFF FAIL | 26 checks | none | drc: one V0.M1.AUX.3 fault where the router's M1 wire met a cell's pin over its V0 |
 | cluster, C24t, whole run | SIGNOFF FAIL | 24: lock, rebuilt, size, structure, design, equiv, rtl, bench, placement, coverage, mutants, lvs, drc (517 of 2,584 windows), electrical, parasitics, corners, grid, constrained, exceptions, sdc, macros, routing, levels, goals | slack (setup -212.8 ps at SS, -27.5 ps at TT, shift -257.6 ps, hold met), clocks (16 reg_clk pins over the 60 ps slew limit at TT, at most 76.8 ps), crossings (the register port's synchronizer first stages) | gatesim, power, ir: errors, their builds not finished within the hour |
 | cluster, C30, timing checks | not signed off | 35 of 36 items of slack: TT and shift setup, hold at every corner (+6.8 ps), the tiles' minimum period | slack: setup -24.6 ps at SS on 217 ends (C28 -33.7 ps, C27 -143.3 ps) | |
-| cluster, C23's routed netlist | gatesim, power and ir pass | gatesim (12 tests on the synthesized and on the routed netlist, three random starts and all ones each), power (212.9 mW at TT on the peak run), ir (1.02% on VDD, 1.24% on VSS, against 1.6%) | | |
+| cluster, C28's routed netlist | gatesim, power and ir pass | gatesim (12 tests on the synthesized and on the routed netlist, three random starts and all ones each), power (211.8 mW at TT on the peak run), ir (0.99% on VDD, 1.24% on VSS, against 1.6%) | | |
 
 CI's last run (stop 10, on af04b3c) passed in 6,133 s: the layout of both
 levels through detailed routing, the function checks, and coverage. Since
@@ -176,9 +176,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
   tree's first net as long and slow. The clocks check has not run on C30.
 - Cluster sign-off: the whole run on record is C24t's, on af04b3c's RTL;
   its gatesim, power and ir ended in errors (builds past the hour), and
-  they last passed on C23's netlist; a run of the three on C28 had not
-  ended at this commit. C30 was read by the timing checks alone, so its
-  drc, lvs, routing, clocks and the rest are not on record. The crossings
+  passed in a run of their own on C28's netlist (211.8 mW, 0.99% and
+  1.24% drop). C30 was read by the timing checks alone, so its drc, lvs,
+  routing, clocks and the rest are not on record. The crossings
   check still finds the register port's synchronizer first stages feeding
   more than their second stage, a design item under the freeze.
 - Tile flow's reading: the flow's extraction reads -20.3 ps on the result
