@@ -48,7 +48,7 @@ extraction unless a row names the sign-off command.
 | Placed timing, both levels | no worse than -48 ps at SS | tile +1.8 ps; cluster -7.0 ps (C24), -19.2 ps (C23), with a spread of about 130 ps between small changes (C19) | T22, C24 |
 | Lane issue share on the bench workload | at least 85% | 87.83% | bench `+test=throughput` in the local run of CI's function checks on 0007183, and in C24t's whole run (af04b3c) |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 20 of 20 (mutants passed in T27's whole run); cluster 27 of 30 and 19 of 20 on the RTL of 0007183 (28 of 30 before; mutants also passed in C24t's whole run) | local run of CI's function checks on 0007183, T27, C24t |
-| Coverage | 90% of lines and branches | cluster 99.75% of lines (788 of 790), 98.61% of branches (283 of 287) on the frozen RTL, and coverage passed in C24t's whole run (99.5% of lines and 98.3% of branches by the design's own bench); tile 100% and 100%; the RTL of 0007183 is covered only by CI's run | `make ci-coverage` on the frozen RTL, C24t, T27 |
+| Coverage | 90% of lines and branches | cluster 99.75% of lines (791 of 793), 98.61% of branches (284 of 288) on the RTL of 0007183 (99.5% and 98.3% by the design's own bench alone), and coverage passed in C24t's whole run on the frozen RTL; tile 100% and 100% | `signoff run --only coverage` on 0007183 (as CI runs it), C24t, T27 |
 | Tile outline | about 2.5:1 at 64% | 180.0 x 85.32 um (2.11:1) at 51.7% placed; from 57% up an earlier tile did not route | T22, record T20 |
 | Channels between tiles | at most 12 um | 2.4 um, column pitch 182.4 um = 19 M7 strap pitches | C24 |
 | Tile routing | routed, no violation | 0 router violations; sign-off routing, lvs and drc passed (T26e: one drc fault where the router's M1 met a cell pin, gone with the route from M2 up) | T27 |
