@@ -13,6 +13,9 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement
 
+# Filler cells carry M1 rails, so the router checks the filled layout again
+{*}$fill_check $::env(BUILD)/9_final.drc.rpt
+
 write_db $::env(BUILD)/9_final.odb
 write_def $::env(BUILD)/9_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $::env(BUILD)/9_final.v

@@ -62,13 +62,9 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-set file [open $::env(BUILD)/8_route.drc.rpt]
-set routed_violations [regexp -all -line {^violation type} [read $file]]
-close $file
 set summary [open $::env(BUILD)/9_final.cells w]
 puts $summary [format "cells %d, SLVT %.1f%% of cells" $cells [expr {100.0 * $slvt / $cells}]]
-puts $summary "drc $routed_violations"
-puts $summary "router check after fill: $violations violations"
+puts $summary "drc $violations, the router's check of the filled tile"
 close $summary
 
 # SLVT is limited to 28% of the cells

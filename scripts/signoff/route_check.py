@@ -1,19 +1,22 @@
 #!/usr/bin/env python3
-"""Routed slack and router DRC count of each level against signoff/pending.
+"""Routed slack and router violations of each level against signoff/pending.
 
 A summary line names a mode (func or shift) and a corner (SS or slow, FF or
 fast) and gives the setup or hold slack after the word, in ps unless the line
-says ns. Setup counts at the slow corner and hold at the fast one. One line
-gives the router's DRC count after the word drc:
+says ns. Setup counts at the slow corner and hold at the fast one. The
+router's count follows the word drc, or stands before the word violations on
+a line of the router's check; the largest count of the summary is judged:
 
     func  SS  setup    -93.5 ps  TNS   -2620.0 ps  hold     12.0 ps  TNS       0.0 ps
     func  fast  hold  WNS   -3.1 ps  TNS   -40.2 ps
-    drc 0
+    drc 0, the router's check of the filled tile
 
-A miss passes only where signoff/pending has a row for it: LEVEL:slack or
-LEVEL:routing, the sign-off command's own, or LEVEL_flow_slack or
-LEVEL_flow_routing, the project's rows for a miss of the flow's figures
-that sign-off does not share.
+A miss passes only where signoff/pending has a row for that item whose
+reason opens with a figure that the measured one does not fall below:
+NAME:slack:KIND/MODE/CORNER (setup/func/SS, hold/shift/FF, as sign-off
+names its slack items) with a slack in ps, and NAME:routing:router with a
+count of violations. NAME is the level, or LEVEL_flow for a row that lists
+what the flow's own extraction or router reads and sign-off does not.
 """
 
 import argparse
@@ -23,17 +26,20 @@ import sys
 MODES = ("func", "shift")
 SLOW = ("ss", "slow")
 FAST = ("ff", "fast")
+CORNER_NAMES = {"setup": "SS", "hold": "FF"}
+FIGURE = re.compile(r"^(-?\d[\d,]*(?:\.\d+)?)\s*(ps|ns|violations?)\b")
 
 
 def read_summary(path):
     slack = {}
-    drc = None
+    counts = []
     with open(path) as lines:
         for line in lines:
             words = re.findall(r"[a-z]+", line.lower())
             drc_match = re.search(r"\bdrc\b\D*(\d+)", line, re.IGNORECASE)
-            if drc_match:
-                drc = int(drc_match.group(1))
+            check_match = re.search(r"router\b.*?(\d+) violations", line, re.IGNORECASE)
+            if drc_match or check_match:
+                counts.extend(int(match.group(1)) for match in (drc_match, check_match) if match)
                 continue
             mode = next((word for word in MODES if word in words), None)
             if mode is None:
@@ -46,35 +52,47 @@ def read_summary(path):
                 if match:
                     value = float(match.group(1)) * scale
                     slack[(mode, kind)] = min(value, slack.get((mode, kind), value))
-    return slack, drc
-
-
-def pending_key(pending, level, item):
-    """The pending row that lists a miss of the flow's own figures: the
-    sign-off command's row (LEVEL:slack, LEVEL:routing), or the project's
-    own row for the flow alone (LEVEL_flow_slack, LEVEL_flow_routing), where
-    sign-off passes what the flow's extraction or router reads as a miss."""
-    for key in (f"{level}:{item}", f"{level}_flow_{item}"):
-        if key in pending:
-            return key
-    return None
+    return slack, (max(counts) if counts else None)
 
 
 def read_pending(path):
-    keys = set()
+    rows = {}
     with open(path) as lines:
         for line in lines:
-            fields = line.split()
+            fields = line.split(None, 1)
             if fields and not line.startswith("#"):
-                keys.add(fields[0])
-    return keys
+                rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
+def row_figure(reason):
+    """The figure that a row opens with: a slack in ps or a count."""
+    match = FIGURE.match(reason)
+    if not match:
+        return None
+    value = float(match.group(1).replace(",", ""))
+    return value * 1000.0 if match.group(2) == "ns" else value
+
+
+def judge(pending, level, check, item, measured, worse):
+    """The key of the row that lists the miss, or the reason that none does."""
+    keys = [key for key in (f"{level}_flow:{check}:{item}", f"{level}:{check}:{item}") if key in pending]
+    if not keys:
+        return None, f"{level} {item} at {measured:g} is not pending"
+    for key in keys:
+        figure = row_figure(pending[key])
+        if figure is None:
+            return None, f"row {key} opens with no figure"
+        if not worse(measured, figure):
+            return key, None
+    return None, f"{level} {item} at {measured:g} is worse than row {keys[0]} lists"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", action="append", required=True, help="NAME=SUMMARY")
     parser.add_argument("--drc-report", action="append", default=[],
-                        help="NAME=REPORT, the router's violations, for a summary without a drc line")
+                        help="NAME=REPORT, the router's violations, for a summary without a count")
     parser.add_argument("--pending", required=True)
     arguments = parser.parse_args()
 
@@ -105,18 +123,17 @@ def main():
         worst_setup = min(slack[(mode, "setup")] for mode in MODES)
         worst_hold = min(slack[(mode, "hold")] for mode in MODES)
         figures.append(f"{level} setup {worst_setup:.1f} ps, hold {worst_hold:.1f} ps, {drc} DRC")
-        if worst_setup < 0 or worst_hold < 0:
-            key = pending_key(pending, level, "slack")
-            if key:
-                listed.append(key)
-            else:
-                failures.append(f"{level} slack negative and not pending")
+
+        misses = [("slack", f"{kind}/{mode}/{CORNER_NAMES[kind]}", value, lambda measured, figure: measured < figure)
+                  for (mode, kind), value in sorted(slack.items()) if value < 0]
         if drc > 0:
-            key = pending_key(pending, level, "routing")
+            misses.append(("routing", "router", drc, lambda measured, figure: measured > figure))
+        for check, item, measured, worse in misses:
+            key, failure = judge(pending, level, check, item, measured, worse)
             if key:
                 listed.append(key)
             else:
-                failures.append(f"{level} has DRC violations and no pending row")
+                failures.append(failure)
 
     detail = "; ".join(figures)
     if listed:

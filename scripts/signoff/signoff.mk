@@ -163,18 +163,26 @@ CLUSTER_SUMMARY ?= $(CLUSTER_BUILD)/9_final.summary
 
 .PHONY: route-check route-check-bad
 
-TILE_DRC_REPORT ?= $(TILE_BUILD)/8_route.drc.rpt
-CLUSTER_DRC_REPORT ?= $(CLUSTER_BUILD)/8_eco.drc.rpt
+TILE_DRC_REPORT ?= $(TILE_BUILD)/9_final.drc.rpt
+CLUSTER_DRC_REPORT ?= $(CLUSTER_BUILD)/9_final.drc.rpt
 
 route-check:
 	@python3 scripts/signoff/route_check.py --level tile=$(TILE_SUMMARY) --level cluster=$(CLUSTER_SUMMARY) \
 	  --drc-report tile=$(TILE_DRC_REPORT) --drc-report cluster=$(CLUSTER_DRC_REPORT) --pending signoff/pending
 
 route-check-bad:
-	@python3 scripts/signoff/route_check.py --level tile=tests/cases/route_check_bad.summary \
-	  --pending tests/cases/route_check_bad.pending; \
-	  if [ $$? -eq 0 ]; then echo "route_check passed negative slack and DRC violations"; exit 1; fi; \
-	  echo "route_check failed on negative slack and DRC violations that are not pending, as it must"
+	@status=0; cases=tests/cases; \
+	  for run in "tile=$$cases/route_check_bad.summary:route_check_bad:unlisted misses" \
+	      "tile=$$cases/route_check_misses_tile.summary cluster=$$cases/route_check_misses_cluster.summary:route_check_old_rows:misses under rows that name only the check" \
+	      "tile=$$cases/route_check_misses_tile.summary cluster=$$cases/route_check_misses_cluster.summary:route_check_item_rows:misses beside rows for other items" \
+	      "cluster=$$cases/route_check_worse_cluster.summary:route_check_item_rows:a setup miss worse than its row" \
+	      "tile=$$cases/route_check_after_fill.summary:route_check_item_rows:violations of the router's check after fill"; do \
+	    levels=$${run%%:*}; rest=$${run#*:}; rows=$${rest%%:*}; what=$${rest#*:}; \
+	    if python3 scripts/signoff/route_check.py $$(for level in $$levels; do echo --level $$level; done) \
+	        --pending $$cases/$$rows.pending > /dev/null; then \
+	      echo "route_check passed $$what"; status=1; \
+	    else echo "route_check failed on $$what, as it must"; fi; \
+	  done; exit $$status
 
 # Flat timing of the cluster with each tile copy's netlist and parasitics, in
 # both modes at SS and FF, one session each
