@@ -31,8 +31,9 @@ Clocks and resets
      - 
      - register reset, active low, asynchronous at the pin
 
-In the shift mode both clocks run at 100 MHz. Every transfer happens at a
-rising edge. The minimum low time of each reset is given in the
+In the shift mode both clocks run at 100 MHz. Any other pair of clocks must
+keep the ``clk`` period below twice the ``reg_clk`` period. Every transfer
+happens at a rising edge. The minimum low time of each reset is given in the
 specification, section Minimum reset lengths.
 
 Ports
@@ -368,8 +369,9 @@ looks as follows.
 
 One access thus takes at least six ``reg_clk`` cycles from capture to
 capture. ``reg_rdata`` is loaded at the edge at which ``reg_ack`` rises and
-keeps its value until the next access completes. It carries the read value,
-or zero for a write.
+keeps its value until the next access completes. A register reset can also
+load it, without ``reg_ack``, with the read data of the access that it cuts
+off. It carries the read value, or zero for a write.
 
 Register map
 ------------
@@ -625,19 +627,22 @@ register or queue in one cycle or one write, with the outcome.
        popped in the same cycle.
    * - Vector beat in the cycle in which an instruction needs the empty queue
      - The cluster holds for that cycle and the next, in which the beat is
-       registered at the port. The hold conditions are decided from the
+       registered at the port. The vector condition is decided from the
        queue's state at the start of each cycle, and the word goes on in the
        cycle after.
    * - Link beat arriving while a needed receive queue is empty
-     - One cycle of hold. The hold is decided from the queue's state at the
-       start of the cycle, and the word goes on in the next issue cycle.
+     - The cluster holds in the cycle in which the beat moves and in the next,
+       since a received beat counts for the hold from the second cycle after
+       it moves. The word goes on in the next issue cycle.
    * - Transmit push while the queue is full and the head leaves in the same
        cycle
-     - The cluster holds for that cycle, since the condition uses the
-       occupancy at the start of the cycle.
+     - The cluster holds for that cycle and the next, since a departure frees
+       its entry for the hold from the second cycle after it.
    * - Dump while the result queue lacks entries and a beat leaves in the same
        cycle
-     - The cluster holds for that cycle, as above.
+     - The cluster holds for that cycle. The dump condition uses the free
+       entries at the start of each cycle, so the departure counts from the
+       next cycle.
    * - Selects and pop of one queue head in one word
      - Every select reads the head, and the pop removes it at the end of E.
        A word can therefore use a vector or link beat and release it at once.
@@ -685,7 +690,9 @@ accepts a transfer while the logic behind it is in reset, and a transfer
 offered in the first cycle after the outputs rise again is handled normally.
 When both resets are applied, the order of their release is free, and an
 access started after the register reset ends waits until the core is out of
-reset.
+reset. An access captured before both resets is carried out at most once after
+the core reset, and not at all when the register reset clears its request
+while the core is still in reset.
 
 A register access meets a core reset in one of these phases, judged at the
 third ``clk`` edge that samples ``rst_n`` low. An access that the running logic
@@ -713,10 +720,10 @@ decided by the register side's synchronizer. A testbench must therefore accept
 either of the two middle outcomes for an access whose acknowledge rises in the
 last cycles before the reset reaches the core.
 
-The register side's reset clears its internal request at the fourth
-``reg_clk`` edge that samples ``reg_rst_n`` low. Until then the core can still
-see the request, so a register access meets a register reset in one of these
-phases.
+The register side captures no new access from the third ``reg_clk`` edge
+that samples ``reg_rst_n`` low, and its reset clears the internal request at
+the fourth such edge. Until then the core can still see the request, so a
+register access meets a register reset in one of these phases.
 
 .. list-table::
    :header-rows: 1
@@ -725,8 +732,8 @@ phases.
      - Outcome
    * - Not captured
      - Not carried out.
-   * - Captured, ``reg_ack`` not yet high, a capture after the pin fell
-       included
+   * - Captured, ``reg_ack`` not yet high, a capture at the first or second
+       edge after the pin fell included
      - Carried out exactly once. The core drops its acknowledge when it sees
        the internal request fall.
    * - ``reg_ack`` high, ``reg_req`` not yet dropped

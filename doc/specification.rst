@@ -381,9 +381,12 @@ Cluster hold conditions
 -----------------------
 
 Each condition raises ``hold`` in the cycle in which the stated stage would
-otherwise act. It is an exact function of the state at the start of that cycle
-(queue occupancies, the word in E, the dump flag and the pair enables), so a
-beat that arrives or leaves during the cycle counts from the next cycle.
+otherwise act. The vector and dump conditions are exact functions of the
+state at the start of that cycle (the occupancy of the vector queue, the free
+entries of the result queue, the word in E, the dump flag and the pair
+enables), so a beat that enters or leaves one of these queues during a cycle
+counts from the next cycle. The two link conditions use the occupancy at the
+start of the cycle before, with that cycle's own pop or push.
 
 * E of a word that selects a vector word, or pops the vector queue, while the
   vector queue is empty. A vector beat is registered at the load port in the
@@ -391,12 +394,12 @@ beat that arrives or leaves during the cycle counts from the next cycle.
   counts for this condition two cycles after it moves.
 * E of a word that selects a word of a receive queue, or pops it, while that
   queue is empty. A beat that arrives through the port counts for this
-  condition one cycle later, so that ``rx_valid`` never reaches the hold in
-  the cycle it arrives.
+  condition two cycles after it moves, so that ``rx_valid`` never reaches the
+  hold in the cycle it arrives.
 * E of a word that pushes a transmit beat while that transmit queue is full.
-  A beat that leaves through the port frees its entry for this condition one
-  cycle later, so that ``tx_ready`` never reaches the hold in the cycle it
-  arrives.
+  A beat that leaves through the port frees its entry for this condition two
+  cycles after it leaves, so that ``tx_ready`` never reaches the hold in the
+  cycle it arrives.
 * The dump of a pass while the result queue has fewer free entries than the
   enabled observe pairs.
 
@@ -445,10 +448,12 @@ whole cluster. Neighbor programs must therefore keep the program rule given in
 the cluster interface, section Neighbor links.
 
 LINK_STALL is set at the edge that ends the 256th consecutive cycle in which
-the transmit-full hold condition holds, in either direction. LINK_WAIT is set
-in the same way by the receive-empty condition. A cycle without the condition
-restarts the count, and the count runs whether or not another cause also holds
-the cluster. Both bits stay set until CLEAR or a core reset.
+the transmit-full hold condition holds, in either direction, and again at the
+end of every later cycle while the condition lasts, so a CLEAR during that
+hold does not clear it. LINK_WAIT is set in the same way by the receive-empty
+condition. A cycle without the condition restarts the count, and the count
+runs whether or not another cause also holds the cluster. Both bits stay set
+until CLEAR or a core reset.
 
 Register port
 -------------
@@ -507,11 +512,11 @@ Resets
 the pins and synchronized on assertion and on release, each by a three-flop
 synchronizer in its own domain. A synchronized reset clears the registers of
 its domain synchronously, so the domain's clock must run while its reset is
-low. Queue storage is cleared along with the queue pointers. The reset leaves
-alone the register-file entries, the tile's data registers that act only
+low. Queue storage is cleared along with the queue pointers. The reset does
+not clear the register-file entries, the tile's data registers that act only
 behind a valid flag (instruction fields, read order, staging and operand
 registers), the register port's captured address, write data and read data on
-both sides, and the SRAM contents, which keep the program. The transfer
+both sides, or the SRAM contents, which keep the program. The transfer
 registers have no reset either. They load the tiles' results in every cycle
 without a hold, and the reset clears the hold, so they take the tiles'
 cleared results before the reset ends.
@@ -520,23 +525,26 @@ The handshake outputs of a domain (``load_ready``, ``result_valid``, the link
 valids and readies, ``reg_ack``) are flops that fall at the third edge that
 samples the reset pin low, the edge at which the internal reset is asserted,
 so they are low one cycle before the first edge that clears the state behind
-them. A transfer at the third edge is still taken by the running logic and is
-then cleared with it. No port accepts a transfer while the logic behind it is
-in reset. The
-internal reset is released at the third edge that samples the pin high.
-``load_ready`` and the two ``rx_ready`` outputs rise one cycle after that, the
-valids rise once their queues hold a beat again, and the register side can
-capture a ``reg_req`` at its first edge after the release.
+them. At the core ports, a transfer at the third edge is still taken by the
+running logic and is then cleared with it. No port accepts a transfer while
+the logic behind it is in reset. The internal reset is released at the third
+edge that samples the pin high. ``load_ready`` and the two ``rx_ready`` outputs
+rise one cycle after that, the valids rise once their queues hold a beat
+again, and the register side can capture a ``reg_req`` at its first edge after
+the release.
 
 The tiles take the core reset one clock after the cluster's own registers,
 each through a register beside it, and so do the register groups out on the
 spine that act only behind a valid flag, such as the copies that carry FORCE
-writes to the tiles. This cannot be seen at the ports. On assertion, what a
-tile does in its extra cycle reaches the ports only through the cluster's
-pipeline, whose valid flags and queues are already cleared. On release, the
-tiles are out of reset before anything can reach them, because the earliest
-RUN or FORCE write is carried out at the third edge after the core's release
-(two synchronizer edges, then the access).
+writes to the tiles. On assertion, what a tile does in its extra cycle reaches
+the ports only through the cluster's pipeline, whose valid flags and queues
+are already cleared, and through the bank entries that a later run reads. The
+destination entries of the words in R and X when the reset reaches the tiles,
+at the fourth edge that samples the pin low, may take those words' results.
+Every other entry keeps its value. On release, the tiles are out of reset
+before anything can reach them, because the earliest RUN or FORCE write is
+carried out at the third edge after the core's release (two synchronizer
+edges, then the access).
 
 * A core reset alone stops the sequencer and abandons MBIST. The queues,
   accumulators, import words, counters, force registers and status bits clear,
@@ -546,7 +554,8 @@ RUN or FORCE write is carried out at the third edge after the core's release
 * A register reset alone drops ``reg_ack`` and abandons the access in flight,
   with the outcomes per phase that the cluster interface lists. The core
   domain runs on.
-* Both resets together have all of the above effects.
+* Both resets together have all of the above effects, and the cluster
+  interface gives the outcome for a register access that meets both.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
