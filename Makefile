@@ -247,7 +247,7 @@ ci-layout:
 	  cat build/ci-tile.log build/ci-cluster.log; \
 	  echo "ci-layout: tile exit $$tile_status, cluster exit $$cluster_status"; \
 	  test $$tile_status -eq 0 && test $$cluster_status -eq 0
-	@$(MAKE) --no-print-directory route-check
+	@$(MAKE) --no-print-directory route-check ROUTE_CHECK_CLUSTER=cluster_ci
 
 ci-tile:
 	@$(MAKE) --no-print-directory tile-final tile-early tile-check
