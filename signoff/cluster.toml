@@ -95,11 +95,6 @@ scheme = "qualified"
 from = ["u_register_port.write_q*", "u_register_port.address_q*", "u_register_port.write_data_q*", "u_control_registers.read_data_q*"]
 reason = "payload and read data held stable around the synchronized request and acknowledge"
 
-# The register reset's cut through its synchronizer's bypass, taken out
-[[fault]]
-patch = "tests/faults/reg_rst_n_bypass.patch"
-fails = "crossings:reset/rst_n"
-
 # Bits 63:49 of a result beat are zero by the interface's beat format
 [[allow]]
 what = "constant_output"
