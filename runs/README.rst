@@ -410,6 +410,16 @@ Tile
      - 
      - 0
      - 180.0 x 78.84, 54,214 cells, 19.0% SLVT
+   * - T28
+     - T27's flow from synthesis at 6963034, whose final step judges the
+       router's check after fill; the same figures as T27 (record C31)
+     - routed, ECO, abstract, GDS
+     - -20.3 routed (result ports)
+     - -1.92
+     - +6.2 (shift +6.2)
+     - 
+     - 0 after fill
+     - 180.0 x 78.84, 54,214 cells, 19.0% SLVT
 
 Cluster
 -------
@@ -891,6 +901,28 @@ parasitics.
      - none
      - 0
      - 
+   * - C31
+     - T28's routed views
+     - the flow of 6963034 from synthesis: reg_rst_n's bypass cut in the
+       functional constraints, the router's check after fill (record C31)
+     - -136.2 routed (-418.8)
+     - -55.4
+     - 
+     - met
+     - none
+     - 47 after three calls
+     - 
+   * - C32
+     - T28's clock-tree views, read with its routed views
+     - the same flow as CI runs it: one router call of 12 minutes; the ECO
+       stage took 511 hold buffers out and repaired setup (record C31)
+     - -54.8 routed (-315.2); SIGNOFF_SLACK
+     - -8.6
+     - 111,800, 26.0% routed
+     - met
+     - none
+     - 0 after fill
+     - 
 
 Records
 -------
@@ -962,3 +994,6 @@ Records
    * - ``C26.rst``
      - C26 to C30: registered vector beats, the receive queues beside their
        ports, and the ECO stage that takes hold buffers off the port paths
+   * - ``C31.rst``
+     - T28, C31 and C32: reg_rst_n's bypass cut, checks that judge their
+       figures, and the sign-off of C32
