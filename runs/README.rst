@@ -916,7 +916,7 @@ parasitics.
      - T28's clock-tree views, read with its routed views
      - the same flow as CI runs it: one router call of 12 minutes; the ECO
        stage took 511 hold buffers out and repaired setup (record C31)
-     - -54.8 routed (-315.2); SIGNOFF_SLACK
+     - -54.8 routed (-315.2); -50.2 in sign-off
      - -8.6
      - 111,800, 26.0% routed
      - met

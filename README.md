@@ -9,42 +9,43 @@ between the tiles, two neighbor links, an observe unit that accumulates
 per-vector detect masks for fault simulation, memory BIST and a register port
 on its own clock.
 
-![Cluster of run C30, routed, drawn by flow/cluster/picture.tcl: eight tiles in two rows, the two SRAM rows and the 55 um band of the spine between them, and the M7 wires that reach the spine centre from the south and north ports](doc/cluster_routed.png)
+![Cluster of run C32, routed, drawn by flow/cluster/picture.tcl: eight tiles in two rows, the two SRAM rows and the 55 um band of the spine between them, and the M7 wires that reach the spine centre from the south and north ports](doc/cluster_routed.png)
 
 The routed tile of run T27 is in `doc/tile_routed.png`, drawn by
 `flow/tile/picture.tcl`.
 
 The tile is **signed off**: the whole sign-off run of T27 (the tile flow of
 b3769e2) ends in SIGNOFF PASS, 27 checks, with setup +8.5 ps at SS and hold
-+5.3 ps at FF. The cluster is **not signed off**. Its whole sign-off run on
-record (C24t: C24's layout with T27's views and GDS, configuration of
-af04b3c) passed 24 checks, drc, lvs, routing and levels among them, left
-slack, clocks and crossings open as listed, and ended in errors on gatesim,
-power and ir, whose builds of the routed netlist did not finish within the
-command's hour beside other runs. Since then the load port registers its
-vector beats (0007183, review row R41), the receive queues sit beside their
-link ports, and an ECO stage takes hold buffers off the port paths and
-repairs setup on the routes: the newest layout, C30, routes clean and its
-setup misses by 24.6 ps at SS in sign-off's timing checks, all from the
-transmit queues' tx_ready, with hold met. RTL freeze is declared from
-63b512d (see the specification, "RTL freeze"); 0007183 names its reason.
++5.3 ps at FF. T28, the same flow rebuilt from synthesis at 6963034, has
+T27's figures, and its whole sign-off run ends in SIGNOFF PASS too. The
+cluster is **not signed off**. Its newest layout, C32, routes clean;
+sign-off's timing checks read setup -50.2 ps at SS on 381 ends, the worst from west_tx_ready into the west transmit queue, with
+TT, shift mode and hold met (+6.3 ps at FF).
+The crossings check still fails on the raw resets, which reach the register
+port and the clock-gate enables through the synthesized test-mode bypass of
+their synchronizers (listed). The last whole sign-off run of the cluster is
+C24t's, on the RTL before the registered vector beats. RTL freeze is declared
+from 63b512d (see the specification, "RTL freeze"); 0007183 names its reason.
 
 ## Targets and results
 
 Figures name their run; `runs/README.rst` lists every run with its commit,
 and each record gives the reports' lines. The tile of this page is T27,
-built by the tile flow of b3769e2 (repair on the extracted routes, the
-threshold-swap ECO stage, the route from M2 up) from the synthesized
-netlist. The cluster's newest layout is C30: the RTL of 0007183 laid out
-from synthesis on T27's views by the flow of 23a794a (C27), with the ECO
-stage of ea4ddc3 run on its route. Its sign-off so far is the timing checks
-alone. The whole sign-off run on record is C24t, the layout of C24 (flow of
-e3cb66c) with T27's views and GDS. Layout figures are the flow's own
-extraction unless a row names the sign-off command.
+built by the tile flow of b3769e2, and T28 is its rebuild by the flow of
+6963034 with the same figures. The cluster of this page is C32: the RTL of
+0007183 with the constraints of bf3106d, laid out from synthesis by the
+cluster flow of 6963034 as CI runs it, on T28's clock-tree views with one
+router call (`make cluster-final cluster-gds TILE_ABSTRACT_SOURCE=7_cts
+CLUSTER_ROUTE_CALLS=1 CLUSTER_ROUTE_MINUTES=12`), and read in sign-off with
+T28's routed views, copied over the clock-tree views in its tile folder,
+and T28's GDS. The same flow with its defaults, on the routed
+views with three router calls, gave C31, whose route kept 47 violations at
+the spine centre. Layout figures are the flow's own extraction unless a row
+names the sign-off command.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 0.952 ns, setup and hold met at SS and FF in both modes | tile in sign-off: met, setup +8.5 ps at SS, hold +5.3 ps at FF, both modes; cluster in sign-off: setup -24.6 ps at SS on 217 of 21,535 ends (east and west tx_ready into the transmit queues), TT and shift mode met, hold +6.8 ps at FF, the tiles' minimum period met (C30; C28 -33.7 ps, C27 -143.3 ps, C24t -212.8 ps with -257.6 ps in shift mode); the cluster flow reads -25.8 ps at SS | T27, C30 |
+| Core clock at SS 0.63 V 100 C | 0.952 ns, setup and hold met at SS and FF in both modes | tile in sign-off: met, setup +8.5 ps at SS, hold +5.3 ps at FF, both modes (T27, and T28 with the same figures); cluster in sign-off: setup -50.2 ps at SS on 381 of 21,536 ends (TNS -8.5 ns, the worst from west_tx_ready into the west transmit queue), TT and shift mode met, hold +6.3 ps at FF, the tiles' minimum period met (C32; C30 -24.6 ps, C24t -212.8 ps); the cluster flow reads -54.8 ps at SS on 342 ends with hold met (C31, the default flow: -136.2 ps) | T27, T28, C32 |
 | Placed timing, both levels | no worse than -48 ps at SS | tile +1.8 ps; cluster -7.0 ps (C24), -19.2 ps (C23), with a spread of about 130 ps between small changes (C19) | T22, C24 |
 | Lane issue share on the bench workload | at least 85% | 87.83% | bench `+test=throughput` in the local run of CI's function checks on 0007183, and in C24t's whole run (af04b3c) |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 20 of 20 (mutants passed in T27's whole run); cluster 27 of 30 and 19 of 20 on the RTL of 0007183 (28 of 30 before; mutants also passed in C24t's whole run) | local run of CI's function checks on 0007183, T27, C24t |
@@ -52,51 +53,59 @@ extraction unless a row names the sign-off command.
 | Tile outline | about 2.5:1 at 64% | 180.0 x 85.32 um (2.11:1) at 51.7% placed; from 57% up an earlier tile did not route | T22, record T20 |
 | Channels between tiles | at most 12 um | 2.4 um, column pitch 182.4 um = 19 M7 strap pitches | C24 |
 | Tile routing | routed, no violation | 0 router violations; sign-off routing, lvs and drc passed (T26e: one drc fault where the router's M1 met a cell pin, gone with the route from M2 up) | T27 |
-| Cluster routing | routed, no violation | 0 router violations from a clean tree with three router calls (C27, and C28 and C30 after the ECO stage); C26 left 88 and the trial C29 56 at the spine centre; sign-off routing, lvs and drc passed on C24t (drc on 517 of 2,584 windows, T27's GDS in the tiles' place) | C30, C24t |
-| SLVT share | at most 28% of cells | 19.3% of all placed cells, the eight tile copies included (own check, 111,821 of 579,687); tile 19.0% (T27); the cluster's own routed netlist 26.6% of 111,364 cells, 20,494 of them hold buffers | T27 with C30 |
+| Cluster routing | routed, no violation | 0 router violations after one router call, the ECO stage and fill (C32); the default flow's three calls left 47 at the spine centre (C31), as C26 (88) and the trial C29 (56) did, where C27, C28 and C30 closed; sign-off lvs and macros passed on C32, and its routing and drc checks had not finished when these figures were taken (C24t: routing and drc passed) | C32, C31 |
+| SLVT share | at most 28% of cells | 19.2% of all placed cells, the eight tile copies included (own check, 111,345 of 580,123); tile 19.0% (T28); the cluster's own routed netlist 26.0% of 111,800 cells, 21,653 of them hold buffers | T28 with C32 |
 | Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | grid note: worst 2.64% (16.7 mV, VSS, u_tile_1) at 408.6 mW, no rail of the 8 placements over 3% (T23 with C23); sign-off ir: cluster 0.99% on VDD and 1.24% on VSS at its peak run (C28; C23: 1.02% and 1.24%), tile passed (T27) | own grid note on T23 with C23, C28, T27 |
-| MBIST and scan shift on the final netlist | pass | gatesim passed on the routed netlist at both levels, 12 cluster tests (MBIST among them) on C28's routed netlist and the tile's on T27's, from three random starts and all ones; C24t's whole run timed out building its routed netlist; scan shift passed through all 4 tile chains and all 40 cluster chains (74,468 flops) of T27 with C28, and with C24t (74,467) | C28, T27, own scan shift on T27 with C28 |
-| Equivalence of the routed netlist with the RTL | proved in CI | eqcheck proved T27's routed netlist in 131 s and C27's in 19 s, against the RTL of 0007183 (`make tile-equivalence`, `make cluster-equivalence`, as CI runs them); the routed netlists of both levels equal to the RTL in sign-off (rtl and equiv passed in C24t's whole run) | T27, C27, C24t |
-| Hand-off views (GDS, LEF, Liberty, SPEF, netlist) | built by make | tile: all by `make tile-final tile-gds tile-abstract`; cluster: GDS, netlist and SPEF of a routed layout without violation | T27, C24 |
+| MBIST and scan shift on the final netlist | pass | gatesim passed on the routed netlist at both levels: the tile's on T28 in its whole run, 12 cluster tests (MBIST among them) on C28's routed netlist, from three random starts and all ones; not run on C32; scan shift passed through all 4 tile chains (8,345 flops) and all 40 cluster chains (74,468 flops) of T28 with C32 (own check) | T28, C28, C32 |
+| Equivalence of the routed netlist with the RTL | proved in CI | eqcheck proved T28's routed netlist in 222 s and CI's cluster layout in 28 s against the RTL of 0007183 (`make tile-equivalence`, `make cluster-equivalence`, as CI runs them, local run); rtl and equiv passed in sign-off on T28 and on C32 | T28, C32 |
+| Hand-off views (GDS, LEF, Liberty, SPEF, netlist) | built by make | tile: all by `make tile-final tile-gds tile-abstract`; cluster: GDS, netlist and SPEF of a routed layout without violation | T28, C32 |
 
 ## Sign-off
 
-The sign-off command ran in full on the tile T27 with `--record` and passed;
-the run before it, on T26e, failed drc on one fault. On the cluster it ran in
-full once, on C24t (C24's layout with T27's views and GDS, configuration of
-af04b3c), with `--record` and `-j 8`; the cluster's rows of
-`runs/signoff.csv` come from it. Its gatesim, power and ir builds were
-paused for memory beside layout runs and ended past the command's hour, so
-these three ended in errors; they passed in a run of their own on C28's
-routed netlist. C27, C28 and C30 were read by the timing checks.
-Excerpts are in `runs/signoff/`.
+The sign-off command ran in full on the tile: T27 with `--record` passed,
+and so did T28, its rebuild, with the same figures (configuration of
+7e4515e). On C32 it ran in three parts of its own, each with `--only`, from
+a worktree of e1c4334: the timing checks, the layout and logic checks, and
+levels. Two whole runs of C32 beside the tile's run did not finish (one
+ended by the kernel for memory, one stopped after its bench build passed the
+command's hour) and are not on record. gatesim, power, ir and the
+function checks (bench, coverage, mutants, which read the RTL alone) did not
+run on C32. The cluster's rows of `runs/signoff.csv` still come from C24t's
+whole run. Excerpts are in `runs/signoff/`.
 
 | Level and run | Verdict | Passed | Open (listed) | Failed |
 |---|---|---|---|---|
-| tile, T27 | SIGNOFF PASS | all 27 checks that apply: lock, rebuilt, placement, size, design, structure, grid, lvs, equiv, crossings, coverage, electrical, parasitics, corners, slack (+8.5 ps setup, +5.3 ps hold), rtl, routing, bench (15 of 15), power (5.27 mW), drc, exceptions, constrained, clocks, sdc, gatesim, ir, mutants | none | none |
-| tile, T26e | SIGNOFF FAIL | 26 checks | none | drc: one V0.M1.AUX.3 fault where the router's M1 wire met a cell's pin over its V0 |
-| cluster, C24t, whole run | SIGNOFF FAIL | 24: lock, rebuilt, size, structure, design, equiv, rtl, bench, placement, coverage, mutants, lvs, drc (517 of 2,584 windows), electrical, parasitics, corners, grid, constrained, exceptions, sdc, macros, routing, levels, goals | slack (setup -212.8 ps at SS, -27.5 ps at TT, shift -257.6 ps, hold met), clocks (16 reg_clk pins over the 60 ps slew limit at TT, at most 76.8 ps), crossings (the register port's synchronizer first stages) | gatesim, power, ir: errors, their builds not finished within the hour |
-| cluster, C30, timing checks | not signed off | 35 of 36 items of slack: TT and shift setup, hold at every corner (+6.8 ps), the tiles' minimum period | slack: setup -24.6 ps at SS on 217 ends (C28 -33.7 ps, C27 -143.3 ps) | |
+| tile, T28 | SIGNOFF PASS | all 27 checks that apply: lock, rebuilt, placement, size, design, structure, grid, lvs, equiv, crossings, rtl, electrical, parasitics, corners, slack (+8.5 ps setup, +5.3 ps hold), bench (15 of 15), power (5.27 mW), routing, coverage, ir, drc, gatesim, mutants, exceptions, constrained, clocks, sdc | none | none |
+| tile, T27 | SIGNOFF PASS | the same 27 checks, with the same figures | none | none |
+| cluster, C32, in three parts | not signed off | lock, rebuilt, size, design, structure, equiv, rtl, placement, grid, lvs, macros, electrical, parasitics, corners, constrained, exceptions, sdc, levels; slack 35 of 36 items (TT and shift setup, hold +6.3 ps at FF) | slack: setup -50.2 ps at SS on 381 of 21,536 ends (TNS -8.5 ns), the worst from west_tx_ready into the west transmit queue; crossings: reset/rst_n, the raw resets through the synthesized bypass of their synchronizers; clocks: 11 reg_clk pins over the 60 ps slew limit at TT, at most 75.8 ps | none; routing and drc had not finished; gatesim, power, ir, bench, coverage, mutants not run |
+| cluster, C24t, whole run | SIGNOFF FAIL | 24: lock, rebuilt, size, structure, design, equiv, rtl, bench, placement, coverage, mutants, lvs, drc (517 of 2,584 windows), electrical, parasitics, corners, grid, constrained, exceptions, sdc, macros, routing, levels, goals | slack (setup -212.8 ps at SS), clocks (16 reg_clk pins over the 60 ps slew limit at TT), crossings | gatesim, power, ir: errors, their builds not finished within the hour |
 | cluster, C28's routed netlist | gatesim, power and ir pass | gatesim (12 tests on the synthesized and on the routed netlist, three random starts and all ones each), power (211.8 mW at TT on the peak run), ir (0.99% on VDD, 1.24% on VSS, against 1.6%) | | |
 
-CI's last run (stop 10, on af04b3c) passed in 6,133 s: the layout of both
-levels through detailed routing, the function checks, and coverage. Since
-then the RTL registers vector beats at the load port (0007183), the cluster
-flow fences the receive queues (23a794a) and has the ECO stage (981544b,
-ea4ddc3), which skips a route that has violations, as CI's one-call route
-does. The bench, mutants and the equivalence proof of this RTL ran locally;
-the whole CI was not run locally on this commit, and the clean-clone run is
-CI's own.
+The project's own checks of `make signoff` (`scripts/signoff/`), on T28
+with C32: the SLVT share reads 19.2% (pass); scan shift through all 4 tile
+chains and all 40 cluster chains (74,468 flops) and the four-state reset
+pass; flat timing fails with setup -35.3 ps at SS in the functional mode and
+hold -3.1 ps at FF on the receive queues' entries (TNS -33.5 ps), with
++0.7 ps setup and +20.6 ps hold across the tile boundary; shift mode passes.
+The grid note (2.64% at worst, 16.7 mV on VSS at u_tile_1, at 1.25 times the
+peak run's 326.9 mW) last ran on T23 with C23. `route-check-bad` fails on
+each of its five planted inputs, among them a summary whose misses lie
+under rows that name only the check and a tile with 12 violations after
+fill, which the check of 6ba06b3 passed; the other planted faults of `make
+signoff-scripts-bad` failed their checks when they last ran, on earlier
+layouts.
 
-The project's own checks of `make signoff` (`scripts/signoff/`): on T27
-with C30 the SLVT share reads 19.3% (pass), and flat timing fails with setup
--48.5 ps at SS in the functional mode (shift mode met, hold +6.3 ps at FF,
-+38.2 ps setup and +38.0 ps hold across the tile boundary). Scan shift (40
-chains, 74,468 flops) and the four-state reset passed on T27 with C28, and
-with C24t. The grid note (2.64% at worst, 16.7 mV on VSS at u_tile_1, at
-1.25 times the peak run's 326.9 mW) last ran on T23 with C23. `make
-signoff-scripts-bad` failed on every planted fault when it last ran, on
-earlier layouts; `route-check-bad` fails on its planted fault.
+CI's last run (stop 11, on 6ba06b3) passed in 6,490 s. Since then the
+functional constraints cut reg_rst_n's bypass, the routed check keys each
+miss by its item against its row's figure and reads CI's cluster under rows
+named cluster_ci, and both levels judge the router's check after fill. CI's
+layout steps ran locally on 6963034: the tile flow (T28), CI's cluster twice
+from synthesis with the same figures (-54.8 ps at SS, no violation), the
+early sign-off and floorplan checks of both levels, both equivalence
+proofs and the routed check, all passing. The function checks and coverage
+were not run locally on this commit; the RTL and the bench are those of
+stop 11. The clean-clone run is CI's own.
+
 
 ## Sizing
 
@@ -105,10 +114,11 @@ lanes gave 8 x 27,800 + 33,500 = 256,000 cells and five lanes
 8 x 32,600 + 35,600 = 296,000, so five is nearest the planned 334,000. With
 the D and T stages and the registered hold, the tile synthesizes to 41,432
 cells (T22, 54,214 routed in T27) and the cluster's own logic to 43,088
-(C26, with the SRAM groups' copies of the write words and the registered
-vector beats), 374,544 synthesized cells in all, 12% over the plan. Routing brings the cluster's own logic to
-111,364 standard cells (taps and fill not counted), 20,494 of them hold
-buffers (C30; C24: 124,717 and 34,195).
+(C31 on the tile's routed views, 43,053 in C32 on its clock-tree views,
+with the SRAM groups' copies of the write words and the registered vector
+beats), 374,544 synthesized cells in all, 12% over the plan. Routing brings
+the cluster's own logic to 111,800 standard cells (taps and fill not
+counted), 21,653 of them hold buffers (C32; C24: 124,717 and 34,195).
 Nothing was padded or cut to reach a count.
 
 ## Building
@@ -158,32 +168,49 @@ committed.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Cluster timing: -24.6 ps at SS in sign-off (C30), every failing end from
-  east_tx_ready or west_tx_ready into the transmit queues, which sit 250
-  to 273 um inland behind 100 ps of repeaters. Fencing the transmit queues
-  nearer their ports (C29, a trial) broke the route at the spine centre.
-  The input port paths carry their 45% or 55% budget, and their capturing
-  registers arrive before the port's reference register at SS and after it
-  at FF, so hold bought at FF costs about twice as much at SS; the flow's
-  hold repair reads these paths about 30 ps tighter at FF than sign-off,
-  which the ECO stage takes back where setup misses.
-- Cluster routing: C27 routed clean from a clean tree, but C26 and the
-  trial C29 kept 88 and 56 violations at the spine centre after three
-  calls, so closure still depends on small changes of placement; CI's one
-  12-minute call leaves thousands (`cluster_flow_routing`).
-- Cluster clocks: 16 clock pins of the reg_clk tree in the north strip over
-  the 60 ps slew limit at TT (76.8 ps, C24t); the tree builder reports that
-  tree's first net as long and slow. The clocks check has not run on C30.
-- Cluster sign-off: the whole run on record is C24t's, on af04b3c's RTL;
-  its gatesim, power and ir ended in errors (builds past the hour), and
-  passed in a run of their own on C28's netlist (211.8 mW, 0.99% and
-  1.24% drop). C30 was read by the timing checks alone, so its drc, lvs,
-  routing, clocks and the rest are not on record. The crossings
-  check still finds the register port's synchronizer first stages feeding
-  more than their second stage, a design item under the freeze.
+- Cluster timing: -50.2 ps at SS in sign-off (C32, 381 ends), the worst
+  from west_tx_ready into the west transmit queue; C30 read -24.6 ps with
+  every failing end from east_tx_ready or west_tx_ready, into transmit
+  queues that sit 250 to 273 um inland behind 100 ps of repeaters. Fencing
+  the transmit queues nearer their ports (C29, a trial) broke the route at
+  the spine centre. The input port paths carry their 45% or 55% budget, and
+  their capturing registers arrive before the port's reference register at
+  SS and after it at FF, so hold bought at FF costs about twice as much at
+  SS; the flow's hold repair reads these paths about 30 ps tighter at FF
+  than sign-off, which the ECO stage takes back where setup misses.
+- Cluster routing: the default flow's three router calls left 47
+  violations at the spine centre in C31 (C26 88, the trial C29 56), where
+  C27 and C32 closed, so closure depends on small changes of placement
+  (`cluster_flow:routing:router`). The layout of this page, C32, comes from
+  CI's settings (the tile's clock-tree views, one router call), not from
+  the flow's defaults. A trial ECO that routed again the nets of C31's
+  violations left 99 and was not kept.
+- Cluster crossings: reg_rst_n still reaches the register port, and rst_n
+  the clock-gate enables, in the netlist's structure with test_mode held at
+  0, because synthesis builds each reset synchronizer's bypass multiplexer
+  as an OA222 with a redundant term that keeps the pin connected; sign-off's
+  crossings check follows the case analysis through gates and does not read
+  the false paths that the functional constraints now give reg_rst_n as
+  they give rst_n. The cure is a bypass that synthesis cannot rebuild, an
+  RTL change after the freeze that has not been made.
+- Cluster clocks: 11 clock pins of the reg_clk tree in the north strip
+  over the 60 ps slew limit at TT (75.8 ps, C32; C24t 16 pins, 76.8 ps); the
+  tree builder reports that tree's first net as long and slow.
+- Cluster sign-off: no whole run of C32 is on record. Two beside the tile's
+  run did not finish for memory; C32's checks then ran in three
+  parts, leaving gatesim, power, ir, bench, coverage and mutants out. gatesim,
+  power and ir last passed on C28's routed netlist (211.8 mW, 0.99% and
+  1.24% drop), bench, coverage and mutants in C24t's whole run and in CI on
+  this RTL. The cluster's rows of `runs/signoff.csv` are C24t's.
+- Flat timing (own check) reads hold -3.1 ps at FF on the receive queues'
+  entries of T28 with C32, where the cluster's own timing and sign-off read
+  hold met (+6.3 ps in sign-off); the setup margin across the tile boundary
+  fell from +38.2 ps (T27 with C30) to +0.7 ps, since C32's clock tree was
+  balanced against the tile's clock-tree views.
 - Tile flow's reading: the flow's extraction reads -20.3 ps on the result
-  ports of T27, which sign-off passes; `tile_flow_slack` lists it for the
-  routed-slack check. The grid note has not run on T27.
+  ports of T27 and T28, which sign-off passes; `tile_flow:slack:setup/func/SS`
+  lists it for the routed-slack check. The grid note has not run on T27 or
+  T28.
 - Cluster placement spreads by about 130 ps between small changes (C18 +9.2
   ps, C19 -126.7 ps, C21 -5.6 ps, C23 -19.2 ps), so single runs do not judge
   a change.
@@ -202,13 +229,11 @@ Every miss stands in `signoff/pending` with its figure. In short:
   not allow; synthesis and Verilator accept it. It stays under the freeze
   until a change has its reason.
 - CI: coverage runs after the layout and function branches, and CI's last
-  run took 6,133 s against the aim of 30 minutes; the tile's repair on its
-  routes now adds some minutes to the tile branch. The local run of `make
-  ci-coverage` took 4,262 s for the cluster and 1,933 s for the tile, beside
-  other runs. Some bench files take up to 15 GB each in the
-  compiler, so a memory governor (`scripts/compile_governor.sh`) pauses the
-  newest compiler job of the coverage builds while less than 14 GB is
-  available.
+  run took 6,490 s against the aim of 30 minutes. Some bench files take up
+  to 15 GB each in the compiler, so a memory governor
+  (`scripts/compile_governor.sh`) pauses the newest compiler job of the
+  coverage builds while less than 14 GB is available. The same sizes keep
+  a whole cluster sign-off run from sharing the machine with the tile's.
 
 The tool notes, versions and the tool that runs each step are in
 `tools/README.rst`.
