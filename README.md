@@ -57,7 +57,7 @@ names the sign-off command.
 | SLVT share | at most 28% of cells | 19.2% of all placed cells, the eight tile copies included (own check, 111,345 of 580,123); tile 19.0% (T28); the cluster's own routed netlist 26.0% of 111,800 cells, 21,653 of them hold buffers | T28 with C32 |
 | Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | grid note: worst 2.64% (16.7 mV, VSS, u_tile_1) at 408.6 mW, no rail of the 8 placements over 3% (T23 with C23); sign-off ir: cluster 0.99% on VDD and 1.24% on VSS at its peak run (C28; C23: 1.02% and 1.24%), tile passed (T27) | own grid note on T23 with C23, C28, T27 |
 | MBIST and scan shift on the final netlist | pass | gatesim passed on the routed netlist at both levels: the tile's on T28 in its whole run, 12 cluster tests (MBIST among them) on C28's routed netlist, from three random starts and all ones; not run on C32; scan shift passed through all 4 tile chains (8,345 flops) and all 40 cluster chains (74,468 flops) of T28 with C32 (own check) | T28, C28, C32 |
-| Equivalence of the routed netlist with the RTL | proved in CI | eqcheck proved T28's routed netlist in 222 s and CI's cluster layout in 28 s against the RTL of 0007183 (`make tile-equivalence`, `make cluster-equivalence`, as CI runs them, local run); rtl and equiv passed in sign-off on T28 and on C32 | T28, C32 |
+| Equivalence of the routed netlist with the RTL | proved in CI | the equivalence checker proved T28's routed netlist in 222 s and CI's cluster layout in 28 s against the RTL of 0007183 (`make tile-equivalence`, `make cluster-equivalence`, as CI runs them, local run); rtl and equiv passed in sign-off on T28 and on C32 | T28, C32 |
 | Hand-off views (GDS, LEF, Liberty, SPEF, netlist) | built by make | tile: all by `make tile-final tile-gds tile-abstract`; cluster: GDS, netlist and SPEF of a routed layout without violation | T28, C32 |
 
 ## Sign-off
