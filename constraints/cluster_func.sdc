@@ -75,13 +75,6 @@ set_false_path -from [get_ports rst_n] -to [get_pins u_tile_*/rst_n]
 set_false_path -from [get_ports rst_n] -to [get_cells -filter "full_name !~ u_core_reset.meta_q*" [all_registers]]
 set_false_path -from [get_ports rst_n] -to [get_pins *u_icg/ENA]
 
-# The register synchronizer's bypass is built the same way. With test_mode
-# at 0, its reset output is reset_q and its port enable sync_q & reset_q, so
-# reg_rst_n reaches only u_register_reset.meta_q. Its paths through the
-# bypass to the register port's clear and enables, which load every other
-# register of the register clock, are false.
-set_false_path -from [get_ports reg_rst_n] -to [get_cells -filter "full_name !~ u_register_reset.meta_q*" [all_registers]]
-
 # clock crossings
 # clk and reg_clk are asynchronous. The register port passes a request level
 # and the core an acknowledge level through two-flop synchronizers, and the
