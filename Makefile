@@ -126,7 +126,9 @@ $(TILE_BUILD)/tile.gds: $(TILE_BUILD)/9_final.odb flow/tile/gds.py
 # Abstract of the routed tile for the cluster: LEF and one timing view a
 # corner, each in a session of its own. TILE_ABSTRACT_SOURCE=7_cts takes it
 # from the tile with its clock tree instead, for a cluster run before the
-# tile routes; its clock latency is then an estimate.
+# tile routes. Its arcs are then estimates: on T28 its clock latency was
+# within 7 ps of the routed tile's, but its inputs' setup and hold differed
+# by up to 71 ps and its outputs' delays by up to 100 ps (record C33).
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
 TILE_ABSTRACT_SOURCE ?= 9_final
 TILE_CORNERS := slow typical fast
@@ -188,16 +190,14 @@ signoff-levels: tile-gds tile-abstract cluster-gds
 	  test $$failed -eq 0
 
 # Continuous integration: the function checks of both levels run beside the
-# layout of both levels through detailed routing. Once the tile has its clock
-# tree, the tile routes on its CPUs while the cluster runs on its own, from
-# the tile's clock-tree abstract; make signoff takes the routed tile's. Each
-# branch then runs its early sign-off, floorplan check and equivalence
-# proof, and the routed slack and router violations of both levels are held
-# against the pending list.
+# layout of both levels through detailed routing. The tile is laid out
+# first; the cluster then runs with the flow's own settings on the routed
+# tile's views, as make signoff reads it, while the tile's branch runs its
+# early sign-off, floorplan check and equivalence proof. The cluster's
+# branch runs the same three, and the routed slack and router violations of
+# both levels are held against the pending list.
 CI_CORES ?= 6
 CI_FUNCTION_CPUS ?= 8-14
-CI_ROUTE_MINUTES ?= 12
-CI_ROUTE_CALLS ?= 1
 
 # Coverage runs once both branches have ended, on every CPU: its two
 # instrumented builds of a bench compile side by side, and some of their
@@ -237,26 +237,23 @@ ci-coverage:
 	  touch build/signoff/coverage.stop; wait; cat build/signoff/coverage_governor.log; exit $$status
 
 ci-layout:
-	@$(MAKE) --no-print-directory tile-cts
-	@$(MAKE) --no-print-directory tile-abstract TILE_ABSTRACT_SOURCE=7_cts $(CI_TILE_HELD)
+	@$(MAKE) --no-print-directory tile-final tile-abstract
 	@$(MAKE) --no-print-directory ci-tile > build/ci-tile.log 2>&1 & tile_job=$$!; \
-	  $(MAKE) --no-print-directory ci-cluster TILE_ABSTRACT_SOURCE=7_cts CLUSTER_ROUTE_MINUTES=$(CI_ROUTE_MINUTES) \
-	    CLUSTER_ROUTE_CALLS=$(CI_ROUTE_CALLS) $(CI_TILE_HELD) \
-	    > build/ci-cluster.log 2>&1; cluster_status=$$?; \
+	  $(MAKE) --no-print-directory ci-cluster > build/ci-cluster.log 2>&1; cluster_status=$$?; \
 	  wait $$tile_job; tile_status=$$?; \
 	  cat build/ci-tile.log build/ci-cluster.log; \
 	  echo "ci-layout: tile exit $$tile_status, cluster exit $$cluster_status"; \
 	  test $$tile_status -eq 0 && test $$cluster_status -eq 0
-	@$(MAKE) --no-print-directory route-check ROUTE_CHECK_CLUSTER=cluster_ci
+	@$(MAKE) --no-print-directory route-check
 
 ci-tile:
-	@$(MAKE) --no-print-directory tile-final tile-early tile-check
+	@$(MAKE) --no-print-directory tile-early tile-check
 	@$(MAKE) --no-print-directory tile-equivalence EQUIVALENCE_CPUS=$(firstword $(subst -, ,$(TILE_CPUS)))
 
-# Make does not hand -o down, so each call names the tile's clock-tree stage
-# as old again; the cluster then never touches the tile's stages, which the
-# tile's branch is building at the same time.
-CI_TILE_HELD := -o $(TILE_BUILD)/7_cts.odb
+# Make does not hand -o down, so each call names the routed tile as old
+# again; the cluster's branch then never touches the tile's stages, which
+# the tile's branch reads at the same time.
+CI_TILE_HELD := -o $(TILE_BUILD)/9_final.odb
 
 ci-cluster:
 	@$(MAKE) --no-print-directory cluster-final cluster-early cluster-check cluster-check-bad $(CI_TILE_HELD)

@@ -35,7 +35,7 @@ CLUSTER_PNR = taskset -c $(CLUSTER_CPUS) env BUILD=$(CLUSTER_BUILD) NETLIST=$(CL
   ROUTE_MINUTES=$(CLUSTER_ROUTE_MINUTES) ROUTE_CALLS=$(CLUSTER_ROUTE_CALLS) $(PNR)
 
 # Wall time of the cluster's detailed route, which cannot close while the
-# placement overflows; CI gives it less
+# placement overflows
 CLUSTER_ROUTE_MINUTES ?= 30
 
 # Calls of the detailed router at most, each with that wall time: the later

@@ -166,14 +166,9 @@ CLUSTER_SUMMARY ?= $(CLUSTER_BUILD)/9_final.summary
 TILE_DRC_REPORT ?= $(TILE_BUILD)/9_final.drc.rpt
 CLUSTER_DRC_REPORT ?= $(CLUSTER_BUILD)/9_final.drc.rpt
 
-# CI's cluster is routed by one short call on the tile's clock-tree views, so
-# its misses are listed under rows of their own name.
-ROUTE_CHECK_CLUSTER ?= cluster
-
 route-check:
-	@python3 scripts/signoff/route_check.py --level tile=$(TILE_SUMMARY) \
-	  --level $(ROUTE_CHECK_CLUSTER)=$(CLUSTER_SUMMARY) --drc-report tile=$(TILE_DRC_REPORT) \
-	  --drc-report $(ROUTE_CHECK_CLUSTER)=$(CLUSTER_DRC_REPORT) --pending signoff/pending
+	@python3 scripts/signoff/route_check.py --level tile=$(TILE_SUMMARY) --level cluster=$(CLUSTER_SUMMARY) \
+	  --drc-report tile=$(TILE_DRC_REPORT) --drc-report cluster=$(CLUSTER_DRC_REPORT) --pending signoff/pending
 
 route-check-bad:
 	@status=0; cases=tests/cases; \
