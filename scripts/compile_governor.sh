@@ -12,7 +12,7 @@
 #
 # usage: compile_governor.sh DIR STOP [LOW_GB HIGH_GB]
 set -u
-dir=$(cd "$1" && pwd -P)
+dir=$(cd "$1" && pwd -P) || { echo "compile_governor.sh: no folder $1" >&2; exit 1; }
 stop=$2
 low=${3:-14}
 high=${4:-20}
