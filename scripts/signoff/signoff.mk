@@ -170,16 +170,20 @@ route-check:
 	@python3 scripts/signoff/route_check.py --level tile=$(TILE_SUMMARY) --level cluster=$(CLUSTER_SUMMARY) \
 	  --drc-report tile=$(TILE_DRC_REPORT) --drc-report cluster=$(CLUSTER_DRC_REPORT) --pending signoff/pending
 
+# Planted inputs of the routed check. The last is C32's routed reading from
+# its record (setup -54.8 ps at SS on 342 ends, TNS -8.6 ns, hold, shift mode
+# and routing met, written as zero) against the project's own pending list.
 route-check-bad:
 	@status=0; cases=tests/cases; \
-	  for run in "tile=$$cases/route_check_bad.summary:route_check_bad:unlisted misses" \
-	      "tile=$$cases/route_check_misses_tile.summary cluster=$$cases/route_check_misses_cluster.summary:route_check_old_rows:misses under rows that name only the check" \
-	      "tile=$$cases/route_check_misses_tile.summary cluster=$$cases/route_check_misses_cluster.summary:route_check_item_rows:misses beside rows for other items" \
-	      "cluster=$$cases/route_check_worse_cluster.summary:route_check_item_rows:a setup miss worse than its row" \
-	      "tile=$$cases/route_check_after_fill.summary:route_check_item_rows:violations of the router's check after fill"; do \
+	  for run in "tile=$$cases/route_check_bad.summary:$$cases/route_check_bad.pending:unlisted misses" \
+	      "tile=$$cases/route_check_misses_tile.summary cluster=$$cases/route_check_misses_cluster.summary:$$cases/route_check_old_rows.pending:misses under rows that name only the check" \
+	      "tile=$$cases/route_check_misses_tile.summary cluster=$$cases/route_check_misses_cluster.summary:$$cases/route_check_item_rows.pending:misses beside rows for other items" \
+	      "cluster=$$cases/route_check_worse_cluster.summary:$$cases/route_check_item_rows.pending:a setup miss worse than its row" \
+	      "tile=$$cases/route_check_after_fill.summary:$$cases/route_check_item_rows.pending:violations of the router's check after fill" \
+	      "cluster=$$cases/route_check_c32_cluster.summary:signoff/pending:C32's setup at SS against the pending list"; do \
 	    levels=$${run%%:*}; rest=$${run#*:}; rows=$${rest%%:*}; what=$${rest#*:}; \
 	    if python3 scripts/signoff/route_check.py $$(for level in $$levels; do echo --level $$level; done) \
-	        --pending $$cases/$$rows.pending > /dev/null; then \
+	        --pending $$rows > /dev/null; then \
 	      echo "route_check passed $$what"; status=1; \
 	    else echo "route_check failed on $$what, as it must"; fi; \
 	  done; exit $$status
