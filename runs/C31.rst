@@ -33,12 +33,13 @@ Runs
   call closed in 340 s, the ECO stage took 511 hold buffers off paths that
   miss setup in two rounds and repaired setup on the routes, and the router
   check after fill found no violation. Read with T28's routed views in
-  place of the clock-tree views, which differ by about 2 ps in their
-  tables, the flow's figures are unchanged: -54.8 ps at SS on 342 ends
+  place of the clock-tree views, the flow's figures are unchanged: -54.8
+  ps at SS on 342 ends
   (TNS -8.6 ns), the worst from west_tx_ready into the west transmit
   queue's entries, with hold and shift mode met. The two abstracts' LEF
   files are the same. A second run of the same steps from synthesis gave
-  the same figures to the tenth of a picosecond.
+  the same figures to the tenth of a picosecond. The two views' clock
+  latency agrees within 7 ps, but their data arcs do not (record C33).
 
 .. list-table::
    :header-rows: 1

@@ -420,6 +420,17 @@ Tile
      - 
      - 0 after fill
      - 180.0 x 78.84, 54,214 cells, 19.0% SLVT
+   * - T29
+     - T28's flow from synthesis at 5b06d45, as CI lays it out; the same
+       figures as T28; whole sign-off run: SIGNOFF PASS, setup +8.5 ps,
+       hold +5.3 ps (record C33)
+     - routed, ECO, abstract, GDS
+     - -20.3 routed (result ports)
+     - -1.92
+     - +6.2 (shift +6.2)
+     - 
+     - 0 after fill
+     - 180.0 x 78.84, 54,214 cells, 19.0% SLVT
 
 Cluster
 -------
@@ -923,6 +934,29 @@ parasitics.
      - none
      - 0 after fill
      - 
+   * - C33a
+     - T28's clock-tree views
+     - trial: CI's settings of C32 (one router call of 12 minutes) with the
+       functional constraints of 5b352f5 (record C33)
+     - -156.8 routed
+     - 
+     - 
+     - 
+     - 
+     - 927 after one call
+     - 
+   * - C33
+     - T29's routed views
+     - the flow of 5b06d45 from synthesis with its own settings, as CI lays
+       it out: the functional constraints of C30 again (5b352f5); the same
+       figures as C30 (record C33)
+     - -25.8 routed (-367.3); -24.6 in sign-off
+     - -1.8
+     - 111,364, 26.6% routed
+     - met (sign-off: +6.8)
+     - none
+     - 0 after fill
+     - 
 
 Records
 -------
@@ -997,3 +1031,6 @@ Records
    * - ``C31.rst``
      - T28, C31 and C32: reg_rst_n's bypass cut, checks that judge their
        figures, and the sign-off of C32
+   * - ``C33.rst``
+     - T29 and C33: the cluster on the routed tile's views again, the causes
+       of C31's and C32's losses, and the sign-off of C33
