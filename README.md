@@ -9,103 +9,104 @@ between the tiles, two neighbor links, an observe unit that accumulates
 per-vector detect masks for fault simulation, memory BIST and a register port
 on its own clock.
 
-![Cluster of run C32, routed, drawn by flow/cluster/picture.tcl: eight tiles in two rows, the two SRAM rows and the 55 um band of the spine between them, and the M7 wires that reach the spine centre from the south and north ports](doc/cluster_routed.png)
+![Cluster of run C33, routed, drawn by flow/cluster/picture.tcl: eight tiles in two rows, the two SRAM rows and the 55 um band of the spine between them, and the M7 wires that reach the spine centre from the south and north ports](doc/cluster_routed.png)
 
 The routed tile of run T27 is in `doc/tile_routed.png`, drawn by
 `flow/tile/picture.tcl`.
 
 The tile is **signed off**: the whole sign-off run of T27 (the tile flow of
 b3769e2) ends in SIGNOFF PASS, 27 checks, with setup +8.5 ps at SS and hold
-+5.3 ps at FF. T28, the same flow rebuilt from synthesis at 6963034, has
-T27's figures, and its whole sign-off run ends in SIGNOFF PASS too. The
-cluster is **not signed off**. Its newest layout, C32, routes clean;
-sign-off's timing checks read setup -50.2 ps at SS on 381 ends, the worst from west_tx_ready into the west transmit queue, with
-TT, shift mode and hold met (+6.3 ps at FF).
-The crossings check still fails on the raw resets, which reach the register
-port and the clock-gate enables through the synthesized test-mode bypass of
-their synchronizers (listed). The last whole sign-off run of the cluster is
-C24t's, on the RTL before the registered vector beats. RTL freeze is declared
-from 63b512d (see the specification, "RTL freeze"); 0007183 names its reason.
++5.3 ps at FF. T28 and T29, the same flow rebuilt from synthesis at 6963034
+and at 5b06d45, have T27's figures, and their whole sign-off runs end in
+SIGNOFF PASS too. The cluster is **not signed off**. Its newest layout, C33,
+routes clean; sign-off's timing checks read setup -24.6 ps at SS on 217
+ends, every one from east_tx_ready or west_tx_ready into the transmit
+queues, with TT, shift mode and hold met (+6.8 ps at FF). The electrical
+check fails on two pins of the test_mode buffer tree (slew 435.3 ps against
+320 ps at SS), and the crossings check on the raw resets, which reach the
+register port and the clock-gate enables through the synthesized test-mode
+bypass of their synchronizers. Both are listed. The last whole sign-off
+run of the cluster is C24t's, on the RTL before the registered vector
+beats. RTL freeze is declared from 63b512d (see the specification,
+"RTL freeze"); 0007183 names its reason.
 
 ## Targets and results
 
 Figures name their run; `runs/README.rst` lists every run with its commit,
-and each record gives the reports' lines. The tile of this page is T27,
-built by the tile flow of b3769e2, and T28 is its rebuild by the flow of
-6963034 with the same figures. The cluster of this page is C32: the RTL of
-0007183 with the constraints of bf3106d, laid out from synthesis by the
-cluster flow of 6963034 as CI runs it, on T28's clock-tree views with one
-router call (`make cluster-final cluster-gds TILE_ABSTRACT_SOURCE=7_cts
-CLUSTER_ROUTE_CALLS=1 CLUSTER_ROUTE_MINUTES=12`), and read in sign-off with
-T28's routed views, copied over the clock-tree views in its tile folder,
-and T28's GDS. The same flow with its defaults, on the routed
-views with three router calls, gave C31, whose route kept 47 violations at
-the spine centre. Layout figures are the flow's own extraction unless a row
-names the sign-off command.
+and each record gives the reports' lines. The tile of this page is T29,
+built from synthesis by the tile flow of 5b06d45; T27 (the flow of b3769e2)
+and T28 (6963034) are earlier builds of the same flow with the same
+figures. The cluster of this page is C33: the RTL of 0007183 with the constraints of
+5b352f5, laid out from synthesis by the cluster flow of 5b06d45 on T29's
+routed views with the flow's own settings (`make cluster-final
+cluster-gds`, as CI runs it), and read in sign-off with T29's views and
+GDS. Its figures are those of C30 (record C33). Layout figures are the
+flow's own extraction unless a row names the sign-off command.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 0.952 ns, setup and hold met at SS and FF in both modes | tile in sign-off: met, setup +8.5 ps at SS, hold +5.3 ps at FF, both modes (T27, and T28 with the same figures); cluster in sign-off: setup -50.2 ps at SS on 381 of 21,536 ends (TNS -8.5 ns, the worst from west_tx_ready into the west transmit queue), TT and shift mode met, hold +6.3 ps at FF, the tiles' minimum period met (C32; C30 -24.6 ps, C24t -212.8 ps); the cluster flow reads -54.8 ps at SS on 342 ends with hold met (C31, the default flow: -136.2 ps) | T27, T28, C32 |
+| Core clock at SS 0.63 V 100 C | 0.952 ns, setup and hold met at SS and FF in both modes | tile in sign-off: met, setup +8.5 ps at SS, hold +5.3 ps at FF, both modes (T27; T28 and T29 with the same figures); cluster in sign-off: setup -24.6 ps at SS on 217 of 21,535 ends (TNS -1.9 ns, all from east_tx_ready or west_tx_ready into the transmit queues), TT and shift mode met, hold +6.8 ps at FF, the tiles' minimum period met (C33); the cluster flow reads -25.8 ps at SS on 204 ends with hold met (C33) | T27, T29, C33 |
 | Placed timing, both levels | no worse than -48 ps at SS | tile +1.8 ps; cluster -7.0 ps (C24), -19.2 ps (C23), with a spread of about 130 ps between small changes (C19) | T22, C24 |
 | Lane issue share on the bench workload | at least 85% | 87.83% | bench `+test=throughput` in the local run of CI's function checks on 0007183, and in C24t's whole run (af04b3c) |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 20 of 20 (mutants passed in T27's whole run); cluster 27 of 30 and 19 of 20 on the RTL of 0007183 (28 of 30 before; mutants also passed in C24t's whole run) | local run of CI's function checks on 0007183, T27, C24t |
-| Coverage | 90% of lines and branches | cluster 99.75% of lines (791 of 793), 98.61% of branches (284 of 288) on the RTL of 0007183 (99.5% and 98.3% by the design's own bench alone), and coverage passed in C24t's whole run on the frozen RTL; tile 100% and 100% | `signoff run --only coverage` on 0007183 (as CI runs it), C24t, T27 |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 20 of 20 (mutants passed in T27's and T29's whole runs); cluster 27 of 30 and 19 of 20 on the RTL of 0007183 (28 of 30 before; mutants also passed in C24t's whole run) | local run of CI's function checks on 0007183, T27, T29, C24t |
+| Coverage | 90% of lines and branches | cluster 99.75% of lines (791 of 793), 98.61% of branches (284 of 288) on the RTL of 0007183 (99.5% and 98.3% by the design's own bench alone), and coverage passed in C24t's whole run on the frozen RTL; tile 100% and 100% | `signoff run --only coverage` on 0007183 (as CI runs it), C24t, T27, T29 |
 | Tile outline | about 2.5:1 at 64% | 180.0 x 85.32 um (2.11:1) at 51.7% placed; from 57% up an earlier tile did not route | T22, record T20 |
-| Channels between tiles | at most 12 um | 2.4 um, column pitch 182.4 um = 19 M7 strap pitches | C24 |
-| Tile routing | routed, no violation | 0 router violations; sign-off routing, lvs and drc passed (T26e: one drc fault where the router's M1 met a cell pin, gone with the route from M2 up) | T27 |
-| Cluster routing | routed, no violation | 0 router violations after one router call, the ECO stage and fill (C32); the default flow's three calls left 47 at the spine centre (C31), as C26 (88) and the trial C29 (56) did, where C27, C28 and C30 closed; sign-off lvs and macros passed on C32, and its routing and drc checks had not finished when these figures were taken (C24t: routing and drc passed) | C32, C31 |
-| SLVT share | at most 28% of cells | 19.2% of all placed cells, the eight tile copies included (own check, 111,345 of 580,123); tile 19.0% (T28); the cluster's own routed netlist 26.0% of 111,800 cells, 21,653 of them hold buffers | T28 with C32 |
-| Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | grid note: worst 2.64% (16.7 mV, VSS, u_tile_1) at 408.6 mW, no rail of the 8 placements over 3% (T23 with C23); sign-off ir: cluster 0.99% on VDD and 1.24% on VSS at its peak run (C28; C23: 1.02% and 1.24%), tile passed (T27) | own grid note on T23 with C23, C28, T27 |
-| MBIST and scan shift on the final netlist | pass | gatesim passed on the routed netlist at both levels: the tile's on T28 in its whole run, 12 cluster tests (MBIST among them) on C28's routed netlist, from three random starts and all ones; not run on C32; scan shift passed through all 4 tile chains (8,345 flops) and all 40 cluster chains (74,468 flops) of T28 with C32 (own check) | T28, C28, C32 |
-| Equivalence of the routed netlist with the RTL | proved in CI | the equivalence checker proved T28's routed netlist in 222 s and CI's cluster layout in 28 s against the RTL of 0007183 (`make tile-equivalence`, `make cluster-equivalence`, as CI runs them, local run); rtl and equiv passed in sign-off on T28 and on C32 | T28, C32 |
-| Hand-off views (GDS, LEF, Liberty, SPEF, netlist) | built by make | tile: all by `make tile-final tile-gds tile-abstract`; cluster: GDS, netlist and SPEF of a routed layout without violation | T28, C32 |
+| Channels between tiles | at most 12 um | 2.4 um, column pitch 182.4 um = 19 M7 strap pitches | C24, C33 |
+| Tile routing | routed, no violation | 0 router violations; sign-off routing, lvs and drc passed (T27, and T29's whole run; T26e: one drc fault where the router's M1 met a cell pin, gone with the route from M2 up) | T27, T29 |
+| Cluster routing | routed, no violation | 0 router violations after the flow's own router calls, the ECO stage and fill (C33); sign-off lvs and macros passed on C33; its routing and drc checks had not finished when these figures were taken | C33 |
+| SLVT share | at most 28% of cells | 19.3% of all placed cells, the eight tile copies included (own check, 111,821 of 579,687); tile 19.0% (T29); the cluster's own routed netlist 26.6% of 111,364 cells, 20,494 of them hold buffers | T29 with C33 |
+| Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | grid note: worst 2.64% (16.7 mV, VSS, u_tile_1) at 408.6 mW, no rail of the 8 placements over 3% (T23 with C23); sign-off ir: cluster 0.99% on VDD and 1.24% on VSS at its peak run (C28; C23: 1.02% and 1.24%), tile passed (T29) | own grid note on T23 with C23, C28, T27 |
+| MBIST and scan shift on the final netlist | pass | gatesim passed on the tile's routed netlist in T29's whole run; the cluster's 12 tests (MBIST among them) passed gatesim on C28's routed netlist, from three random starts and all ones, and gatesim did not run on C33; scan shift passed through all 4 tile chains (8,345 flops) and all 40 cluster chains (74,468 flops) of T29 with C33 (own check) | T29, C28, C33 |
+| Equivalence of the routed netlist with the RTL | proved in CI | the equivalence checker proved T29's routed netlist in 193 s and C33's in 27 s against the RTL of 0007183 (`make tile-equivalence`, `make cluster-equivalence`, in the local run of CI's layout steps on 5b06d45); rtl and equiv passed in sign-off on C33 and on T29 | T29, C33 |
+| Hand-off views (GDS, LEF, Liberty, SPEF, netlist) | built by make | tile: all by `make tile-final tile-gds tile-abstract`; cluster: GDS, netlist and SPEF of a routed layout without violation | T29, C33 |
 
 ## Sign-off
 
 The sign-off command ran in full on the tile: T27 with `--record` passed,
-and so did T28, its rebuild, with the same figures (configuration of
-7e4515e). On C32 it ran in three parts of its own, each with `--only`, from
-a worktree of e1c4334: the timing checks, the layout and logic checks, and
-levels. Two whole runs of C32 beside the tile's run did not finish (one
-ended by the kernel for memory, one stopped after its bench build passed the
-command's hour) and are not on record. gatesim, power, ir and the
-function checks (bench, coverage, mutants, which read the RTL alone) did not
-run on C32. The cluster's rows of `runs/signoff.csv` still come from C24t's
-whole run. Excerpts are in `runs/signoff/`.
+and so did T28 (configuration of 7e4515e) and T29, the tile of C33, with
+28 checks, the record check among them (configuration of 5b06d45). On C33
+it ran in parts of its own, each with `--only` and its own out folder, from a
+worktree of 5b06d45 with that commit's pending list: the timing checks, the
+routing and drc checks, the other layout and logic checks, and levels.
+The routing and drc checks had not finished when this page was written,
+and are not on record. gatesim, power, ir and the function checks (bench,
+coverage, mutants, which read the RTL alone) did not run on C33: a run of
+gatesim, power and ir beside the routing check was stopped by hand when its
+two bench builds left less than 1 GB of memory free. The
+cluster's rows of `runs/signoff.csv` still come from C24t's whole run.
+Excerpts are in `runs/signoff/`.
 
 | Level and run | Verdict | Passed | Open (listed) | Failed |
 |---|---|---|---|---|
-| tile, T28 | SIGNOFF PASS | all 27 checks that apply: lock, rebuilt, placement, size, design, structure, grid, lvs, equiv, crossings, rtl, electrical, parasitics, corners, slack (+8.5 ps setup, +5.3 ps hold), bench (15 of 15), power (5.27 mW), routing, coverage, ir, drc, gatesim, mutants, exceptions, constrained, clocks, sdc | none | none |
-| tile, T27 | SIGNOFF PASS | the same 27 checks, with the same figures | none | none |
-| cluster, C32, in three parts | not signed off | lock, rebuilt, size, design, structure, equiv, rtl, placement, grid, lvs, macros, electrical, parasitics, corners, constrained, exceptions, sdc, levels; slack 35 of 36 items (TT and shift setup, hold +6.3 ps at FF) | slack: setup -50.2 ps at SS on 381 of 21,536 ends (TNS -8.5 ns), the worst from west_tx_ready into the west transmit queue; crossings: reset/rst_n, the raw resets through the synthesized bypass of their synchronizers; clocks: 11 reg_clk pins over the 60 ps slew limit at TT, at most 75.8 ps | none; routing and drc had not finished; gatesim, power, ir, bench, coverage, mutants not run |
+| tile, T29 | SIGNOFF PASS | all 28 checks that apply: lock, rebuilt, placement, size, design, structure, grid, lvs, equiv, crossings, rtl, electrical, parasitics, corners, slack (+8.5 ps setup, +5.3 ps hold), bench (15 of 15), power (5.27 mW), routing, coverage, ir, drc, gatesim, mutants, exceptions, constrained, clocks, sdc, record | none | none |
+| tile, T27 and T28 | SIGNOFF PASS | the same checks but record, with the same figures | none | none |
+| cluster, C33, in parts | not signed off | lock, rebuilt, size, design, structure, equiv, rtl, placement, grid, macros, lvs, parasitics, corners, constrained, exceptions, sdc, levels; slack 35 of 36 items (TT and shift setup, hold +6.8 ps at FF); clocks in all its items | slack: setup -24.6 ps at SS on 217 of 21,535 ends (TNS -1.9 ns), all from east_tx_ready or west_tx_ready into the transmit queues; crossings: reset/rst_n, the raw resets through the synthesized bypass of their synchronizers | electrical: 2 pins of the test_mode buffer tree at 435.3 ps against the 320 ps slew limit at SS, unlisted in the run's pending list and listed since; clocks: only its two reg_clk slew rows, under which nothing failed, removed since; routing and drc had not finished; gatesim, power, ir, bench, coverage, mutants not run |
 | cluster, C24t, whole run | SIGNOFF FAIL | 24: lock, rebuilt, size, structure, design, equiv, rtl, bench, placement, coverage, mutants, lvs, drc (517 of 2,584 windows), electrical, parasitics, corners, grid, constrained, exceptions, sdc, macros, routing, levels, goals | slack (setup -212.8 ps at SS), clocks (16 reg_clk pins over the 60 ps slew limit at TT), crossings | gatesim, power, ir: errors, their builds not finished within the hour |
 | cluster, C28's routed netlist | gatesim, power and ir pass | gatesim (12 tests on the synthesized and on the routed netlist, three random starts and all ones each), power (211.8 mW at TT on the peak run), ir (0.99% on VDD, 1.24% on VSS, against 1.6%) | | |
 
-The project's own checks of `make signoff` (`scripts/signoff/`), on T28
-with C32: the SLVT share reads 19.2% (pass); scan shift through all 4 tile
+The project's own checks of `make signoff` (`scripts/signoff/`), on T29
+with C33: the SLVT share reads 19.3% (pass); scan shift through all 4 tile
 chains and all 40 cluster chains (74,468 flops) and the four-state reset
-pass; flat timing fails with setup -35.3 ps at SS in the functional mode and
-hold -3.1 ps at FF on the receive queues' entries (TNS -33.5 ps), with
-+0.7 ps setup and +20.6 ps hold across the tile boundary; shift mode passes.
-The grid note (2.64% at worst, 16.7 mV on VSS at u_tile_1, at 1.25 times the
-peak run's 326.9 mW) last ran on T23 with C23. `route-check-bad` fails on
-each of its five planted inputs, among them a summary whose misses lie
-under rows that name only the check and a tile with 12 violations after
-fill, which the check of 6ba06b3 passed; the other planted faults of `make
+pass; flat timing fails on setup only, -48.5 ps at SS in the functional
+mode (TNS -9.1 ns), with hold +6.3 ps at FF, shift mode met, and +38.2 ps
+setup and +38.0 ps hold across the tile boundary. The grid note (2.64% at
+worst, 16.7 mV on VSS at u_tile_1, at 1.25 times the peak run's 326.9 mW)
+last ran on T23 with C23. `route-check-bad` fails on each of its six
+planted inputs, among them a routed cluster that reads -54.8 ps at SS, which
+the pending list of this commit refuses; the other planted faults of `make
 signoff-scripts-bad` failed their checks when they last ran, on earlier
-layouts.
+layouts. No ECO or metal-change script falls out of use with C33: it runs
+the flow's own ECO stage, as the layouts before it did.
 
-CI's last run (stop 11, on 6ba06b3) passed in 6,490 s. Since then the
-functional constraints cut reg_rst_n's bypass, the routed check keys each
-miss by its item against its row's figure and reads CI's cluster under rows
-named cluster_ci, and both levels judge the router's check after fill. CI's
-layout steps ran locally on 6963034: the tile flow (T28), CI's cluster twice
-from synthesis with the same figures (-54.8 ps at SS, no violation), the
-early sign-off and floorplan checks of both levels, both equivalence
-proofs and the routed check, all passing. The function checks and coverage
-were not run locally on this commit; the RTL and the bench are those of
-stop 11. The clean-clone run is CI's own.
-
+CI's last recorded run, on 5e1cc9d, passed in 10,486 s; it laid the cluster
+out on the tile's clock-tree views. CI now lays out the tile first and the
+cluster on the routed tile's views with the flow's own settings. CI's
+layout steps ran locally on 5b06d45 (`make ci-layout`): the tile flow
+(T29), the cluster flow (C33), the early sign-off and floorplan checks of
+both levels, both equivalence proofs and the routed check, all passing.
+The function checks and coverage were not run locally on this commit; the
+RTL and the bench are those of CI's last run. The clean-clone run is CI's
+own.
 
 ## Sizing
 
@@ -113,12 +114,12 @@ The sizing parameter `LANES` is 5. At the first synthesis (SS, LVT, flat) four
 lanes gave 8 x 27,800 + 33,500 = 256,000 cells and five lanes
 8 x 32,600 + 35,600 = 296,000, so five is nearest the planned 334,000. With
 the D and T stages and the registered hold, the tile synthesizes to 41,432
-cells (T22, 54,214 routed in T27) and the cluster's own logic to 43,088
-(C31 on the tile's routed views, 43,053 in C32 on its clock-tree views,
-with the SRAM groups' copies of the write words and the registered vector
-beats), 374,544 synthesized cells in all, 12% over the plan. Routing brings
-the cluster's own logic to 111,800 standard cells (taps and fill not
-counted), 21,653 of them hold buffers (C32; C24: 124,717 and 34,195).
+cells (T22, 54,214 routed in T27 and T29) and the cluster's own logic to
+43,088 (C33, with the SRAM groups' copies of the write words and the
+registered vector beats), 374,544 synthesized cells in all, 12% over the
+plan. Routing brings the cluster's own logic to 111,364 standard cells
+(taps and fill not counted), 20,494 of them hold buffers (C33; C24: 124,717
+and 34,195).
 Nothing was padded or cut to reach a count.
 
 ## Building
@@ -144,10 +145,9 @@ netlist, and a check that fails on routed negative slack or router
 violations that `signoff/pending` does not list. Once both branches have
 ended it runs `signoff run --only coverage` at both levels (90% of lines and
 branches), on every CPU, under the memory governor
-`scripts/compile_governor.sh`. In CI the cluster reads the
-tile's clock-tree abstract so that both levels route side by side; `make
-signoff` reads the routed tile's. `build/` holds every result; it is not
-committed.
+`scripts/compile_governor.sh`. CI lays out the tile first and the cluster
+on the routed tile's views with the flow's own settings, as `make signoff`
+reads them. `build/` holds every result; it is not committed.
 
 ## Layout of the repository
 
@@ -161,56 +161,51 @@ committed.
 | `flow/` | layout scripts, one per stage, for the tile and the cluster |
 | `tools/` | tool commands, the synthesis script, tool settings and versions |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `scripts/` | workload generator, floorplan check, and the own sign-off scripts in `scripts/signoff/` |
+| `scripts/` | workload generator, floorplan check, memory governor, the excerpt writer of `runs/signoff/`, and the own sign-off scripts in `scripts/signoff/` |
 | `runs/` | table of runs and their records |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Cluster timing: -50.2 ps at SS in sign-off (C32, 381 ends), the worst
-  from west_tx_ready into the west transmit queue; C30 read -24.6 ps with
-  every failing end from east_tx_ready or west_tx_ready, into transmit
-  queues that sit 250 to 273 um inland behind 100 ps of repeaters. Fencing
-  the transmit queues nearer their ports (C29, a trial) broke the route at
-  the spine centre. The input port paths carry their 45% or 55% budget, and
-  their capturing registers arrive before the port's reference register at
-  SS and after it at FF, so hold bought at FF costs about twice as much at
-  SS; the flow's hold repair reads these paths about 30 ps tighter at FF
-  than sign-off, which the ECO stage takes back where setup misses.
-- Cluster routing: the default flow's three router calls left 47
-  violations at the spine centre in C31 (C26 88, the trial C29 56), where
-  C27 and C32 closed, so closure depends on small changes of placement
-  (`cluster_flow:routing:router`). The layout of this page, C32, comes from
-  CI's settings (the tile's clock-tree views, one router call), not from
-  the flow's defaults. A trial ECO that routed again the nets of C31's
-  violations left 99 and was not kept.
+- Cluster timing: -24.6 ps at SS in sign-off (C33, 217 ends), every
+  failing end from east_tx_ready or west_tx_ready into the transmit
+  queues, which sit 250 to 273 um inland behind about 100 ps of repeaters.
+  Fencing the transmit queues nearer their ports (C29, a trial) broke the
+  route at the spine centre. The input port paths carry their 45% or 55%
+  budget, and their capturing registers arrive before the port's reference
+  register at SS and after it at FF, so hold bought at FF costs about twice
+  as much at SS; the flow's hold repair reads these paths about 30 ps
+  tighter at FF than sign-off, which the ECO stage takes back where setup
+  misses.
+- Cluster electrical: two pins of the test_mode buffer tree read a slew of
+  435.3 ps against 320 ps at SS in both modes, where an HB1xp67 repeater
+  drives 175 um of wire. The case analysis holds test_mode constant, so the
+  flow's own timer reads no slew on that tree and its repair does not see
+  it. The cure, an ECO that sizes up that driver, has not been made.
+- Cluster routing: C33 routes clean with the flow's own settings, but the
+  spine centre has stopped the router after small changes of placement
+  before (88, 56 and 47 violations in three of the eight layouts since
+  C26), so a change that moves the placement can break the route there.
 - Cluster crossings: reg_rst_n still reaches the register port, and rst_n
   the clock-gate enables, in the netlist's structure with test_mode held at
   0, because synthesis builds each reset synchronizer's bypass multiplexer
   as an OA222 with a redundant term that keeps the pin connected; sign-off's
   crossings check follows the case analysis through gates and does not read
-  the false paths that the functional constraints now give reg_rst_n as
-  they give rst_n. The cure is a bypass that synthesis cannot rebuild, an
-  RTL change after the freeze that has not been made.
-- Cluster clocks: 11 clock pins of the reg_clk tree in the north strip
-  over the 60 ps slew limit at TT (75.8 ps, C32; C24t 16 pins, 76.8 ps); the
-  tree builder reports that tree's first net as long and slow.
-- Cluster sign-off: no whole run of C32 is on record. Two beside the tile's
-  run did not finish for memory; C32's checks then ran in three
-  parts, leaving gatesim, power, ir, bench, coverage and mutants out. gatesim,
-  power and ir last passed on C28's routed netlist (211.8 mW, 0.99% and
-  1.24% drop), bench, coverage and mutants in C24t's whole run and in CI on
-  this RTL. The cluster's rows of `runs/signoff.csv` are C24t's.
-- Flat timing (own check) reads hold -3.1 ps at FF on the receive queues'
-  entries of T28 with C32, where the cluster's own timing and sign-off read
-  hold met (+6.3 ps in sign-off); the setup margin across the tile boundary
-  fell from +38.2 ps (T27 with C30) to +0.7 ps, since C32's clock tree was
-  balanced against the tile's clock-tree views.
+  false paths. The cure is a bypass that synthesis cannot rebuild, an RTL
+  change after the freeze that has not been made.
+- Cluster sign-off: no whole run of C33 is on record; its checks ran in
+  parts, leaving gatesim, power, ir, bench, coverage and mutants out.
+  gatesim, power and ir last passed on C28's routed netlist (211.8 mW,
+  0.99% and 1.24% drop), bench, coverage and mutants in C24t's whole run and
+  in CI on this RTL. The cluster's rows of `runs/signoff.csv` are C24t's.
+- Flat timing (own check) misses setup by 48.5 ps at SS on T29 with C33,
+  with hold met (+6.3 ps at FF) and +38.2 ps of setup margin across the
+  tile boundary.
 - Tile flow's reading: the flow's extraction reads -20.3 ps on the result
-  ports of T27 and T28, which sign-off passes; `tile_flow:slack:setup/func/SS`
-  lists it for the routed-slack check. The grid note has not run on T27 or
-  T28.
+  ports of T27, T28 and T29, which sign-off passes;
+  `tile_flow:slack:setup/func/SS` lists it for the routed-slack check. The
+  grid note has not run on T27, T28 or T29.
 - Cluster placement spreads by about 130 ps between small changes (C18 +9.2
   ps, C19 -126.7 ps, C21 -5.6 ps, C23 -19.2 ps), so single runs do not judge
   a change.
@@ -229,11 +224,14 @@ Every miss stands in `signoff/pending` with its figure. In short:
   not allow; synthesis and Verilator accept it. It stays under the freeze
   until a change has its reason.
 - CI: coverage runs after the layout and function branches, and CI's last
-  run took 6,490 s against the aim of 30 minutes. Some bench files take up
-  to 15 GB each in the compiler, so a memory governor
-  (`scripts/compile_governor.sh`) pauses the newest compiler job of the
-  coverage builds while less than 14 GB is available. The same sizes keep
-  a whole cluster sign-off run from sharing the machine with the tile's.
+  recorded run took 10,486 s against the aim of 30 minutes; the tile now
+  routes before the cluster starts, which lengthens the layout branch.
+  Some bench files take up to 15 GB each in the compiler, so a memory
+  governor (`scripts/compile_governor.sh`) pauses the newest compiler job
+  of the coverage builds while less than 14 GB is available. The same sizes
+  keep a whole cluster sign-off run from sharing the machine with the
+  tile's: the first routing check of C33 beside the tile's run was ended by
+  the kernel for memory at 20 GB and ran again.
 
 The tool notes, versions and the tool that runs each step are in
 `tools/README.rst`.
