@@ -190,4 +190,7 @@ cells); scan shift passes through all 4 tile chains (8,345 flops) and all
 40 cluster chains (74,468 flops); the four-state reset passes; flat timing
 fails on setup only, -48.5 ps at SS in the functional mode (TNS -9.05 ns),
 with hold +6.3 ps at FF and +38.2 ps setup and +38.0 ps hold across the
-tile boundary, T27 with C30's figures. The grid note did not run.
+tile boundary, T27 with C30's figures. The grid note did not run. ``make
+signoff-scripts-bad`` on T29 with C33: each of its seven checks failed on
+its planted faults, the routed check on all six of its planted inputs,
+among them C32's routed reading against the pending list of a3833c3.

@@ -91,11 +91,10 @@ pass; flat timing fails on setup only, -48.5 ps at SS in the functional
 mode (TNS -9.1 ns), with hold +6.3 ps at FF, shift mode met, and +38.2 ps
 setup and +38.0 ps hold across the tile boundary. The grid note (2.64% at
 worst, 16.7 mV on VSS at u_tile_1, at 1.25 times the peak run's 326.9 mW)
-last ran on T23 with C23. `route-check-bad` fails on each of its six
-planted inputs, among them a routed cluster that reads -54.8 ps at SS, which
-the pending list of this commit refuses; the other planted faults of `make
-signoff-scripts-bad` failed their checks when they last ran, on earlier
-layouts. No ECO or metal-change script falls out of use with C33: it runs
+last ran on T23 with C23. `make signoff-scripts-bad` ran on T29 with C33,
+and each of its seven checks failed on its planted faults, the routed
+check among them on a routed cluster that reads -54.8 ps at SS, which the
+pending list of this commit refuses. No ECO or metal-change script falls out of use with C33: it runs
 the flow's own ECO stage, as the layouts before it did.
 
 CI's last recorded run, on 5e1cc9d, passed in 10,486 s; it laid the cluster
