@@ -129,12 +129,16 @@ a worktree of 5b06d45, whose pending list still held C32's rows:
 2. the other layout and logic checks (``--only
    lock,rebuilt,lvs,macros,grid,placement,structure,size,design,equiv,rtl,crossings
    -j 3``, 1,394 s);
-3. routing and drc (``--only routing,drc -j 2``), which had not finished
-   when this record was written;
+3. routing and drc (``--only routing,drc -j 2``): routing passed (6 of 6
+   items, 3,644 s); drc had checked 72 of its 517 windows after 73
+   minutes, about one a minute, so the run was stopped and drc started
+   again alone (``--only drc -j 12``), which had not finished when this
+   record was written;
 4. levels, on T29's whole run (70 s);
-5. gatesim, power and ir (``-j 3``), stopped by hand when its two bench
-   builds (15 and 11.5 GB in the compiler) left less than 1 GB of memory
-   free beside part 3; it is not on record.
+5. gatesim, power and ir (``-j 3``): a first run was stopped by hand when
+   its two bench builds (15 and 11.5 GB in the compiler) left less than 1
+   GB of memory free beside part 3; a second, under a guard that would end
+   it below 3 GB free, had not finished when this record was written.
 
 The first run of parts 2 and 3 together, beside T29's whole run and part
 1, was ended by the kernel's out-of-memory killer at 20 GB, after its
@@ -179,10 +183,17 @@ macros, lvs and placement pass. crossings is open on its listed item::
             fail reset/rst_n: reg_rst_n to u_register_port.ack_q: stage 1 of 2 (u_register_port.ack_q)
             must feed one flip-flop of its own clock and nothing else, ...
 
-The routing and drc checks are not on record (part 3 above).
+Routing::
 
-levels passes on T29's whole run. gatesim, power, ir, bench, coverage and
-mutants did not run on C33.
+    PASS  routing      6 of 6 items passed, 3644 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+That line is from the run of part 3, which has no verdict line since it was
+stopped in its drc check. drc is not on record.
+
+levels passes on T29's whole run. gatesim, power and ir are not on
+record, and bench, coverage and mutants, which read the RTL alone, did not
+run on C33.
 
 Own checks on T29 with C33 (``make slvt-share flat-timing scan-shift
 reset-four-state``): the SLVT share reads 19.3% (111,821 of 579,687 placed
