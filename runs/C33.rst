@@ -132,8 +132,7 @@ a worktree of 5b06d45, whose pending list still held C32's rows:
 3. routing and drc (``--only routing,drc -j 2``): routing passed (6 of 6
    items, 3,644 s); drc had checked 72 of its 517 windows after 73
    minutes, about one a minute, so the run was stopped and drc started
-   again alone (``--only drc -j 12``), which had not finished when this
-   record was written;
+   again alone (``--only drc -j 12``), which passed (3,752 s);
 4. levels, on T29's whole run (70 s);
 5. gatesim, power and ir (``-j 3``): a first run was stopped by hand when
    its two bench builds (15 and 11.5 GB in the compiler) left less than 1
@@ -188,8 +187,13 @@ Routing::
     PASS  routing      6 of 6 items passed, 3644 s
             note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
-That line is from the run of part 3, which has no verdict line since it was
-stopped in its drc check. drc is not on record.
+That line is from the first run of part 3, which has no verdict line since
+it was stopped in its drc check. drc then passed alone, on 517 of the die's
+2,584 windows, as the command draws them::
+
+    PASS  drc          3 of 3 items passed, 3752 s
+            note: the deck ran on 517 of the die's 2584 windows; --seed draws others
+            note: 426017 markers lie in 15 rules that stock blocks break too, and are not judged
 
 levels passes on T29's whole run. gatesim, power and ir are not on
 record, and bench, coverage and mutants, which read the RTL alone, did not

@@ -53,7 +53,7 @@ flow's own extraction unless a row names the sign-off command.
 | Tile outline | about 2.5:1 at 64% | 180.0 x 85.32 um (2.11:1) at 51.7% placed; from 57% up an earlier tile did not route | T22, record T20 |
 | Channels between tiles | at most 12 um | 2.4 um, column pitch 182.4 um = 19 M7 strap pitches | C24, C33 |
 | Tile routing | routed, no violation | 0 router violations; sign-off routing, lvs and drc passed (T27, and T29's whole run; T26e: one drc fault where the router's M1 met a cell pin, gone with the route from M2 up) | T27, T29 |
-| Cluster routing | routed, no violation | 0 router violations after the flow's own router calls, the ECO stage and fill (C33); sign-off routing, lvs and macros passed on C33; its drc check had not finished when these figures were taken | C33 |
+| Cluster routing | routed, no violation | 0 router violations after the flow's own router calls, the ECO stage and fill (C33); sign-off routing, drc (517 of 2,584 windows), lvs and macros passed on C33 | C33 |
 | SLVT share | at most 28% of cells | 19.3% of all placed cells, the eight tile copies included (own check, 111,821 of 579,687); tile 19.0% (T29); the cluster's own routed netlist 26.6% of 111,364 cells, 20,494 of them hold buffers | T29 with C33 |
 | Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | grid note: worst 2.64% (16.7 mV, VSS, u_tile_1) at 408.6 mW, no rail of the 8 placements over 3% (T23 with C23); sign-off ir: cluster 0.99% on VDD and 1.24% on VSS at its peak run (C28; C23: 1.02% and 1.24%), tile passed (T29) | own grid note on T23 with C23, C28, T27 |
 | MBIST and scan shift on the final netlist | pass | gatesim passed on the tile's routed netlist in T29's whole run; the cluster's 12 tests (MBIST among them) passed gatesim on C28's routed netlist, from three random starts and all ones, and gatesim did not run on C33; scan shift passed through all 4 tile chains (8,345 flops) and all 40 cluster chains (74,468 flops) of T29 with C33 (own check) | T29, C28, C33 |
@@ -68,10 +68,10 @@ and so did T28 (configuration of 7e4515e) and T29, the tile of C33, with
 it ran in parts of its own, each with `--only` and its own out folder, from a
 worktree of 5b06d45 with that commit's pending list: the timing checks, the
 routing and drc checks, the other layout and logic checks, and levels.
-Routing passed; the drc check, at about one of its 517 windows a minute,
-had not finished when this page was written, and is not on record. Nor is
-a run of gatesim, power and ir, and the function checks (bench, coverage,
-mutants, which read the RTL alone) did not run on C33 (record C33). The
+Routing and drc passed, drc on 517 of the die's 2,584 windows as the
+command draws them. A run of gatesim, power and ir is not on record, and
+the function checks (bench, coverage, mutants, which read the RTL alone)
+did not run on C33 (record C33). The
 cluster's rows of `runs/signoff.csv` still come from C24t's whole run.
 Excerpts are in `runs/signoff/`.
 
@@ -79,7 +79,7 @@ Excerpts are in `runs/signoff/`.
 |---|---|---|---|---|
 | tile, T29 | SIGNOFF PASS | all 28 checks that apply: lock, rebuilt, placement, size, design, structure, grid, lvs, equiv, crossings, rtl, electrical, parasitics, corners, slack (+8.5 ps setup, +5.3 ps hold), bench (15 of 15), power (5.27 mW), routing, coverage, ir, drc, gatesim, mutants, exceptions, constrained, clocks, sdc, record | none | none |
 | tile, T27 and T28 | SIGNOFF PASS | the same checks but record, with the same figures | none | none |
-| cluster, C33, in parts | not signed off | lock, rebuilt, size, design, structure, equiv, rtl, placement, grid, macros, lvs, routing, parasitics, corners, constrained, exceptions, sdc, levels; slack 35 of 36 items (TT and shift setup, hold +6.8 ps at FF); clocks in all its items | slack: setup -24.6 ps at SS on 217 of 21,535 ends (TNS -1.9 ns), all from east_tx_ready or west_tx_ready into the transmit queues; crossings: reset/rst_n, the raw resets through the synthesized bypass of their synchronizers | electrical: 2 pins of the test_mode buffer tree at 435.3 ps against the 320 ps slew limit at SS, unlisted in the run's pending list and listed since; clocks: only its two reg_clk slew rows, under which nothing failed, removed since; drc had not finished; gatesim, power, ir not on record; bench, coverage, mutants not run |
+| cluster, C33, in parts | not signed off | lock, rebuilt, size, design, structure, equiv, rtl, placement, grid, macros, lvs, routing, drc (517 of 2,584 windows), parasitics, corners, constrained, exceptions, sdc, levels; slack 35 of 36 items (TT and shift setup, hold +6.8 ps at FF); clocks in all its items | slack: setup -24.6 ps at SS on 217 of 21,535 ends (TNS -1.9 ns), all from east_tx_ready or west_tx_ready into the transmit queues; crossings: reset/rst_n, the raw resets through the synthesized bypass of their synchronizers | electrical: 2 pins of the test_mode buffer tree at 435.3 ps against the 320 ps slew limit at SS, unlisted in the run's pending list and listed since; clocks: only its two reg_clk slew rows, under which nothing failed, removed since; gatesim, power, ir not on record; bench, coverage, mutants not run |
 | cluster, C24t, whole run | SIGNOFF FAIL | 24: lock, rebuilt, size, structure, design, equiv, rtl, bench, placement, coverage, mutants, lvs, drc (517 of 2,584 windows), electrical, parasitics, corners, grid, constrained, exceptions, sdc, macros, routing, levels, goals | slack (setup -212.8 ps at SS), clocks (16 reg_clk pins over the 60 ps slew limit at TT), crossings | gatesim, power, ir: errors, their builds not finished within the hour |
 | cluster, C28's routed netlist | gatesim, power and ir pass | gatesim (12 tests on the synthesized and on the routed netlist, three random starts and all ones each), power (211.8 mW at TT on the peak run), ir (0.99% on VDD, 1.24% on VSS, against 1.6%) | | |
 
@@ -193,8 +193,8 @@ Every miss stands in `signoff/pending` with its figure. In short:
   false paths. The cure is a bypass that synthesis cannot rebuild, an RTL
   change after the freeze that has not been made.
 - Cluster sign-off: no whole run of C33 is on record; its checks ran in
-  parts, and drc, gatesim, power, ir, bench, coverage and mutants are not
-  on record for it.
+  parts, and gatesim, power, ir, bench, coverage and mutants are not on
+  record for it.
   gatesim, power and ir last passed on C28's routed netlist (211.8 mW,
   0.99% and 1.24% drop), bench, coverage and mutants in C24t's whole run and
   in CI on this RTL. The cluster's rows of `runs/signoff.csv` are C24t's.
