@@ -34,8 +34,9 @@ views, read in the timer with each view alone:
   71 ps at SS (instr[293], cfg_data[22], the import words, hold);
 - the outputs' clock-to-output delays differ by up to 100 ps (hold_req[0]).
 
-The cluster's root tree may spend up to 150 ps of skew where paths gain
-(``-useful_skew 150 -max_skew 200``), and it spent it against the
+The cluster's root tree may spend up to 150 ps of skew where paths gain,
+within 200 ps in all (the tree settings in ``tools/cluster_cts.tcl``), and
+it spent it against the
 clock-tree views' arcs; synthesis read those views as well (43,053 cells
 against 43,088), so C32's netlist, placement and tree all differ from
 C30's. In C32's sign-off the worst path, west_tx_ready into
