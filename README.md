@@ -168,7 +168,8 @@ Every miss stands in `signoff/pending` with its figure. In short:
 
 - Cluster timing: -24.6 ps at SS in sign-off (C33, 217 ends), every
   failing end from east_tx_ready or west_tx_ready into the transmit
-  queues, which sit 250 to 273 um inland behind about 100 ps of repeaters.
+  queues, which sat 250 to 273 um inland behind about 100 ps of repeaters
+  in C30, whose figures C33 repeats.
   Fencing the transmit queues nearer their ports (C29, a trial) broke the
   route at the spine centre. The input port paths carry their 45% or 55%
   budget, and their capturing registers arrive before the port's reference
