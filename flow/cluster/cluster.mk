@@ -119,7 +119,7 @@ $(CLUSTER_BUILD)/8_route.sum: $(CLUSTER_BUILD)/7_cts.odb $(CLUSTER_SDC_FUNC) $(C
     flow/cluster/corners.tcl flow/cluster/route.tcl $(CLUSTER_ROUTE_SETTINGS) tools/place_settings.tcl FORCE
 	$(call hash-inputs,$^,$(DONT_USE) $(CLUSTER_ROUTE_MINUTES) $(CLUSTER_ROUTE_CALLS))
 $(CLUSTER_BUILD)/8_eco.sum: $(CLUSTER_BUILD)/8_route.odb $(CLUSTER_SDC_FUNC) $(CLUSTER_TILE_CORNER_LIBS) \
-    flow/cluster/corners.tcl flow/cluster/eco.tcl $(CLUSTER_ECO_SETTINGS) FORCE
+    flow/cluster/corners.tcl flow/cluster/eco.tcl flow/cluster/held_limits.tcl $(CLUSTER_ECO_SETTINGS) FORCE
 	$(call hash-inputs,$^)
 $(CLUSTER_BUILD)/9_final.sum: $(CLUSTER_BUILD)/8_eco.odb flow/cluster/corners.tcl flow/cluster/final.tcl $(CLUSTER_FINAL_SETTINGS) FORCE
 	$(call hash-inputs,$^)

@@ -118,6 +118,18 @@ puts "hold buffers taken out: $removed"
 # router's rules are checked again on the result.
 if {$violations == 0} {
   repair_after_eco
+
+  # Slew and load limits with scan enable and test mode free, on the
+  # extracted routes, read back from their file as above
+  source flow/cluster/held_limits.tcl
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(BUILD)/8_eco_limits.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD)/8_eco_limits.spef
+  }
+  repair_held_limits
+
   {*}$route_check $::env(BUILD)/8_eco.drc.rpt
   set file [open $::env(BUILD)/8_eco.drc.rpt]
   puts "router violations after the repair: [regexp -all -line {^violation type} [read $file]]"
