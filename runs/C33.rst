@@ -171,6 +171,12 @@ passed this check; C30's electrical check never ran. The rows
 that sizes up the driver was not made, since every check above would have
 had to run again on the changed layout.
 
+Correction (record C34): the route stage repairs with scan_en and
+test_mode free and did see the net; in C33's routed database rebuffer668
+was a BUFx16f. The ECO stage, whose repair ran with both ports held, sized
+it down to the HB1xp67 and put max_cap126426 behind it. C34 mends the ECO
+stage, and the two rows are gone.
+
 Clocks: no clock pin is over the 60 ps slew limit at TT in either mode
 (C32: 11 reg_clk pins, at most 75.8 ps). The check failed only on its two
 pending rows for that slew, under which nothing failed; they went

@@ -423,7 +423,8 @@ Tile
    * - T29
      - T28's flow from synthesis at 5b06d45, as CI lays it out; the same
        figures as T28; whole sign-off run: SIGNOFF PASS, setup +8.5 ps,
-       hold +5.3 ps (record C33)
+       hold +5.3 ps (record C33), and again on its GDS as written again
+       from the same database (record C34)
      - routed, ECO, abstract, GDS
      - -20.3 routed (result ports)
      - -1.92
@@ -957,6 +958,66 @@ parasitics.
      - none
      - 0 after fill
      - 
+   * - C34a
+     - T29's routed
+     - trial: the ECO stage from C33's routed database with scan_en and
+       test_mode free for its whole repair on the routes, and the flow's
+       excluded cells (record C34)
+     - -26.5 routed
+     - -2.3
+     - 
+     - met
+     - none
+     - 0 after fill
+     - 
+   * - C34b
+     - T29's routed
+     - trial: as C33 with the flow's excluded cells from the ECO stage's
+       start, then the layout tool's routed repair again with the ports
+       free (record C34)
+     - -26.7 routed
+     - -2.3
+     - 
+     - met
+     - none
+     - 0 after fill
+     - 
+   * - C34c
+     - T29's routed
+     - trial: as C33, then the layout tool's routed repair again with the
+       ports free, aiming at no setup; it took its rounds back and left the
+       2 pins over their limits (record C34)
+     - -25.8 routed
+     - -1.8
+     - 
+     - met
+     - none
+     - 0 after fill
+     - 
+   * - C34d
+     - T29's routed
+     - trial: the ECO stage with the ports free for its whole repair on the
+       routes, without the excluded cells (record C34)
+     - -26.1 routed
+     - -1.9
+     - 
+     - met
+     - none
+     - 0 after fill
+     - 
+   * - C34
+     - T29's routed
+     - the flow of d96b877: C33's ECO stage, then the drivers of pins over
+       a slew or load limit with the ports free sized up (rebuffer668,
+       HB1xp67 to BUFx2); C33's timing figures, no pin over a limit
+       (record C34)
+     - -25.8 routed; -24.6 in sign-off
+     - -1.8
+     - 111,364, 26.6% routed
+     - met (sign-off: +6.8)
+     - none
+     - 0 after fill
+     - 
 
 Records
 -------
@@ -1034,3 +1095,6 @@ Records
    * - ``C33.rst``
      - T29 and C33: the cluster on the routed tile's views again, the causes
        of C31's and C32's losses, and the sign-off of C33
+   * - ``C34.rst``
+     - the ECO stage's repair of slew and load on the nets that the case
+       analysis holds constant, and the sign-off of C34
