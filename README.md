@@ -25,10 +25,9 @@ queues, with TT, shift mode and hold met (+6.8 ps at FF), and its
 electrical check passes in both modes. The crossings check fails on the raw
 resets, which reach the register port and the clock-gate enables through
 the synthesized test-mode bypass of their synchronizers. Both misses are
-listed. The last whole sign-off
-run of the cluster is C24t's, on the RTL before the registered vector
-beats. RTL freeze is declared from 63b512d (see the specification,
-"RTL freeze"); 0007183 names its reason.
+listed. The last whole sign-off run of the cluster is C24t's, on the RTL
+before the registered vector beats. RTL freeze is declared from 63b512d
+(see the specification, "RTL freeze"); 0007183 names its reason.
 
 ## Targets and results
 
