@@ -121,13 +121,14 @@ limit, which no timed path of either mode crosses.
 C34
 ---
 
-The cluster flow of d96b877, run from C33's routed database (every stage
-before the ECO stage is unchanged and repeats exactly, so this is what the
-flow gives from synthesis). The ECO stage took C33's hold buffers out and
+The cluster flow of d96b877, run from C33's routed database; every stage
+before the ECO stage is unchanged and repeats exactly. The ECO stage took C33's hold buffers out and
 repaired the routes as before, then found 2 pins over a limit with the
 ports free, sized rebuffer668 from HB1xp67 to BUFx2, which legalization
 placed where it stood, and routed its 2 nets again without a violation
-(557 s for the stage). The final database is the trial run's to the byte.
+(557 s for the stage). The final DEF is the trial run's to the byte, and
+so is that of ``make ci-layout`` on 13d9ed9 in an empty build folder,
+which built both levels from synthesis (2,692 s, every step passing).
 
 - flow: -25.8 ps at SS on 204 ends (TNS -1.80 ns), the worst into
   u_west_transmit.entries_q[103]; hold and shift mode met;

@@ -102,14 +102,13 @@ out of use with C34: its repeater is sized by the flow's own ECO stage.
 
 CI's last recorded run, on 48ece34, passed in 8,017 s; it laid out the
 tile first and the cluster on the routed tile's views with the flow's own
-settings, as CI does now. CI's layout steps ran locally on 5b06d45 (`make
-ci-layout`): the tile flow (T29), the cluster flow (C33), the early
-sign-off and floorplan checks of both levels, both equivalence proofs and
-the routed check, all passing. They were not run locally as a whole on
-this commit: its cluster flow ran from C33's routed database, with the
-equivalence proof and the routed check on the result (C34). The function
-checks and coverage were not run locally either; the RTL and the bench are
-those of CI's last run. The clean-clone run is CI's
+settings, as CI does now. CI's layout steps ran locally on 13d9ed9 in an
+empty build folder (`make ci-layout`, 2,692 s): the tile flow (T29's
+figures), the cluster flow from synthesis, whose final DEF is C34's to the
+byte, the early sign-off and floorplan checks of both levels, both
+equivalence proofs and the routed check, all passing. The function checks
+and coverage were not run locally on this commit; the RTL and the bench
+are those of CI's last run. The clean-clone run is CI's
 own.
 
 ## Sizing
