@@ -151,7 +151,9 @@ electrical rows:
    3``, 758 s);
 4. lvs and macros (``--only lvs,macros -j 2``, 1,240 s, at up to 24 GB);
 5. drc (``--only drc -j 7``, 5,020 s);
-6. levels (``--only levels``, 66 s), after the tile's whole run below.
+6. levels (``--only levels``, 66 s), after the tile's whole run below;
+7. gatesim, power and ir (``--only gatesim,power,ir -j 3``, 5,180 s),
+   beside ``make ci-layout``, with the memory governor on its bench builds.
 
 The first run of parts 3 and 4 together, beside parts 1 and 2 and the
 flat timing check, was ended by the kernel's out-of-memory killer at 26 GB
@@ -207,8 +209,11 @@ drc passes on 517 of the die's 2,584 windows, as the command draws them::
 
 levels passes on the tile's second whole run.
 
-gatesim, power and ir did not run on C34, nor did bench, coverage and
-mutants, which read the RTL alone.
+gatesim, power and ir pass: all 12 tests on the synthesized and on the
+routed netlist, each from three random starts and all ones (24 items);
+254.0 mW at TT on the peak run, with each tile at the 5.272 mW of its own
+run; static drop 1.03% on VDD and 1.27% on VSS against 1.6%. bench,
+coverage and mutants, which read the RTL alone, did not run on C34.
 
 Own checks on T29 with C34 (``make slvt-share scan-shift reset-four-state
 flat-timing``): the SLVT share reads 19.3% (111,821 of 579,687 placed

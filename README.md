@@ -56,8 +56,8 @@ sign-off command.
 | Tile routing | routed, no violation | 0 router violations; sign-off routing, lvs and drc passed (T27, and T29's whole run; T26e: one drc fault where the router's M1 met a cell pin, gone with the route from M2 up) | T27, T29 |
 | Cluster routing | routed, no violation | 0 router violations after the flow's own router calls, the ECO stage and fill (C34); sign-off routing, drc (517 of 2,584 windows), lvs and macros passed on C34 | C34 |
 | SLVT share | at most 28% of cells | 19.3% of all placed cells, the eight tile copies included (own check, 111,821 of 579,687); tile 19.0% (T29); the cluster's own routed netlist 26.6% of 111,364 cells, 20,494 of them hold buffers | T29 with C34 |
-| Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | grid note: worst 2.64% (16.7 mV, VSS, u_tile_1) at 408.6 mW, no rail of the 8 placements over 3% (T23 with C23); sign-off ir: cluster 0.99% on VDD and 1.24% on VSS at its peak run (C28; C23: 1.02% and 1.24%), tile passed (T29) | own grid note on T23 with C23, C28, T27 |
-| MBIST and scan shift on the final netlist | pass | gatesim passed on the tile's routed netlist in T29's whole run; the cluster's 12 tests (MBIST among them) passed gatesim on C28's routed netlist, from three random starts and all ones, and gatesim did not run on C33 or C34; scan shift passed through all 4 tile chains (8,345 flops) and all 40 cluster chains (74,468 flops) of T29 with C34 (own check) | T29, C28, C34 |
+| Static drop at 1.25 x peak | 3% per rail, every placement (tile 0.8%, cluster 1.6% at peak) | grid note: worst 2.64% (16.7 mV, VSS, u_tile_1) at 408.6 mW, no rail of the 8 placements over 3% (T23 with C23); sign-off ir: cluster 1.03% on VDD and 1.27% on VSS at its peak run of 254.0 mW (C34; C28: 0.99% and 1.24%), tile passed (T29) | own grid note on T23 with C23, C34, T29 |
+| MBIST and scan shift on the final netlist | pass | gatesim passed on the tile's routed netlist in T29's whole run; the cluster's 12 tests (MBIST among them) passed gatesim on C34's routed netlist, from three random starts and all ones; scan shift passed through all 4 tile chains (8,345 flops) and all 40 cluster chains (74,468 flops) of T29 with C34 (own check) | T29, C34 |
 | Equivalence of the routed netlist with the RTL | proved in CI | the equivalence checker proved T29's routed netlist in 193 s (`make tile-equivalence`, in the local run of CI's layout steps on 5b06d45) and C34's in 31 s (`make cluster-equivalence` on d96b877) against the RTL of 0007183; rtl and equiv passed in sign-off on C34 and on T29 | T29, C34 |
 | Hand-off views (GDS, LEF, Liberty, SPEF, netlist) | built by make | tile: all by `make tile-final tile-gds tile-abstract`; cluster: GDS, netlist and SPEF of a routed layout without violation | T29, C34 |
 
@@ -72,9 +72,9 @@ each with `--only` and its own out folder, from a worktree of 6ed8f18 with
 that commit's pending list: the timing checks, routing, drc, the other
 layout and logic checks, and levels (record C34). The electrical check
 passes in both modes. Routing, drc (on 517 of the die's 2,584 windows, as
-the command draws them), lvs, macros and levels passed. gatesim, power and
-ir did not run on C33 or C34, and the function checks (bench, coverage,
-mutants, which read the RTL alone) did not run on them either. The
+the command draws them), lvs, macros, levels, gatesim, power (254.0 mW)
+and ir passed. The function checks (bench, coverage, mutants, which read
+the RTL alone) did not run on C33 or C34. The
 cluster's rows of `runs/signoff.csv` still come from C24t's whole run.
 Excerpts are in `runs/signoff/`.
 
@@ -82,7 +82,7 @@ Excerpts are in `runs/signoff/`.
 |---|---|---|---|---|
 | tile, T29, two whole runs | SIGNOFF PASS | all 28 checks that apply: lock, rebuilt, placement, size, design, structure, grid, lvs, equiv, crossings, rtl, electrical, parasitics, corners, slack (+8.5 ps setup, +5.3 ps hold), bench (15 of 15), power (5.27 mW), routing, coverage, ir, drc, gatesim, mutants, exceptions, constrained, clocks, sdc, record | none | none |
 | tile, T27 and T28 | SIGNOFF PASS | the same checks but record, with the same figures | none | none |
-| cluster, C34, in parts | not signed off | lock, rebuilt, size, design, structure, equiv, rtl, placement, grid, macros, lvs, routing, drc (517 of 2,584 windows), electrical (13 of 13, both modes), parasitics, corners, constrained, exceptions, sdc, clocks, levels; slack 35 of 36 items (TT and shift setup, hold +6.8 ps at FF) | slack: setup -24.6 ps at SS on 217 of 21,535 ends (TNS -1.9 ns), all from east_tx_ready or west_tx_ready into the transmit queues; crossings: reset/rst_n, the raw resets through the synthesized bypass of their synchronizers | none; gatesim, power, ir, bench, coverage, mutants not run |
+| cluster, C34, in parts | not signed off | lock, rebuilt, size, design, structure, equiv, rtl, placement, grid, macros, lvs, routing, drc (517 of 2,584 windows), electrical (13 of 13, both modes), parasitics, corners, constrained, exceptions, sdc, clocks, levels, gatesim (24 of 24), power (254.0 mW), ir (1.03% VDD, 1.27% VSS); slack 35 of 36 items (TT and shift setup, hold +6.8 ps at FF) | slack: setup -24.6 ps at SS on 217 of 21,535 ends (TNS -1.9 ns), all from east_tx_ready or west_tx_ready into the transmit queues; crossings: reset/rst_n, the raw resets through the synthesized bypass of their synchronizers | none; bench, coverage, mutants not run |
 | cluster, C33, in parts | not signed off | lock, rebuilt, size, design, structure, equiv, rtl, placement, grid, macros, lvs, routing, drc (517 of 2,584 windows), parasitics, corners, constrained, exceptions, sdc, levels; slack 35 of 36 items; clocks in all its items | slack and crossings, as C34 | electrical: 2 pins of the test_mode buffer tree at 435.3 ps against the 320 ps slew limit at SS (record C33); clocks: only its two stale pending rows |
 | cluster, C24t, whole run | SIGNOFF FAIL | 24: lock, rebuilt, size, structure, design, equiv, rtl, bench, placement, coverage, mutants, lvs, drc (517 of 2,584 windows), electrical, parasitics, corners, grid, constrained, exceptions, sdc, macros, routing, levels, goals | slack (setup -212.8 ps at SS), clocks (16 reg_clk pins over the 60 ps slew limit at TT), crossings | gatesim, power, ir: errors, their builds not finished within the hour |
 | cluster, C28's routed netlist | gatesim, power and ir pass | gatesim (12 tests on the synthesized and on the routed netlist, three random starts and all ones each), power (211.8 mW at TT on the peak run), ir (0.99% on VDD, 1.24% on VSS, against 1.6%) | | |
@@ -204,11 +204,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
   false paths. The cure is a bypass that synthesis cannot rebuild, an RTL
   change after the freeze that has not been made.
 - Cluster sign-off: no whole run of C34 is on record; its checks ran in
-  parts, and gatesim, power, ir, bench, coverage and mutants are not on
-  record for it.
-  gatesim, power and ir last passed on C28's routed netlist (211.8 mW,
-  0.99% and 1.24% drop), bench, coverage and mutants in C24t's whole run and
-  in CI on this RTL. The cluster's rows of `runs/signoff.csv` are C24t's.
+  parts, gatesim, power and ir among them, and bench, coverage and
+  mutants are not on record for it; they passed in C24t's whole run and in
+  CI on this RTL. The cluster's rows of `runs/signoff.csv` are C24t's.
 - Flat timing (own check) misses setup by 48.5 ps at SS on T29 with C34,
   with hold met (+6.3 ps at FF) and +38.2 ps of setup margin across the
   tile boundary.
